@@ -1,0 +1,208 @@
+Piave-XCOR design plan
+======================
+
+Piave-XCOR is the exchange correlator of one 400GbE tap in the storage
+protocol analyzer. It is a flat ASAP7 block of about 50,000 cells and sixteen
+1R1W 128x64 SRAM macros, closed at 1.0625 GHz at the slow corner (SS, 0.63 V,
+100 C, 5% OCV). What you see at the ports and registers is specified in the
+interface document. This plan gives the pipeline, the memories, the test
+logic, the clocking and the floorplan behind it.
+
+Pipeline
+--------
+
+The block accepts one descriptor per clock in aggregate and never stalls
+inside the pipeline. Only the merge holds a descriptor back. A slot is one
+clock of the pipeline, and it carries one descriptor or nothing. Stage Sk
+names the clock in which a slot sits in the registers of stage k.
+
+=====  ===========  =====================================================================
+Stage  Unit         Work
+=====  ===========  =====================================================================
+S0     ingress      The input buffers (5 entries each) hold accepted descriptors.
+S1     ingress      The merge picks a head, checks the record credit, and registers the
+                    winner with its stream and its opcode class.
+S2     psn, rkey    Drive the PSN read of the entry {stream, queue pair} and the map read
+                    of all four ways of the R_Key set.
+S3     psn, rkey    Register the read data after the collars, and the map tag matches.
+S4     psn, rkey    Merge with in-flight updates. Decide the PSN verdict and the new
+                    entry. Resolve the map hit or the insert way, and the exchange set.
+S5     psn, rkey,   Write the PSN entry and the map insert. Drive the exchange read of all
+       exch, ager   four ways of the set, or of the ager's set when the slot does not use
+                    the table.
+S6     exch         Register the read data and the tag matches.
+S7     exch         Merge with in-flight updates, apply the event, decide the new entry,
+                    the map free and the record.
+S8     exch,        Write the exchange entry. Compute the three latencies and the status.
+       record
+S9     record       Pack the record and write the record FIFO.
+S10    record       The FIFO head drives ``rec_tvalid`` and ``rec_tdata``.
+=====  ===========  =====================================================================
+
+A completion accepted at a port edge enters S0 on the next clock and reaches
+the FIFO output ten clocks after the edge. The limit is 13.
+
+Forwarding
+~~~~~~~~~~
+
+Each table is read two clocks before its update is decided, and an update is
+written one clock after it is decided. A macro read that meets a write on the
+same edge returns the old data. A lookup in its decision stage therefore
+misses the writes presented in that clock and the two clocks before it, so
+each table keeps a history of its last ``FORWARD_DEPTH`` writes (address,
+data) and every lookup takes the newest match among them. The newest match is
+taken per way, and it overrides the registered read data.
+
+``FORWARD_DEPTH`` of 3 covers every hazard with no stall, as the pipeline
+model confirms. With 2, the merge holds a descriptor for one clock when the
+slot three clocks ahead of it updates a PSN entry, a map set or an exchange
+set that it may use. A data descriptor's exchange set is not known before S4,
+so it is held behind any slot that uses the exchange table. Values above 3
+add comparators that never change a result.
+
+Map frees
+~~~~~~~~~
+
+Map frees are decided at S7 (completion, retirement, replacement, or a
+command dropped for a full set) and wait in an 8-entry release queue. The
+queue writes its head into the map in any clock in which the S5 insert does
+not write the same way. Every lookup at S4 treats a way named by a queue entry
+as free and not matching, from the clock after the entry is queued until two
+clocks after it has been written. The merge pauses while the queue holds two
+or more entries, which leaves room for the six slots in flight.
+
+Units
+-----
+
+==================  =========================================================
+Module              Contents
+==================  =========================================================
+``xcor``            Top: reset registers, units, the 16 collars
+``xcor_ingress``    Input buffers, merge, record credit counter, opcode class
+``xcor_psn``        PSN lookup, forwarding and verdict (S2 to S5)
+``xcor_rkey``       Map lookup, forwarding, insert, release queue, slot
+                    registers S2 to S5
+``xcor_exch``       Exchange lookup, forwarding, event, map free, record
+                    request (S5 to S8)
+``xcor_ager``       Set pointer, slot and credit taking, wait count
+``xcor_record``     Latencies, record packing, record FIFO (S8 to S10)
+``xcor_regs``       AXI4-Lite slave and control registers on ``reg_clk``,
+                    event counters on ``clk``
+``xcor_mbist``      Init sweep, March C- controller, fail bits, run length
+``xcor_collar``     BIST muxes, compare, scan observe flops, scan bypass
+``xcor_sram_128x64``  Macro and one clock gate for each of its clocks
+``xcor_clock_gate`` Integrated clock gate cell with its scan enable
+==================  =========================================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All units run on ``clk`` except the AXI4-Lite side of ``xcor_regs``. Every
+unit takes ``reset`` (active high, the registered core reset). Event outputs
+are one-clock pulses into the counters.
+
+Ingress to the pipeline, registered at S1: ``s1_valid``, ``s1_dir`` (0 i2t,
+1 t2i), ``s1_class[2:0]``, ``s1_ts[47:0]``, ``s1_qp[7:0]``, ``s1_psn[23:0]``,
+``s1_cid[15:0]``, ``s1_rkey[31:0]``, ``s1_length[23:0]``. The classes are 0
+none, 1 command, 2 completion, 3 SEND first or middle, 4 WRITE, 5 READ
+request, 6 READ response, 7 other. The ingress also gives ``newest_ts[47:0]``
+(the newest timestamp that the merge passed), ``credit_free`` (at least one
+record credit is left after this clock's merge), ``ingress_idle`` and the
+accept pulses ``accept_i2t`` and ``accept_t2i``. It takes ``close`` (memory
+test or sweep), ``release_hold`` (from the map), ``hazard_hold`` (from the
+tables, for ``FORWARD_DEPTH`` below 3), ``credit_take_ager``,
+``credit_return_fifo`` and ``credit_return_slot``.
+
+PSN to the pipeline, registered at S5: ``s5_psn_accept``, 1 for an accepted or
+unchecked descriptor and 0 for a duplicate. Events ``event_duplicate`` and
+``event_resync``.
+
+Map to the exchange table, registered at S5: ``s5_valid``, ``s5_class``,
+``s5_dir``, ``s5_ts``, ``s5_qp``, ``s5_cid`` (for data, the command ID of the
+hit entry), ``s5_length``, ``s5_map_hit`` (data found its entry),
+``s5_map_insert`` (the command inserted, to be qualified by
+``s5_psn_accept``), ``s5_map_location[8:0]`` ({way, set} of the hit or the
+insert), ``s5_no_map`` (the command found a full set or a live entry),
+``s5_exch_set[6:0]`` and ``s5_exch_key[16:0]``. The map takes the free
+request ``free_valid``, ``free_location[8:0]`` from the exchange table,
+registered at S8, and gives ``release_hold``.
+
+Ager and exchange table: the ager gives ``ager_set[6:0]`` and
+``ager_enable``, and the exchange table returns ``ager_take`` (the S5 slot
+does not use the table and a credit is free) combinationally. The ager moves
+its pointer on ``ager_take`` and counts ``event_ager_wait`` when it is
+enabled and gets no slot. The age limit and ``newest_ts`` go to the exchange
+table, which compares ages at S7.
+
+Exchange table to the record builder, registered at S8: ``s8_record_valid``,
+``s8_aged``, ``s8_qp``, ``s8_cid``, ``s8_event_ts[47:0]``, and the entry's
+``s8_command_time[31:0]``, ``s8_first_data[20:0]``, ``s8_last_data[20:0]``,
+``s8_bytes[23:0]``, ``s8_data_seen``, ``s8_no_map``. The exchange table gives
+``credit_return_slot`` for a completion or ager visit that emits no record,
+and the events opened, full, replaced, unmatched data, unmatched completion,
+map missing, records and aged. The record builder gives
+``credit_return_fifo`` when a record leaves on the port.
+
+Memory ports
+~~~~~~~~~~~~
+
+Each table unit drives its macros through their collars with a read enable
+and read address, a write enable, write address and write data, and gets the
+read data back the clock after the read. The macro behind the collar returns
+the old word when a read and a write meet on one row in the same clock. The
+write mask is driven all ones.
+
+===========  ======  ===========================  =======================================
+Table        Macros  Collars                      Word
+===========  ======  ===========================  =======================================
+PSN windows  4       ``u_psn_mem0`` to ``3``      [0] learned, [24:1] expected PSN,
+                     (bank = {stream, qp[7]})     [56:25] bitmap of E+1 to E+32
+R_Key map    4       ``u_rkey_mem0`` to ``3``     [0] valid, [8:1] queue pair,
+                     (one way each)               [40:9] R_Key, [56:41] command ID
+Exchanges    8       ``u_exch_mem0`` to ``7``     128-bit entry, low half in mem 2w and
+                     (way w: 2w low, 2w+1 high)   high half in mem 2w + 1
+===========  ======  ===========================  =======================================
+
+The PSN row is ``qp[6:0]``. Unused word bits are written 0. The exchange
+entry is laid out as follows.
+
+=========  =====================================================
+Bits       Field
+=========  =====================================================
+0          valid
+1          data seen
+2          owns its map entry
+3          no map (the command found a full set or a live entry)
+20:4       key {qp[7], command ID}
+29:21      map location {way, set}
+61:30      command time, low 32 bits
+82:62      first data, relative, saturating
+103:83     last data, relative, saturating
+127:104    bytes moved, saturating
+=========  =====================================================
+
+Memory test and sweep
+---------------------
+
+``xcor_mbist`` owns every collar's test port. The collar select, one register
+(``bist_select``), switches all collars from the function to the test port
+while the init sweep or a memory test runs. The sweep writes zero to every row
+of group A and then group B, one row of eight macros in each clock, in 256
+clocks. The test runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1
+w0, r0) on each group with one operation a clock, so each group takes 1,280
+clocks and a row's write lands before the next row is read. Both groups with
+the drain and the compare pipeline take 2,590 clocks or less, below the 3,000
+limit. Each collar compares the read data of its own macro with the expected
+all-zero or all-one word in the clock after the read and reports a fail pulse,
+and the controller keeps a sticky fail bit for each macro.
+
+Scan and test
+-------------
+
+Scan uses muxed-D flops (ASAP7 SDFH, which have no reset, so every reset in
+the RTL is synchronous) on 16 chains whose lengths differ by at most 10. A
+chain that changes clock gets a lockup latch. Each macro clock gate takes
+``scan_en`` on its test enable. In each collar, the 210 macro inputs are
+compacted by XOR trees into 8 observe flops, and with ``test_mode`` high the
+read data is replaced by a 64-bit register that holds the previous clock's
+write data. ``scan_out`` is driven through an AND with ``test_mode``.
