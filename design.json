@@ -1,0 +1,42 @@
+{
+  "top": "xcor",
+  "files": [
+    "rtl/xcor_clock_gate.v",
+    "rtl/xcor_sram_128x64.v",
+    "rtl/xcor_collar.v",
+    "rtl/xcor_ingress.v",
+    "rtl/xcor_psn.v",
+    "rtl/xcor_rkey.v",
+    "rtl/xcor_exch.v",
+    "rtl/xcor_ager.v",
+    "rtl/xcor_record.v",
+    "rtl/xcor_regs.v",
+    "rtl/xcor_mbist.v",
+    "rtl/xcor.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.94118, "target_ns": 0.94118},
+    {"port": "reg_clk", "period_ns": 1.88236, "target_ns": 1.88236}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "xcor_tb",
+    "files": ["tb/xcor_model.sv", "tb/xcor_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/xcor_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/xcor_func.sdc"]},
+  "goal": {"figure": "bench_throughput_milli", "claimed": 1000},
+  "lineage": {"kind": "own", "documents": []}
+}
