@@ -1,0 +1,25 @@
+# Piave-XCOR memory BIST mode
+# Times in ps, capacitances in fF.
+
+set clk_period 941.18
+set reg_clk_divide 2
+source [file join [file dirname [info script]] xcor_clocks.tcl]
+
+# Test controls
+# Scan and the collar bypass are idle during BIST, so test_mode and scan_en are held low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Collar select
+# The BIST controller's select register puts every collar on the BIST path; functional paths are timed in func.
+# The flop stores the select and drives its complement on QN.
+set_case_analysis 0 [get_pins {u_mbist.bist_select$*/QN}]
+
+# Scan data pins
+# With scan_en held low no scan flop captures SI, so the SI setup and hold checks are left out.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+
+set descriptor_budget 330
+set record_budget 470
+set register_budget 1000
+source [file join [file dirname [info script]] xcor_ports.tcl]

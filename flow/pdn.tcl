@@ -1,0 +1,35 @@
+# Power grid
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and lower straps
+# M5 runs over the macros and crosses their M4 supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Upper straps
+# M8 takes the place of M6 straps: the grid tool stacks no vias through a layer that carries straps,
+# and M6 stays free for the signals that crowd round the macros.
+# The M5 straps are 0.216 um wide, so that each stack can hold an M7 pad of a legal width.
+# M9 carries each net every 40 um on wide straps, because each feed point supplies a 40 um square.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width 12.0 -spacing 8.0 -pitch 40.0 -offset 10.0
+
+# Vias
+# The deck wants 45 nm between cuts above M6, more than the default arrays give.
+# The stacks to M8 keep to eight rows of cuts, so their M6 pads close few M6 tracks.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.1 0.1} -max_rows 8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.1 0.1}
+
+# Memories
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid memories -layers {M4 M5}

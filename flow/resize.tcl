@@ -1,0 +1,4 @@
+# Repair stage
+source $::env(FLOW_DIR)/checks.tcl
+
+write_stage_def 3_4_place_resized
