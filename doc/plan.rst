@@ -191,8 +191,8 @@ of group A and then group B, one row of eight macros in each clock, in 256
 clocks. The test runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1
 w0, r0) on each group with one operation a clock, so each group takes 1,280
 clocks and a row's write lands before the next row is read. Both groups with
-the drain and the compare pipeline take 2,590 clocks or less, below the 3,000
-limit. Each collar compares the read data of its own macro with the expected
+the start and the compare pipeline take 2,564 clocks with an idle pipeline,
+and one more for each clock of drain, well below the 3,000 limit. Each collar compares the read data of its own macro with the expected
 all-zero or all-one word in the clock after the read and reports a fail pulse,
 and the controller keeps a sticky fail bit for each macro.
 
@@ -202,7 +202,44 @@ Scan and test
 Scan uses muxed-D flops (ASAP7 SDFH, which have no reset, so every reset in
 the RTL is synchronous) on 16 chains whose lengths differ by at most 10. A
 chain that changes clock gets a lockup latch. Each macro clock gate takes
-``scan_en`` on its test enable. In each collar, the 210 macro inputs are
-compacted by XOR trees into 8 observe flops, and with ``test_mode`` high the
-read data is replaced by a 64-bit register that holds the previous clock's
-write data. ``scan_out`` is driven through an AND with ``test_mode``.
+``scan_en`` on its test enable. In each collar, a 64-bit bypass register
+captures the write data in every clock of test mode, and with ``test_mode``
+high it replaces the read data toward the function. The enables and the two
+addresses are compacted in pairs by XOR into 8 observe flops, so every macro
+input is observed (the write mask is tied high). ``scan_out`` is driven
+through an AND with ``test_mode``.
+
+Clocking
+--------
+
+Both clocks come from the chip's clock controller. ``reg_clk`` is ``clk``
+divided by two with its rising edges aligned to every other rising edge of
+``clk``, so the constraints declare it as a generated clock of ``clk`` on its
+own port. There are no asynchronous clocks and no crossings: the core reads
+the control registers, and the register port reads the counters and the BIST
+status, as single-cycle paths between the two clocks. The worst of these has
+one ``clk`` period, 941 ps, from a ``clk`` edge to the next ``reg_clk`` edge.
+
+========  ============  ==========================================================
+Mode      Periods       Held by case analysis
+========  ============  ==========================================================
+func      941, 1882 ps  ``test_mode`` 0, ``scan_en`` 0, ``bist_select`` 0
+mbist     941, 1882 ps  ``test_mode`` 0, ``scan_en`` 0, ``bist_select`` 1
+shift     4, 4 ns       ``test_mode`` 1. ``scan_en`` is timed with its buffer tree
+========  ============  ==========================================================
+
+Every mode carries 28 ps of setup and 8 ps of hold uncertainty, 5% derates on
+cells and nets, and 10% on the macro, whose timing view is typical only. Its
+figures are therefore estimates.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At the slow corner the period of 941 ps loses 28 ps to uncertainty and about
+45 ps to the derates on a 900 ps path, which leaves about 870 ps of flop to
+flop logic and wire, or about 16 levels of ASAP7 LVT logic. The macro's read
+path starts 240 ps after the clock (218 ps with the 10% derate) and crosses
+the collar mux and up to 60 um of wire before its register, so it ends well
+inside the period. The descriptor inputs arrive 330 ps after the clock and
+reach the input buffers through one write enable mux, and the record outputs
+leave the FIFO head registers and must arrive 470 ps before the next edge.
