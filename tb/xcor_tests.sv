@@ -1,0 +1,1786 @@
+// Testbench runs
+
+`timescale 1ns/1ps
+
+package xcor_tests_pkg;
+
+  import xcor_model_pkg::*;
+  import xcor_bench_pkg::*;
+
+  class xcor_tests extends xcor_bench;
+
+    function new();
+      super.new();
+    endfunction
+
+    function bit [23:0] key_of(bit [7:0] qp, bit [15:0] cid);
+      return {qp, cid};
+    endfunction
+
+    task expect_no_run(int clocks);
+      bit closed;
+      closed = 1'b0;
+      for (int i = 0; i < clocks; i++) begin
+        tick();
+        if (!ready_now(DIR_I2T) || !ready_now(DIR_T2I)) closed = 1'b1;
+      end
+      if (closed) fail("inputs closed with no memory test requested");
+    endtask
+
+    // Run sustained traffic on both streams, offered in every clock, records always taken
+    task test_workload();
+      longint start_count;
+      longint start_idle[2];
+      longint accepted;
+      int window;
+      int milli;
+      window = 8000;
+      progress("workload: NVMe reads and writes on both streams, offered in every clock");
+      gated[DIR_I2T] = 1'b0;
+      gated[DIR_T2I] = 1'b0;
+      strict_order = 1'b0;
+      engine_defaults();
+      engine_qps.push_back(8'd5);
+      engine_qps.push_back(8'd133);
+      engine_qps.push_back(8'd40);
+      engine_hot_exchange.push_back(9);
+      engine_hot_exchange.push_back(10);
+      engine_hot_map.push_back(20);
+      engine_hot_map.push_back(21);
+      engine_hot_percent = 50;
+      engine_max_jobs = 40;
+      engine_job_percent = 70;
+      engine_on = 1'b1;
+      tick(1000);
+
+      start_count = accepted_total[DIR_I2T] + accepted_total[DIR_T2I];
+      start_idle[DIR_I2T] = not_offered[DIR_I2T];
+      start_idle[DIR_T2I] = not_offered[DIR_T2I];
+      $display("FIGURE workload_start_ns %0d", longint'($realtime));
+      progress($sformatf("steady window of %0d clocks starts", window));
+      for (int part = 0; part < 4; part++) begin
+        tick(window / 4);
+        progress($sformatf("%0d records compared so far", records_checked));
+      end
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      accepted = accepted_total[DIR_I2T] + accepted_total[DIR_T2I] - start_count;
+      milli = int'(accepted * 1000 / window);
+      $display("FIGURE throughput_milli %0d", milli);
+      check(milli >= 1000, $sformatf("throughput %0d descriptors per 1,000 clocks, 1,000 required", milli));
+      check(not_offered[DIR_I2T] == start_idle[DIR_I2T] && not_offered[DIR_T2I] == start_idle[DIR_T2I],
+            "a stream went unoffered in the steady window");
+      engine_stop();
+      check(records_checked > 500, $sformatf("only %0d records in the workload", records_checked));
+      check_counters("after the workload");
+    endtask
+
+    // Measure completions that meet no backpressure
+    task test_latency();
+      int serial;
+      longint base;
+      progress("latency: lone completions with the other stream idle");
+      check_latency = 1'b1;
+      for (int i = 0; i < 40; i++)
+        void'(send_command(8'd12, 16'h0100 + 16'(i), rkey_in_set(random_word(), 8'd12, 7'(i)), 24'd4096));
+      drain();
+
+      for (int i = 0; i < 6; i++) begin
+        serial = send_completion(8'd12, 16'h0100 + 16'(i));
+        wait_accepted(serial);
+        tick(24);
+        progress($sformatf("lone completion shown %0d clocks after acceptance", latency_last));
+        if (i == 0) $display("FIGURE record_latency %0d", latency_last);
+        check(latency_last >= 0 && latency_last <= LATENCY_LIMIT, "lone completion without a timely record");
+      end
+
+      progress("latency: completions back to back");
+      for (int i = 6; i < 14; i++) void'(send_completion(8'd12, 16'h0100 + 16'(i)));
+      drain();
+
+      progress("latency: completions beside commands and acknowledgements");
+      idle_percent[DIR_I2T] = 50;
+      idle_percent[DIR_T2I] = 66;
+      for (int i = 0; i < 30; i++) begin
+        void'(send_ack(DIR_I2T, 8'd3));
+        void'(send_command(8'd13, 16'h0200 + 16'(i), rkey_in_set(random_word(), 8'd13, 7'(i + 40)), 24'd512));
+      end
+      for (int i = 14; i < 34; i++) void'(send_completion(8'd12, 16'h0100 + 16'(i)));
+      drain();
+      idle_percent[DIR_I2T] = 0;
+      idle_percent[DIR_T2I] = 0;
+
+      for (int hold = 0; hold < 4; hold += 3) begin
+        progress($sformatf("latency: merge hold %0d with a lone command just ahead", hold));
+        set_control(3'd4, 2'(hold));
+        base = cycle + 4;
+        void'(send_command(8'd14, 16'h0300 + 16'(hold), rkey_in_set(random_word(), 8'd14, 7'(hold + 80)), 24'd64, base));
+        void'(send_completion(8'd12, 16'h0100 + 16'(34 + hold), base + 1));
+        void'(send_completion(8'd12, 16'h0100 + 16'(36 + hold), base + 12));
+        drain();
+      end
+      set_control(3'd4, 2'd2);
+
+      hold_latency();
+
+      progress("latency: data and completion right behind their command");
+      base = cycle + 4;
+      void'(send_command(8'd15, 16'h0400, 32'h0F00_0400, 24'd300, base));
+      void'(send_write(DIR_T2I, 8'd15, 32'h0F00_0400, 24'd300, base + 1));
+      void'(send_completion(8'd15, 16'h0400, base + 2));
+      expect_bytes[key_of(8'd15, 16'h0400)] = 300;
+      drain();
+
+      for (int i = 0; i < 30; i++) void'(send_completion(8'd13, 16'h0200 + 16'(i)));
+      for (int i = 0; i < 2; i++) void'(send_completion(8'd14, 16'h0300 + 16'(3 * i)));
+      drain();
+      $display("FIGURE record_latency_max %0d", latency_max);
+      progress($sformatf("completions right behind the other stream took up to %0d clocks", latency_contended_max));
+      check(latency_count >= 40, $sformatf("only %0d record latencies measured", latency_count));
+    endtask
+
+    // Measure the merge hold through a completion behind lone heads on t2i: one
+    // held head, three held heads, and a held head that was behind a completion
+    task hold_latency();
+      int delay[4][3];
+      int serial;
+      int cid;
+      longint base;
+      bit [47:0] stamp;
+      cid = 0;
+      for (int i = 0; i < 24; i++) void'(send_command(8'd16, 16'h0500 + 16'(i), rkey_in_set(random_word(), 8'd16, 7'(100 + i)), 24'd64));
+      drain();
+      for (int hold = 0; hold < 4; hold++) begin
+        set_control(3'd4, 2'(hold));
+        for (int shape = 0; shape < 3; shape++) begin
+          base = cycle + 4;
+          if (shape == 2) begin
+            void'(send_completion(8'd16, 16'h0500 + 16'(cid), base));
+            cid++;
+          end
+          for (int i = (shape == 2) ? 1 : 0; i < ((shape == 0) ? 1 : 3); i++)
+            void'(send(DIR_T2I, make(OP_SEND_MIDDLE, 8'd16, take_psn(DIR_T2I, 8'd16), 16'd0, 32'd0, 24'd64), -1, base + i));
+          void'(send_completion(8'd16, 16'h0500 + 16'(cid), base + ((shape == 0) ? 1 : ((shape == 1) ? 3 : 2))));
+          cid++;
+          drain(2000, 20);
+          delay[hold][shape] = latency_last;
+          progress($sformatf("latency: merge hold %0d, case %0d, completion shown after %0d clocks", hold, shape, latency_last));
+        end
+      end
+      for (int hold = 1; hold < 4; hold++)
+        for (int shape = 0; shape < 3; shape++)
+          check(delay[hold][shape] - delay[0][shape] == hold,
+                $sformatf("merge hold %0d delays the completion of case %0d by %0d clocks", hold, shape, delay[hold][shape] - delay[0][shape]));
+
+      progress("latency: lone heads older than the other stream's newest timestamp pass at once");
+      strict_order = 1'b0;
+      for (int size = 0; size < 2; size++) begin
+        stamp = ts_floor + 48'd1000;
+        serial = send_at_ts(DIR_I2T, make(OP_ACK, 8'd16, 24'd0, 16'd0, 32'd0, 24'd0), stamp);
+        wait_accepted(serial);
+        tick(8);
+        base = cycle + 4;
+        for (int i = 0; i < 2 * size + 1; i++)
+          void'(send_at_ts(DIR_T2I, make(OP_SEND_MIDDLE, 8'd16, take_psn(DIR_T2I, 8'd16), 16'd0, 32'd0, 24'd64), stamp - 48'd100 + 48'(i), base + i));
+        void'(send_at_ts(DIR_T2I, make(OP_SEND_ONLY, 8'd16, take_psn(DIR_T2I, 8'd16), 16'h0500 + 16'(cid), 32'd0, 24'd16),
+                         stamp - 48'd90, base + 2 * size + 1));
+        cid++;
+        drain(2000, 20);
+        check(latency_last == delay[0][size], $sformatf("completion behind %0d lone heads older than the other stream shown after %0d clocks, %0d without a hold",
+                                                       2 * size + 1, latency_last, delay[0][size]));
+      end
+      strict_order = 1'b1;
+      set_control(3'd4, 2'd2);
+    endtask
+
+    // Run NVMe-oF exchanges with PSNs of each side, retries and tight spacing
+    task test_nvme();
+      int serial;
+      longint base;
+      bit [23:0] request;
+      bit [31:0] rkey;
+      bit [47:0] stamp;
+
+      progress("nvme: host write with host PSNs from 1000 and target PSNs from 5000");
+      next_psn[DIR_I2T][7] = 24'd1000;
+      next_psn[DIR_T2I][7] = 24'd5000;
+      rkey = 32'h0A00_1000;
+      serial = send_command(8'd7, 16'h0021, rkey, 24'd8192);
+      wait_accepted(serial);
+      request = take_psn(DIR_T2I, 8'd7, 2);
+      serial = send(DIR_T2I, make(OP_READ_REQUEST, 8'd7, request, 16'd0, rkey, 24'd8192));
+      wait_accepted(serial);
+      void'(send(DIR_I2T, make(OP_READ_FIRST, 8'd7, request, 16'd0, rkey, 24'd4096)));
+      serial = send(DIR_I2T, make(OP_READ_LAST, 8'd7, request + 24'd1, 16'd0, rkey, 24'd4096));
+      wait_accepted(serial);
+      serial = send_completion(8'd7, 16'h0021);
+      wait_accepted(serial);
+      void'(send(DIR_I2T, make(OP_ACK, 8'd7, next_psn[DIR_T2I][7] - 24'd1, 16'd0, 32'd0, 24'd0)));
+      expect_bytes[key_of(8'd7, 16'h0021)] = 8192;
+      expect_status[key_of(8'd7, 16'h0021)] = 8'h02;
+
+      progress("nvme: host read right after, at host PSN 1001");
+      rkey = 32'h0A00_2000;
+      serial = send_command(8'd7, 16'h0022, rkey, 24'd6000);
+      wait_accepted(serial);
+      void'(send(DIR_T2I, make(OP_ACK, 8'd7, next_psn[DIR_I2T][7] - 24'd1, 16'd0, 32'd0, 24'd0)));
+      void'(send_write(DIR_T2I, 8'd7, rkey, 24'd4096, 0, OP_WRITE_FIRST));
+      void'(send_write(DIR_T2I, 8'd7, rkey, 24'd1904, 0, OP_WRITE_LAST));
+      serial = send_completion(8'd7, 16'h0022);
+      wait_accepted(serial);
+      void'(send(DIR_I2T, make(OP_ACK, 8'd7, next_psn[DIR_T2I][7] - 24'd1, 16'd0, 32'd0, 24'd0)));
+      expect_bytes[key_of(8'd7, 16'h0022)] = 6000;
+      drain();
+      check(model.counter[COUNT_PSN_DUPLICATE] == 0 && model.counter[COUNT_PSN_RESYNC] == 0,
+            "model drops or resynchronises descriptors of the NVMe write");
+      check_counters("after the NVMe write and read");
+
+      progress("nvme: retried READ responses and a retried READ request");
+      rkey = 32'h0A00_3000;
+      serial = send_command(8'd7, 16'h0023, rkey, 24'd4096);
+      wait_accepted(serial);
+      request = take_psn(DIR_T2I, 8'd7, 1);
+      serial = send(DIR_T2I, make(OP_READ_REQUEST, 8'd7, request, 16'd0, rkey, 24'd4096));
+      wait_accepted(serial);
+      serial = send(DIR_I2T, make(OP_READ_ONLY, 8'd7, request, 16'd0, rkey, 24'd4096));
+      wait_accepted(serial);
+      serial = send(DIR_T2I, make(OP_READ_REQUEST, 8'd7, request, 16'd0, rkey, 24'd4096));
+      wait_accepted(serial);
+      serial = send(DIR_I2T, make(OP_READ_ONLY, 8'd7, request, 16'd0, rkey, 24'd4096), 40);
+      void'(send(DIR_I2T, make(OP_READ_ONLY, 8'd7, request, 16'd0, rkey, 24'd4096), 40));
+      wait_sent();
+      serial = send_completion(8'd7, 16'h0023);
+      expect_bytes[key_of(8'd7, 16'h0023)] = 4096;
+      drain();
+      check(model.counter[COUNT_PSN_DUPLICATE] == 1, "the retried READ request must be the only duplicate");
+
+      for (int hold = 0; hold < 3; hold += 2) begin
+        set_control(3'd4, 2'(hold));
+        for (int distance = 1; distance <= 3; distance++) begin
+          bit [15:0] cid;
+          int serials[3];
+          progress($sformatf("nvme: data %0d clocks behind its command, merge hold %0d", distance, hold));
+          cid = 16'h0030 + 16'(hold * 4 + distance);
+          rkey = rkey_in_set(random_word(), 8'd8, 7'(hold * 4 + distance));
+          base = cycle + 4;
+          serials[0] = send_command(8'd8, cid, rkey, 24'd1000, base);
+          serials[1] = send_write(DIR_T2I, 8'd8, rkey, 24'd1000, base + distance);
+          serials[2] = send_completion(8'd8, cid, base + distance + 1);
+          expect_bytes[key_of(8'd8, cid)] = 1000;
+          expect_status[key_of(8'd8, cid)] = 8'h02;
+          wait_sent();
+          check(accept_cycle[serials[0]] == base && accept_cycle[serials[1]] == base + distance && accept_cycle[serials[2]] == base + distance + 1,
+                "stimulus: descriptors not accepted at the planned clocks");
+
+          cid = 16'h0040 + 16'(hold * 4 + distance);
+          rkey = rkey_in_set(random_word(), 8'd8, 7'(hold * 4 + distance + 16));
+          base = cycle + 4;
+          serials[0] = send_command(8'd8, cid, rkey, 24'd700, base);
+          serials[1] = send(DIR_I2T, make(OP_READ_ONLY, 8'd8, 24'(random_word()), 16'd0, rkey, 24'd700), -1, base + distance);
+          serials[2] = send_completion(8'd8, cid, base + distance);
+          expect_bytes[key_of(8'd8, cid)] = 0;
+          expect_status[key_of(8'd8, cid)] = 8'h02;
+          wait_sent();
+          check(accept_cycle[serials[1]] == base + distance, "stimulus: response not accepted at the planned clock");
+          drain(2000, 20);
+        end
+      end
+      set_control(3'd4, 2'd2);
+
+      progress("nvme: data and completion at one timestamp, i2t first");
+      rkey = 32'h0A00_5000;
+      serial = send_command(8'd9, 16'h0050, rkey, 24'd2000);
+      wait_accepted(serial);
+      tick(4);
+      stamp = ts_floor + 48'd7;
+      base = cycle + 4;
+      void'(send_at_ts(DIR_I2T, make(OP_WRITE_ONLY, 8'd9, take_psn(DIR_I2T, 8'd9), 16'd0, rkey, 24'd2000), stamp, base));
+      void'(send_at_ts(DIR_T2I, make(OP_SEND_ONLY_INVALIDATE, 8'd9, take_psn(DIR_T2I, 8'd9), 16'h0050, 32'd0, 24'd16), stamp, base));
+      expect_bytes[key_of(8'd9, 16'h0050)] = 2000;
+      expect_status[key_of(8'd9, 16'h0050)] = 8'h02;
+      drain();
+
+      progress("nvme: saturated byte count and data time");
+      rkey = 32'h0A00_6000;
+      serial = send(DIR_I2T, make(8'h05, 8'd9, take_psn(DIR_I2T, 8'd9), 16'h0051, rkey, 24'hFFFFFF));
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd9, rkey, 24'hFFFFF0, 0, OP_WRITE_FIRST));
+      void'(send_write(DIR_T2I, 8'd9, rkey, 24'h000100, 0, 8'h0B));
+      void'(send_completion(8'd9, 16'h0051));
+      expect_bytes[key_of(8'd9, 16'h0051)] = 24'hFFFFFF;
+      expect_status[key_of(8'd9, 16'h0051)] = 8'h12;
+      rkey = 32'h0A00_7000;
+      serial = send_command(8'd9, 16'h0052, rkey, 24'd64);
+      wait_accepted(serial);
+      serial = send(DIR_T2I, make(OP_WRITE_ONLY, 8'd9, take_psn(DIR_T2I, 8'd9), 16'd0, rkey, 24'd64), 32'h0020_0007);
+      wait_accepted(serial);
+      void'(send_completion(8'd9, 16'h0052));
+      expect_status[key_of(8'd9, 16'h0052)] = 8'h0A;
+      drain();
+
+      progress("nvme: timestamps across 2^32");
+      ts_floor = 48'h0001_FFFF_FFE0;
+      rkey = 32'h0A00_8000;
+      serial = send_command(8'd10, 16'h0060, rkey, 24'd900);
+      wait_accepted(serial);
+      serial = send(DIR_T2I, make(OP_WRITE_ONLY, 8'd10, take_psn(DIR_T2I, 8'd10), 16'd0, rkey, 24'd900), 40);
+      wait_accepted(serial);
+      void'(send(DIR_T2I, make(OP_SEND_ONLY, 8'd10, take_psn(DIR_T2I, 8'd10), 16'h0060, 32'd0, 24'd16), 60));
+      expect_bytes[key_of(8'd10, 16'h0060)] = 900;
+      drain();
+
+      progress("nvme: completion long after the last data");
+      rkey = 32'h0A00_A000;
+      serial = send_command(8'd10, 16'h0062, rkey, 24'd512);
+      wait_accepted(serial);
+      serial = send_write(DIR_T2I, 8'd10, rkey, 24'd512);
+      wait_accepted(serial);
+      ts_floor = ts_floor + 48'h0000_8600_0000;
+      void'(send_completion(8'd10, 16'h0062));
+      expect_bytes[key_of(8'd10, 16'h0062)] = 512;
+      drain();
+
+      progress("nvme: lone heads older than the other stream's newest timestamp");
+      strict_order = 1'b0;
+      stamp = ts_floor + 48'd1000;
+      serial = send_at_ts(DIR_T2I, make(OP_ACK, 8'd11, 24'd0, 16'd0, 32'd0, 24'd0), stamp);
+      wait_accepted(serial);
+      tick(8);
+      rkey = 32'h0A00_B000;
+      serial = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd11, take_psn(DIR_I2T, 8'd11), 16'h0063, rkey, 24'd300), stamp - 48'd500);
+      wait_accepted(serial);
+      tick(8);
+      stamp = ts_floor + 48'd1000;
+      serial = send_at_ts(DIR_I2T, make(OP_ACK, 8'd11, 24'd0, 16'd0, 32'd0, 24'd0), stamp);
+      wait_accepted(serial);
+      tick(8);
+      serial = send_at_ts(DIR_T2I, make(OP_WRITE_ONLY, 8'd11, take_psn(DIR_T2I, 8'd11), 16'd0, rkey, 24'd300), stamp - 48'd400);
+      wait_accepted(serial);
+      tick(8);
+      serial = send_at_ts(DIR_T2I, make(OP_SEND_ONLY, 8'd11, take_psn(DIR_T2I, 8'd11), 16'h0063, 32'd0, 24'd16), stamp - 48'd300);
+      wait_accepted(serial);
+      expect_bytes[key_of(8'd11, 16'h0063)] = 300;
+      expect_status[key_of(8'd11, 16'h0063)] = 8'h02;
+      drain();
+      strict_order = 1'b1;
+
+      progress("nvme: command of length zero");
+      rkey = 32'h0A00_9000;
+      serial = send_command(8'd10, 16'h0061, rkey, 24'd0);
+      wait_accepted(serial);
+      serial = send_write(DIR_T2I, 8'd10, rkey, 24'd100);
+      wait_accepted(serial);
+      void'(send(DIR_T2I, make(OP_SEND_LAST, 8'd10, take_psn(DIR_T2I, 8'd10), 16'h0061, 32'd0, 24'd16)));
+      expect_status[key_of(8'd10, 16'h0061)] = 8'h00;
+      drain();
+
+      progress("nvme: several exchanges interleaved on three queue pairs");
+      for (int i = 0; i < 12; i++) begin
+        bit [7:0] qp;
+        qp = 8'(100 + i % 3);
+        rkey = rkey_in_set(random_word(), qp, 7'(30 + i));
+        serial = send_command(qp, 16'h0700 + 16'(i), rkey, 24'(1000 + i));
+        if (i % 3 == 2) wait_accepted(serial);
+      end
+      wait_sent();
+      for (int i = 0; i < 12; i++) begin
+        bit [7:0] qp;
+        qp = 8'(100 + i % 3);
+        void'(send_write(DIR_T2I, qp, open_rkey(qp, 16'h0700 + 16'(i)), 24'(1000 + i)));
+      end
+      wait_sent();
+      for (int i = 11; i >= 0; i--) void'(send_completion(8'(100 + i % 3), 16'h0700 + 16'(i)));
+      drain();
+      check_counters("after the NVMe cases");
+    endtask
+
+    // Look up the R_Key of an exchange that the model holds open
+    function bit [31:0] open_rkey(bit [7:0] qp, bit [15:0] cid);
+      int set;
+      int way;
+      set = exchange_set(qp, cid);
+      way = model.exchange_find(qp, cid);
+      if (way < 0 || !model.exchange[set][way].owns) return 32'hDEAD_0000;
+      return model.map[model.exchange[set][way].map_set][model.exchange[set][way].map_way].rkey;
+    endfunction
+
+    // Send one PSN-checked descriptor and compare the verdict counters
+    task psn_probe(int dir, bit [7:0] qp, bit [23:0] psn, verdict_t expected,
+                             bit [7:0] opcode = OP_SEND_MIDDLE, bit [23:0] length = 24'd64);
+      int serial;
+      bit [31:0] duplicates;
+      bit [31:0] resyncs;
+      serial = send(dir, make(opcode, qp, psn, 16'(random_word()), random_word(), length));
+      wait_accepted(serial);
+      tick(1);
+      if (model.last_verdict != expected)
+        fail($sformatf("model gives %s for PSN 0x%06h on qp %0d, the test expects %s",
+                       model.last_verdict.name(), psn, qp, expected.name()));
+      tick(14);
+      read_register(REG_COUNTERS + 12'(4 * COUNT_PSN_DUPLICATE), duplicates);
+      read_register(REG_COUNTERS + 12'(4 * COUNT_PSN_RESYNC), resyncs);
+      if (duplicates != model.counter[COUNT_PSN_DUPLICATE] || resyncs != model.counter[COUNT_PSN_RESYNC])
+        fail($sformatf("PSN 0x%06h on %s qp %0d (%s): duplicates %0d resyncs %0d, expected %0d and %0d",
+                       psn, dir == DIR_I2T ? "i2t" : "t2i", qp, expected.name(), duplicates, resyncs,
+                       model.counter[COUNT_PSN_DUPLICATE], model.counter[COUNT_PSN_RESYNC]));
+    endtask
+
+    function bit [23:0] expected_psn(int dir, bit [7:0] qp);
+      return model.psn[dir][qp].expected;
+    endfunction
+
+    // Probe the span of a READ request: the PSN before the new E is a duplicate and E is next
+    task span_probe(bit [7:0] qp, bit [2:0] pmtu, bit [23:0] length, int span);
+      bit [23:0] start;
+      set_control(pmtu, 2'd2);
+      start = expected_psn(DIR_T2I, qp);
+      psn_probe(DIR_T2I, qp, start, VERDICT_ACCEPT, OP_READ_REQUEST, length);
+      if (expected_psn(DIR_T2I, qp) != start + 24'(span))
+        fail($sformatf("model gives a READ request of %0d bytes at PMTU code %0d %0d PSNs, the test expects %0d",
+                       length, pmtu, expected_psn(DIR_T2I, qp) - start, span));
+      psn_probe(DIR_T2I, qp, start + 24'(span) - 24'd1, VERDICT_DUPLICATE);
+      psn_probe(DIR_T2I, qp, start + 24'(span), VERDICT_ACCEPT);
+    endtask
+
+    task test_psn();
+      bit [23:0] e;
+      int serial;
+      bit [31:0] rkey;
+
+      progress("psn: learning above 2^23, in order, duplicates and marks");
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0000, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0001, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0001, VERDICT_DUPLICATE);
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0003, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0003, VERDICT_DUPLICATE);
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0005, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0002, VERDICT_ACCEPT);
+      check(expected_psn(DIR_I2T, 8'd3) == 24'h9A0004, "model did not advance over the marked PSN");
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0004, VERDICT_ACCEPT);
+      check(expected_psn(DIR_I2T, 8'd3) == 24'h9A0006, "model did not advance over the run");
+      psn_probe(DIR_I2T, 8'd3, 24'h9A0005, VERDICT_DUPLICATE);
+
+      progress("psn: window edges and the rewind distance");
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e + 24'd32, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd3, e + 24'd33, VERDICT_RESYNC);
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e - 24'd4096, VERDICT_DUPLICATE);
+      psn_probe(DIR_I2T, 8'd3, e - 24'd4097, VERDICT_RESYNC);
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e, VERDICT_ACCEPT);
+
+      progress("psn: unchecked opcodes leave the entry alone");
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e + 24'h123456, VERDICT_UNCHECKED, OP_READ_MIDDLE, 24'd256);
+      psn_probe(DIR_I2T, 8'd3, e - 24'd10, VERDICT_UNCHECKED, OP_ACK, 24'd0);
+      psn_probe(DIR_I2T, 8'd3, e + 24'd7, VERDICT_UNCHECKED, 8'h12, 24'd0);
+      psn_probe(DIR_I2T, 8'd3, e, VERDICT_ACCEPT, OP_WRITE_MIDDLE, 24'd100);
+
+      progress("psn: the other stream of the same queue pair has its own entry");
+      psn_probe(DIR_T2I, 8'd3, e + 24'd20000, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd3, e + 24'd20001, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd3, expected_psn(DIR_I2T, 8'd3), VERDICT_ACCEPT);
+
+      progress("psn: across the wrap on a queue pair of the upper bank");
+      psn_probe(DIR_T2I, 8'd131, 24'hFFFFFE, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd131, 24'hFFFFFF, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd131, 24'h000001, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd131, 24'h000000, VERDICT_ACCEPT);
+      check(expected_psn(DIR_T2I, 8'd131) == 24'h000002, "model did not wrap");
+      psn_probe(DIR_T2I, 8'd131, 24'hFFFFFF, VERDICT_DUPLICATE);
+      psn_probe(DIR_T2I, 8'd131, 24'h000002, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd131, 24'hFFF003, VERDICT_DUPLICATE);
+      psn_probe(DIR_T2I, 8'd131, 24'hFFF002, VERDICT_RESYNC);
+
+      progress("psn: READ requests take ceil(L / PMTU) PSNs");
+      psn_probe(DIR_T2I, 8'd140, 24'h7FFFF0, VERDICT_ACCEPT);
+      span_probe(8'd140, 3'd0, 24'd5000, 20);
+      span_probe(8'd140, 3'd0, 24'd0, 1);
+      span_probe(8'd140, 3'd0, 24'd256, 1);
+      span_probe(8'd140, 3'd0, 24'd257, 2);
+      span_probe(8'd140, 3'd1, 24'd1024, 2);
+      span_probe(8'd140, 3'd2, 24'd1025, 2);
+      span_probe(8'd140, 3'd3, 24'd6144, 3);
+      span_probe(8'd140, 3'd4, 24'd4097, 2);
+      span_probe(8'd140, 3'd5, 24'd8192, 2);
+      span_probe(8'd140, 3'd6, 24'd8193, 3);
+      span_probe(8'd140, 3'd7, 24'd1, 1);
+      span_probe(8'd140, 3'd0, 24'hFFFFFF, 65536);
+
+      progress("psn: a READ request inside the window marks its whole span");
+      set_control(3'd0, 2'd2);
+      e = expected_psn(DIR_T2I, 8'd140);
+      psn_probe(DIR_T2I, 8'd140, e + 24'd2, VERDICT_ACCEPT, OP_READ_REQUEST, 24'd700);
+      psn_probe(DIR_T2I, 8'd140, e + 24'd4, VERDICT_DUPLICATE);
+      psn_probe(DIR_T2I, 8'd140, e, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd140, e + 24'd1, VERDICT_ACCEPT);
+      check(expected_psn(DIR_T2I, 8'd140) == e + 24'd5, "model did not advance over the READ request span");
+      psn_probe(DIR_T2I, 8'd140, e + 24'd5, VERDICT_ACCEPT);
+      set_control(3'd4, 2'd2);
+
+      progress("psn: blocks of PSNs in shuffled order, with repeats");
+      for (int block = 0; block < 12; block++) begin
+        int size;
+        int order[$];
+        int count;
+        bit [7:0] qp;
+        qp = 8'(150 + block % 3);
+        if (!model.psn[DIR_I2T][qp].learned) psn_probe(DIR_I2T, qp, 24'(random_word()), VERDICT_ACCEPT);
+        e = expected_psn(DIR_I2T, qp);
+        size = random_range(4, 32);
+        for (int i = 0; i < size; i++) order.push_back(i);
+        shuffle(order);
+        count = 0;
+        foreach (order[i]) begin
+          void'(send(DIR_I2T, make(OP_SEND_MIDDLE, qp, e + 24'(order[i]), 16'd0, 32'd0, 24'd64)));
+          if (chance(20)) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, qp, e + 24'(order[random_below(i + 1)]), 16'd0, 32'd0, 24'd64)));
+        end
+        wait_sent();
+        tick(4);
+        check(expected_psn(DIR_I2T, qp) == e + 24'(size), $sformatf("model did not close a shuffled block of %0d", size));
+      end
+      drain();
+      check_counters("after the shuffled blocks");
+
+      progress("psn: every shift of the window after an in-order PSN");
+      psn_probe(DIR_I2T, 8'd160, 24'h5A5A00, VERDICT_ACCEPT);
+      for (int run = 1; run < 32; run++) begin
+        e = expected_psn(DIR_I2T, 8'd160);
+        for (int j = 1; j <= 32; j++) if (j != run) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(j), 16'd0, 32'd0, 24'd64)));
+        void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e, 16'd0, 32'd0, 24'd64)));
+        for (int j = run + 1; j <= 32; j++) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(j), 16'd0, 32'd0, 24'd64)));
+        void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(run), 16'd0, 32'd0, 24'd64)));
+        wait_sent();
+        check(expected_psn(DIR_I2T, 8'd160) == e + 24'd33, "model did not close the window");
+      end
+      drain();
+      check_counters("after every shift of the window");
+
+      progress("psn: reconnect with an unrelated start PSN");
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e + 24'h500000, VERDICT_RESYNC);
+      psn_probe(DIR_I2T, 8'd3, e + 24'h500001, VERDICT_ACCEPT);
+
+      progress("psn: a shorter rewind distance");
+      set_rewind(24'd16);
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e - 24'd16, VERDICT_DUPLICATE);
+      psn_probe(DIR_I2T, 8'd3, e - 24'd17, VERDICT_RESYNC);
+      set_rewind(24'h001000);
+
+      progress("psn: a dropped command neither opens nor replaces");
+      rkey = 32'h1234_0009;
+      next_psn[DIR_I2T][9] = 24'h00A000;
+      serial = send_command(8'd9, 16'h0060, rkey, 24'd100);
+      wait_accepted(serial);
+      serial = send(DIR_I2T, make(OP_SEND_ONLY, 8'd9, 24'h00A000, 16'h0060, 32'h1234_0109, 24'd100));
+      wait_accepted(serial);
+      serial = send_write(DIR_T2I, 8'd9, 32'h1234_0109, 24'd10);
+      wait_accepted(serial);
+      serial = send(DIR_T2I, make(OP_WRITE_ONLY, 8'd9, take_psn(DIR_T2I, 8'd9), 16'd0, rkey, 24'd100));
+      wait_accepted(serial);
+      void'(send(DIR_T2I, make(OP_WRITE_ONLY, 8'd9, next_psn[DIR_T2I][9] - 24'd1, 16'd0, rkey, 24'd100)));
+      wait_sent();
+      void'(send_completion(8'd9, 16'h0060));
+      expect_bytes[key_of(8'd9, 16'h0060)] = 100;
+      drain();
+      check_counters("after the window cases");
+
+      progress("psn: after a core reset every entry is forgotten");
+      core_reset();
+      wait_open();
+      psn_probe(DIR_I2T, 8'd3, 24'h000010, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd200, 24'hFFFFF0, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd200, 24'hFFFFF1, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd77, 24'h800000, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd77, 24'h800001, VERDICT_ACCEPT);
+      for (int i = 0; i < 16; i++) psn_probe(DIR_T2I, 8'd200, 24'hFFFFF2 + 24'(i), VERDICT_ACCEPT);
+      check_counters("after the core reset");
+
+      progress("psn: after a register reset alone the entries stay and the rewind returns to 4096");
+      set_rewind(24'd16);
+      register_reset();
+      tick(8);
+      expect_register(REG_PSN_REWIND, REWIND_RESET, 32'h00FF_FFFF, "after the register reset");
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e - 24'd100, VERDICT_DUPLICATE);
+      psn_probe(DIR_I2T, 8'd3, e + 24'h400000, VERDICT_RESYNC);
+      psn_probe(DIR_I2T, 8'd3, e + 24'h400001, VERDICT_ACCEPT);
+
+      progress("psn: after both resets together");
+      schedule_core_reset(cycle + 1, CORE_RESET_MIN);
+      schedule_register_reset(cycle + 1, REG_RESET_MIN);
+      while (cycle < core_low_until || cycle < reg_low_until) tick();
+      wait_open();
+      psn_probe(DIR_I2T, 8'd3, 24'hC00000, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd3, 24'hC00001, VERDICT_ACCEPT);
+      psn_probe(DIR_I2T, 8'd3, 24'hC00000, VERDICT_DUPLICATE);
+      psn_probe(DIR_T2I, 8'd131, 24'hFFFFFF, VERDICT_ACCEPT);
+      psn_probe(DIR_T2I, 8'd131, 24'h000000, VERDICT_ACCEPT);
+      check_counters("after both resets");
+    endtask
+
+    // Collide in the R_Key map and the exchange table
+    task test_collisions();
+      bit [31:0] rkeys[8];
+      bit [15:0] cids[8];
+      bit [31:0] rkey;
+      int serial;
+      longint base;
+      int serials[2];
+
+      progress("collisions: five commands on one map set");
+      for (int i = 0; i < 8; i++) begin
+        rkeys[i] = rkey_in_set(32'h2000_0000 + 32'(i) * 32'h0001_0300, 8'd20, 7'd50);
+        cids[i] = 16'h0100 + 16'(i * 3);
+      end
+      for (int i = 0; i < 5; i++) void'(send_command(8'd20, cids[i], rkeys[i], 24'd1000));
+      wait_sent();
+      for (int i = 0; i < 5; i++) begin
+        void'(send_write(DIR_T2I, 8'd20, rkeys[i], 24'(100 + i)));
+        if (i < 4) expect_bytes[key_of(8'd20, cids[i])] = 100 + i;
+      end
+      expect_status[key_of(8'd20, cids[4])] = 8'h04;
+      expect_bytes[key_of(8'd20, cids[4])] = 0;
+      drain();
+      progress("collisions: completions in reverse order, then the set refills");
+      for (int i = 4; i >= 0; i--) void'(send_completion(8'd20, cids[i]));
+      drain();
+      for (int i = 5; i < 8; i++) void'(send_command(8'd20, cids[i], rkeys[i], 24'd1000));
+      void'(send_command(8'd20, cids[0], rkeys[4], 24'd1000));
+      wait_sent();
+      for (int i = 5; i < 8; i++) begin
+        void'(send_write(DIR_T2I, 8'd20, rkeys[i], 24'(200 + i)));
+        expect_bytes[key_of(8'd20, cids[i])] = 200 + i;
+      end
+      void'(send_write(DIR_T2I, 8'd20, rkeys[4], 24'd77));
+      expect_bytes[key_of(8'd20, cids[0])] = 77;
+      wait_sent();
+      for (int i = 5; i < 8; i++) void'(send_completion(8'd20, cids[i]));
+      void'(send_completion(8'd20, cids[0]));
+      drain();
+      check_counters("after the map set collisions");
+
+      progress("collisions: one R_Key on two queue pairs");
+      rkey = 32'h5555_1234;
+      void'(send_command(8'd5, 16'h0010, rkey, 24'd500));
+      void'(send_command(8'd133, 16'h0010, rkey, 24'd500));
+      void'(send_command(8'd6, 16'h0011, rkey, 24'd500));
+      wait_sent();
+      void'(send_write(DIR_T2I, 8'd5, rkey, 24'd10));
+      void'(send_write(DIR_T2I, 8'd133, rkey, 24'd20));
+      void'(send_write(DIR_T2I, 8'd6, rkey, 24'd30));
+      void'(send_completion(8'd133, 16'h0010));
+      void'(send_completion(8'd5, 16'h0010));
+      void'(send_completion(8'd6, 16'h0011));
+      expect_bytes[key_of(8'd5, 16'h0010)] = 10;
+      expect_bytes[key_of(8'd133, 16'h0010)] = 20;
+      expect_bytes[key_of(8'd6, 16'h0011)] = 30;
+      drain();
+
+      progress("collisions: a second command with a live R_Key");
+      rkey = 32'h5555_2000;
+      void'(send_command(8'd21, 16'h0030, rkey, 24'd500));
+      void'(send_command(8'd21, 16'h0031, rkey, 24'd500));
+      wait_sent();
+      void'(send_write(DIR_T2I, 8'd21, rkey, 24'd40));
+      void'(send_completion(8'd21, 16'h0031));
+      void'(send_completion(8'd21, 16'h0030));
+      expect_bytes[key_of(8'd21, 16'h0030)] = 40;
+      expect_status[key_of(8'd21, 16'h0031)] = 8'h04;
+      drain();
+
+      for (int way = 0; way < 4; way++) begin
+        bit [7:0] qp;
+        bit [31:0] key;
+        longint base;
+        progress($sformatf("collisions: a repeated R_Key right behind its insert in way %0d", way));
+        qp = 8'(24 + way);
+        for (int i = 0; i < way; i++)
+          void'(send_command(qp, 16'h0600 + 16'(i), rkey_in_set(32'h7100_0000 + 32'(way * 8 + i) * 32'h400, qp, 7'(40 + way)), 24'd100));
+        wait_sent();
+        tick(20);
+        key = rkey_in_set(32'h7200_0000 + 32'(way) * 32'h400, qp, 7'(40 + way));
+        base = cycle + 4;
+        void'(send_command(qp, 16'h0610, key, 24'd100, base));
+        void'(send_command(qp, 16'h0611, key, 24'd100, base + 1));
+        void'(send(DIR_I2T, make(OP_READ_ONLY, qp, 24'(random_word()), 16'd0, key, 24'd100), -1, base + 2));
+        void'(send_write(DIR_T2I, qp, key, 24'd55, base + 1));
+        expect_bytes[key_of(qp, 16'h0610)] = 55;
+        expect_status[key_of(qp, 16'h0610)] = 8'h02;
+        expect_status[key_of(qp, 16'h0611)] = 8'h04;
+        wait_sent();
+        for (int i = 0; i < way; i++) void'(send_completion(qp, 16'h0600 + 16'(i)));
+        void'(send_completion(qp, 16'h0611));
+        void'(send_completion(qp, 16'h0610));
+        drain();
+      end
+
+      progress("collisions: a command reusing an open command ID");
+      void'(send_command(8'd22, 16'h0040, 32'h6000_0001, 24'd100));
+      wait_sent();
+      void'(send_write(DIR_T2I, 8'd22, 32'h6000_0001, 24'd50));
+      wait_sent();
+      serial = send_command(8'd22, 16'h0040, 32'h6000_0002, 24'd200);
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd22, 32'h6000_0001, 24'd60));
+      void'(send_write(DIR_T2I, 8'd22, 32'h6000_0002, 24'd70));
+      void'(send_completion(8'd22, 16'h0040));
+      void'(send_completion(8'd22, 16'h0040));
+      expect_bytes[key_of(8'd22, 16'h0040)] = 70;
+      expect_status[key_of(8'd22, 16'h0040)] = 8'h02;
+      drain();
+      void'(send_command(8'd22, 16'h0041, 32'h6000_0003, 24'd100));
+      wait_sent();
+      serial = send_command(8'd22, 16'h0041, 32'h6000_0003, 24'd100);
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd22, 32'h6000_0003, 24'd80));
+      void'(send_completion(8'd22, 16'h0041));
+      expect_status[key_of(8'd22, 16'h0041)] = 8'h04;
+      drain();
+
+      progress("collisions: unmatched transfers");
+      void'(send_write(DIR_T2I, 8'd23, 32'hDEAD_0001, 24'd10));
+      void'(send(DIR_I2T, make(OP_READ_ONLY, 8'd23, 24'(random_word()), 16'd0, 32'hDEAD_0002, 24'd10)));
+      void'(send(DIR_T2I, make(OP_READ_REQUEST, 8'd23, take_psn(DIR_T2I, 8'd23), 16'd0, 32'hDEAD_0003, 24'd10)));
+      void'(send_completion(8'd23, 16'h7777));
+      wait_sent();
+      void'(send_command(8'd23, 16'h0050, 32'h6000_0010, 24'd100));
+      wait_sent();
+      void'(send_completion(8'd23, 16'h0050));
+      wait_sent();
+      void'(send_completion(8'd23, 16'h0050));
+      void'(send_write(DIR_T2I, 8'd23, 32'h6000_0010, 24'd10));
+      drain();
+      check_counters("after the unmatched transfers");
+
+      progress("collisions: an exchange set up to full and one past it");
+      for (int i = 0; i < 6; i++) begin
+        cids[i] = {2'b00, 7'(i + 1), 7'(70) ^ 7'(30)};
+        rkeys[i] = rkey_in_set(32'h3000_0000 + 32'(i) * 32'h0000_1100, 8'd30, 7'(80 + i));
+      end
+      for (int i = 0; i < 5; i++) void'(send_command(8'd30, cids[i], rkeys[i], 24'd100));
+      wait_sent();
+      void'(send_write(DIR_T2I, 8'd30, rkeys[4], 24'd10));
+      void'(send_write(DIR_T2I, 8'd30, rkeys[2], 24'd20));
+      expect_bytes[key_of(8'd30, cids[2])] = 20;
+      wait_sent();
+      progress("collisions: a command one clock behind the completion that frees its way");
+      base = cycle + 4;
+      serials[0] = send_completion(8'd30, cids[1], base);
+      serials[1] = send_command(8'd30, cids[5], rkeys[5], 24'd100, base + 1);
+      wait_sent();
+      check(accept_cycle[serials[0]] == base && accept_cycle[serials[1]] == base + 1, "stimulus: completion and command not at the planned clocks");
+      drain();
+      for (int i = 0; i < 4; i++) void'(send_command(8'd31, 16'h0200 + 16'(i), rkey_in_set(32'h3100_0000 + 32'(i) * 32'h0000_0400, 8'd31, 7'(84)), 24'd100));
+      wait_sent();
+      void'(send_write(DIR_T2I, 8'd31, rkey_in_set(32'h3100_0C00, 8'd31, 7'(84)), 24'd33));
+      expect_bytes[key_of(8'd31, 16'h0203)] = 33;
+      wait_sent();
+      for (int i = 3; i >= 0; i--) void'(send_completion(8'd31, 16'h0200 + 16'(i)));
+      void'(send_completion(8'd30, cids[0]));
+      void'(send_completion(8'd30, cids[5]));
+      void'(send_completion(8'd30, cids[3]));
+      void'(send_completion(8'd30, cids[2]));
+      void'(send_completion(8'd30, cids[4]));
+      drain();
+      check_counters("after the exchange set collisions");
+
+      set_storm();
+
+      map_free_timing(3, 1'b0);
+      map_free_timing(4, 1'b1);
+
+      progress("collisions: the whole exchange table");
+      for (int s = 0; s < 128; s++) begin
+        for (int q = 0; q < 4; q++) begin
+          bit [7:0] qp;
+          qp = 8'(40 + q);
+          void'(send_command(qp, {9'h001, 7'(s) ^ qp[6:0]}, rkey_in_set(32'h4000_0000 + 32'(s * 4 + q) * 32'h0000_0101, qp, 7'(s)), 24'd64));
+        end
+      end
+      wait_sent();
+      progress("collisions: one more command for every set");
+      for (int s = 0; s < 128; s++) void'(send_command(8'd44, {9'h001, 7'(s) ^ 7'd44}, 32'h4100_0000 + 32'(s), 24'd0));
+      drain();
+      check(model.open_exchanges() == 512, $sformatf("model holds %0d exchanges, 512 expected", model.open_exchanges()));
+      check_counters("with the table full");
+      for (int i = 0; i < 512; i++) begin
+        int s;
+        int q;
+        bit [7:0] qp;
+        s = (i * 37) % 128;
+        q = (i / 128 + i) % 4;
+        qp = 8'(40 + q);
+        if (i % 5 == 0) void'(send_write(DIR_T2I, qp, rkey_in_set(32'h4000_0000 + 32'(s * 4 + q) * 32'h0000_0101, qp, 7'(s)), 24'd9));
+        void'(send_completion(qp, {9'h001, 7'(s) ^ qp[6:0]}));
+      end
+      drain();
+      check(model.open_exchanges() == 0, "model still holds exchanges");
+      check_counters("after emptying the table");
+    endtask
+
+    // Crowd one exchange set from both streams in every clock
+    task set_storm();
+      bit [7:0] key_qp[8];
+      bit [15:0] key_cid[8];
+      bit [7:0] recent_qp[$];
+      bit [31:0] recent_rkey[$];
+      bit [31:0] rkey;
+      int key;
+      int map_round;
+      progress("collisions: one exchange set crowded from both streams in every clock");
+      for (int k = 0; k < 8; k++) begin
+        key_qp[k] = (k % 3 == 0) ? 8'd70 : ((k % 3 == 1) ? 8'd198 : 8'd71);
+        key_cid[k] = {1'b0, 8'(k + 1), 7'd77 ^ key_qp[k][6:0]};
+      end
+      map_round = 0;
+      for (int i = 0; i < 300; i++) begin
+        key = random_below(8);
+        if (chance(70)) begin
+          rkey = rkey_in_set({4'h5, 28'(random_word())}, key_qp[key], 7'(64 + map_round % 64));
+          map_round++;
+          void'(send_command(key_qp[key], key_cid[key], rkey, 24'(random_range(0, 999))));
+          recent_qp.push_back(key_qp[key]);
+          recent_rkey.push_back(rkey);
+          if (recent_qp.size() > 6) begin
+            void'(recent_qp.pop_front());
+            void'(recent_rkey.pop_front());
+          end
+        end else begin
+          int pick;
+          pick = random_below(recent_qp.size() + 1);
+          if (pick < recent_qp.size())
+            void'(send(DIR_I2T, make(OP_READ_MIDDLE, recent_qp[pick], 24'(random_word()), 16'd0, recent_rkey[pick], 24'(random_range(1, 999)))));
+          else
+            void'(send_ack(DIR_I2T, key_qp[key]));
+        end
+        key = random_below(8);
+        case (random_below(4))
+          0: void'(send_completion(key_qp[key], key_cid[key]));
+          1: void'(send_completion(key_qp[key], key_cid[key] | 16'h8000));
+          2: begin
+            int pick;
+            pick = random_below(recent_qp.size() + 1);
+            if (pick < recent_qp.size()) void'(send_write(DIR_T2I, recent_qp[pick], recent_rkey[pick], 24'(random_range(1, 999))));
+            else void'(send_ack(DIR_T2I, key_qp[key]));
+          end
+          default: void'(send_ack(DIR_T2I, key_qp[key]));
+        endcase
+      end
+      wait_sent();
+      for (int k = 0; k < 8; k++) void'(send_completion(key_qp[k], key_cid[k]));
+      drain();
+      check_counters("after the crowded set");
+    endtask
+
+    // Free a map way with a completion and send a command to the full set `distance` clocks behind
+    task map_free_timing(int distance, bit free_expected);
+      bit [7:0] qp;
+      bit [15:0] base_cid;
+      bit [31:0] keys[5];
+      int serials[2];
+      longint base;
+      progress($sformatf("collisions: a command %0d clocks behind the completion that frees a map way", distance));
+      qp = 8'(60 + distance);
+      base_cid = 16'h0300 + 16'(distance * 16);
+      for (int i = 0; i < 5; i++) keys[i] = rkey_in_set(32'h7000_0000 + 32'(distance * 16 + i) * 32'h0000_0280, qp, 7'd99);
+      for (int i = 0; i < 4; i++) void'(send_command(qp, base_cid + 16'(i), keys[i], 24'd100));
+      drain();
+      set_control(3'd4, 2'd0);
+      model.exact_free_timing = 1'b1;
+      base = cycle + 4;
+      serials[0] = send_completion(qp, base_cid + 16'd3, base);
+      serials[1] = send_command(qp, base_cid + 16'd4, keys[4], 24'd100, base + distance);
+      wait_sent();
+      check(accept_cycle[serials[0]] == base && accept_cycle[serials[1]] == base + distance,
+            "stimulus: completion and command not at the planned clocks");
+      drain();
+      model.exact_free_timing = 1'b0;
+      set_control(3'd4, 2'd2);
+      void'(send_write(DIR_T2I, qp, keys[4], 24'd44));
+      expect_status[key_of(qp, base_cid + 16'd4)] = free_expected ? 8'h02 : 8'h04;
+      expect_bytes[key_of(qp, base_cid + 16'd4)] = free_expected ? 44 : 0;
+      for (int i = 0; i < 3; i++) void'(send_completion(qp, base_cid + 16'(i)));
+      void'(send_completion(qp, base_cid + 16'd4));
+      drain();
+    endtask
+
+    // Move the newest timestamp with an acknowledgement
+    task jump_newest(bit [47:0] ts);
+      int serial;
+      serial = send_at_ts(DIR_I2T, make(OP_ACK, 8'd2, 24'(random_word()), 16'd0, 32'd0, 24'd0), ts);
+      wait_accepted(serial);
+      tick(1);
+      check(model.newest_ts == ts, "model did not take the newest timestamp");
+    endtask
+
+    task read_ager_wait(output bit [31:0] value, output longint at);
+      read_register(REG_COUNTERS + 12'(4 * COUNT_AGER_WAIT), value);
+      at = cycle;
+    endtask
+
+    task test_ageing();
+      bit [31:0] limit;
+      bit [47:0] start;
+      bit [31:0] wait_before;
+      bit [31:0] wait_after;
+      longint before_cycle;
+      longint after_cycle;
+      int expected;
+      int serial;
+
+      limit = 32'd60000;
+      progress("ageing: idle clocks give the ager its slots");
+      set_age_limit(limit);
+      read_ager_wait(wait_before, before_cycle);
+      tick(300);
+      read_ager_wait(wait_after, after_cycle);
+      check(wait_after == wait_before, $sformatf("AGER_WAIT rose by %0d in %0d idle clocks", wait_after - wait_before, after_cycle - before_cycle));
+
+      progress("ageing: stale exchanges, four of them in one set");
+      for (int i = 0; i < 4; i++)
+        void'(send_command(8'd9, {2'b00, 7'(i + 1), 7'd33 ^ 7'd9}, rkey_in_set(32'h8000_0000 + 32'(i), 8'd9, 7'(60 + i)), 24'd1000));
+      for (int i = 0; i < 6; i++)
+        void'(send_command(8'd9, 16'h0400 + 16'(i), rkey_in_set(32'h8100_0000 + 32'(i), 8'd9, 7'(70 + i)), 24'd1000));
+      wait_sent();
+      void'(send_write(DIR_T2I, 8'd9, rkey_in_set(32'h8000_0002, 8'd9, 7'(62)), 24'd300));
+      void'(send_write(DIR_T2I, 8'd9, rkey_in_set(32'h8100_0001, 8'd9, 7'(71)), 24'd301));
+      void'(send_completion(8'd9, 16'h0400));
+      void'(send_completion(8'd9, 16'h0405));
+      drain();
+      start = ts_floor + 48'd100;
+      void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd10, take_psn(DIR_I2T, 8'd10), 16'h0070, 32'h9000_0070, 24'd10), start));
+      void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd10, take_psn(DIR_I2T, 8'd10), 16'h0071, 32'h9000_0071, 24'd10), start + 48'd1));
+      drain();
+
+      progress("ageing: the newest timestamp passes the limit");
+      jump_newest(start + 48'd1 + 48'(limit));
+      expected = model.age_all(cycle);
+      check(expected == 9, $sformatf("model retires %0d exchanges, 9 expected", expected));
+      tick(800);
+      drain();
+      check(model.open_exchanges() == 1, "the exchange at exactly the limit must stay open");
+      void'(send_completion(8'd10, 16'h0071));
+      void'(send_completion(8'd10, 16'h0070));
+      void'(send_completion(8'd9, 16'h0402));
+      void'(send_write(DIR_T2I, 8'd9, rkey_in_set(32'h8000_0001, 8'd9, 7'(61)), 24'd5));
+      drain();
+      check_counters("after ageing");
+
+      progress("ageing: records held back for 400 clocks");
+      for (int i = 0; i < 30; i++) void'(send_command(8'd11, 16'h0500 + 16'(i), rkey_in_set(random_word(), 8'd11, 7'(i)), 24'd64));
+      drain();
+      gated[DIR_T2I] = 1'b0;
+      tready_hold_low = 1'b1;
+      for (int i = 0; i < 30; i++) void'(send_completion(8'd11, 16'h0500 + 16'(i)));
+      tick(400);
+      check(!ready_now(DIR_T2I), "t2i still open with the record FIFO full");
+      check(seen_completions.size() == 0, "a record was taken while rec_tready was low");
+      tready_hold_low = 1'b0;
+      drain();
+      gated[DIR_T2I] = 1'b1;
+
+      progress("ageing: a completion waiting for a credit holds a younger command on its key");
+      void'(send_command(8'd12, 16'h0090, 32'h9100_0090, 24'd64));
+      for (int i = 0; i < FIFO_RECORDS; i++) void'(send_command(8'd12, 16'h00A0 + 16'(i), rkey_in_set(random_word(), 8'd12, 7'(20 + i)), 24'd64));
+      drain();
+      tready_hold_low = 1'b1;
+      for (int i = 0; i < FIFO_RECORDS; i++) void'(send_completion(8'd12, 16'h00A0 + 16'(i)));
+      wait_sent();
+      tick(30);
+      gated[DIR_T2I] = 1'b0;
+      serial = send_completion(8'd12, 16'h0090);
+      wait_accepted(serial);
+      tick(5);
+      gated[DIR_T2I] = 1'b1;
+      serial = send_command(8'd12, 16'h0090, 32'h9100_0091, 24'd64);
+      wait_accepted(serial);
+      tick(50);
+      check(seen_completions.size() == 0, "a record was taken while rec_tready was low");
+      tready_hold_low = 1'b0;
+      drain();
+      void'(send_write(DIR_T2I, 8'd12, 32'h9100_0091, 24'd12));
+      void'(send_completion(8'd12, 16'h0090));
+      expect_bytes[key_of(8'd12, 16'h0090)] = 12;
+      drain();
+      check_counters("after the held completion");
+
+      progress("ageing: the ager waits for a record credit");
+      for (int i = 0; i < 3; i++) void'(send_command(8'd13, 16'h00C0 + 16'(i), rkey_in_set(random_word(), 8'd13, 7'(40 + i)), 24'd64));
+      for (int i = 0; i < FIFO_RECORDS; i++) void'(send_command(8'd14, 16'h00D0 + 16'(i), rkey_in_set(random_word(), 8'd14, 7'(50 + i)), 24'd64));
+      drain();
+      tready_hold_low = 1'b1;
+      for (int i = 0; i < FIFO_RECORDS; i++) void'(send_completion(8'd14, 16'h00D0 + 16'(i)));
+      wait_sent();
+      tick(30);
+      jump_newest(ts_floor + 48'd10 + 48'(limit));
+      expected = model.age_all(cycle);
+      check(expected == 3, $sformatf("model retires %0d exchanges, 3 expected", expected));
+      read_ager_wait(wait_before, before_cycle);
+      tick(200);
+      read_ager_wait(wait_after, after_cycle);
+      check(wait_after - wait_before + 16 >= 32'(after_cycle - before_cycle),
+            $sformatf("AGER_WAIT rose by %0d in %0d clocks without a record credit", wait_after - wait_before, after_cycle - before_cycle));
+      check(seen_aged.size() == 0 && aged_checked == 9, "aged record while no credit was free");
+      tready_hold_low = 1'b0;
+      tick(700);
+      drain();
+
+      progress("ageing: an AGE_LIMIT of 0 stops the ager");
+      set_age_limit(32'd0);
+      for (int i = 0; i < 2; i++) void'(send_command(8'd15, 16'h00E0 + 16'(i), rkey_in_set(random_word(), 8'd15, 7'(90 + i)), 24'd64));
+      drain();
+      jump_newest(ts_floor + 48'd10 + 48'(limit) * 48'd4);
+      tick(700);
+      check(aged_checked == 12 && seen_aged.size() == 0, "the ager retired an exchange with AGE_LIMIT at 0");
+      set_age_limit(limit);
+      expected = model.age_all(cycle);
+      check(expected == 2, $sformatf("model retires %0d exchanges, 2 expected", expected));
+      tick(700);
+      drain();
+      check_counters("at the end of ageing");
+    endtask
+
+    // Run random traffic with every kind of noise that the model follows
+    task test_random();
+      progress("random: NVMe traffic with duplicates, resyncs, reordering, stray data and backpressure");
+      engine_defaults();
+      engine_qps.push_back(8'd1);
+      engine_qps.push_back(8'd2);
+      engine_qps.push_back(8'd129);
+      engine_qps.push_back(8'd200);
+      engine_qps.push_back(8'd77);
+      engine_hot_exchange.push_back(3);
+      engine_hot_map.push_back(3);
+      engine_hot_map.push_back(4);
+      engine_hot_percent = 30;
+      engine_max_jobs = 48;
+      engine_job_percent = 60;
+      engine_noise = 12;
+      engine_replace = 5;
+      engine_duplicate = 10;
+      idle_percent[DIR_I2T] = 15;
+      idle_percent[DIR_T2I] = 15;
+      tready_percent = 75;
+      engine_on = 1'b1;
+      for (int part = 0; part < 3; part++) begin
+        tick(1500);
+        progress($sformatf("%0d records compared so far", records_checked));
+      end
+      tready_hold_low = 1'b1;
+      tick(150);
+      tready_hold_low = 1'b0;
+      tick(1500);
+      engine_stop();
+      tready_percent = 100;
+      idle_percent[DIR_I2T] = 0;
+      idle_percent[DIR_T2I] = 0;
+      check(records_checked > 200, $sformatf("only %0d records in the random run", records_checked));
+      check_counters("after random traffic");
+    endtask
+
+    // Drive inputs at random with no reset, then both resets at their minimum lengths
+    task random_start();
+      progress("resets: inputs at random before any reset");
+      gated[DIR_I2T] = 1'b0;
+      gated[DIR_T2I] = 1'b0;
+      for (int i = 0; i < 24; i++) begin
+        void'(send(DIR_I2T, descriptor_t'({random_word(), random_word(), random_word(), random_word(), random_word(), random_word()})));
+        void'(send(DIR_T2I, descriptor_t'({random_word(), random_word(), random_word(), random_word(), random_word(), random_word()})));
+      end
+      tready_percent = 50;
+      for (int i = 0; i < 40; i++) begin
+        s_axil_awvalid = random_word() % 2;
+        s_axil_awaddr = 12'(random_word());
+        s_axil_wvalid = random_word() % 2;
+        s_axil_wdata = random_word();
+        s_axil_wstrb = 4'(random_word());
+        s_axil_bready = random_word() % 2;
+        s_axil_arvalid = random_word() % 2;
+        s_axil_araddr = 12'(random_word());
+        s_axil_rready = random_word() % 2;
+        tick();
+      end
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_rready = 1'b0;
+      pending[DIR_I2T].delete();
+      pending[DIR_T2I].delete();
+      presenting[DIR_I2T] = 1'b0;
+      presenting[DIR_T2I] = 1'b0;
+      tready_percent = 100;
+
+      progress("resets: both resets together at their minimum lengths");
+      enable_at_reset = 1'b1;
+      schedule_core_reset(cycle + 1, CORE_RESET_MIN);
+      schedule_register_reset(cycle + 1, REG_RESET_MIN);
+      void'(send(DIR_I2T, make(OP_ACK, 8'd1, 24'd0, 16'd0, 32'd0, 24'd0), -1, core_low_until + 1));
+      void'(send(DIR_T2I, make(OP_ACK, 8'd1, 24'd0, 16'd0, 32'd0, 24'd0), -1, core_low_until + 1));
+      while (cycle < reg_low_until - 4) tick();
+      first_register_access();
+      reg_checks_armed = 1'b1;
+      wait_sent();
+      check_reopen("both resets");
+    endtask
+
+    // Read and write from the last clock of a register reset on
+    task first_register_access();
+      bit [31:0] value;
+      int response;
+      fork
+        begin
+          reg_read(REG_ID, value, response);
+          check(response == RESP_OKAY && value == ID_VALUE, $sformatf("first read after the register reset: 0x%08h, response %0d", value, response));
+        end
+        begin
+          reg_write(REG_AGE_LIMIT, 32'd0, 4'hF, 0, response);
+          check(response == RESP_OKAY, $sformatf("first write after the register reset answered %0d", response));
+        end
+      join
+    endtask
+
+    task check_reopen(string what);
+      longint offset;
+      offset = first_accept_after_reset - core_low_until;
+      progress($sformatf("%s: first descriptor accepted %0d clocks after rst_n was first seen high", what, offset));
+      check(first_accept_after_reset > 0 && offset >= SWEEP_CLOCKS + 1 && offset <= SWEEP_CLOCKS + 3,
+            $sformatf("%s: first descriptor after the sweep accepted %0d clocks after rst_n rose", what, offset));
+    endtask
+
+    task resets_traffic(int clocks);
+      engine_on = 1'b1;
+      tick(clocks);
+    endtask
+
+    task test_resets();
+      bit [31:0] value;
+      bit [31:0] written;
+      int response;
+      int serial;
+      bit [23:0] e;
+
+      engine_defaults();
+      engine_qps.push_back(8'd3);
+      engine_qps.push_back(8'd130);
+      engine_qps.push_back(8'd64);
+      engine_max_jobs = 24;
+      strict_order = 1'b0;
+
+      for (int phase = 0; phase < 2; phase++) begin
+        progress($sformatf("resets: core reset alone in mid-traffic, phase %0d of reg_clk", phase));
+        resets_traffic(300);
+        while (cycle[0] != 1'(phase)) tick();
+        core_reset();
+        while (cycle < core_low_until + SWEEP_CLOCKS + 8) tick();
+        check_reopen("core reset");
+      end
+      resets_traffic(200);
+
+      progress("resets: register reset alone in mid-traffic, with a read in flight");
+      fork
+        begin
+          reg_read(REG_COUNTERS + 12'(4 * COUNT_DESC_I2T), value, response);
+          progress($sformatf("read across the register reset answered %0d", response));
+        end
+        begin
+          reg_wait();
+          register_reset();
+        end
+      join
+      tick(4);
+      first_register_access();
+      expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "after the register reset");
+      tick(200);
+
+      progress("resets: both resets on one clock in mid-traffic");
+      schedule_core_reset(cycle + 1, CORE_RESET_MIN);
+      schedule_register_reset(cycle + 1, REG_RESET_MIN);
+      while (cycle < reg_low_until - 4) tick();
+      first_register_access();
+      while (cycle < core_low_until + SWEEP_CLOCKS + 8) tick();
+      check_reopen("both resets");
+      resets_traffic(200);
+
+      progress("resets: core reset, register reset one clock later");
+      while (cycle[0] != 1'b0) tick();
+      schedule_core_reset(cycle + 1, CORE_RESET_MIN);
+      schedule_register_reset(cycle + 2, REG_RESET_MIN);
+      while (cycle < core_low_until + SWEEP_CLOCKS + 8) tick();
+      check_reopen("core then register reset");
+      resets_traffic(200);
+
+      progress("resets: register reset, core reset three clocks later");
+      schedule_register_reset(cycle + 1, REG_RESET_MIN);
+      tick(3);
+      schedule_core_reset(cycle + 1, CORE_RESET_MIN);
+      while (cycle < core_low_until + SWEEP_CLOCKS + 8) tick();
+      check_reopen("register then core reset");
+      resets_traffic(200);
+      engine_stop();
+      check_counters("after resets in mid-traffic");
+
+      progress("resets: a core reset in each clock of a register write");
+      for (int offset = 0; offset < 8; offset++) begin
+        written = {13'd0, 3'(offset % 5), 6'd0, 2'(offset % 4), 7'd0, 1'b1};
+        fork
+          reg_write(REG_CTRL, written, 4'hF, offset % 3, response);
+          begin
+            tick(offset);
+            core_reset();
+          end
+        join
+        check(response == RESP_OKAY, $sformatf("write with a core reset at clock %0d answered %0d", offset, response));
+        expect_register(REG_CTRL, written, CTRL_FIELDS, "during the sweep");
+        fork
+          begin
+            reg_read(REG_ID, value, response);
+            check(response == RESP_OKAY && value == ID_VALUE, "read of ID during the sweep");
+          end
+          begin
+            tick(offset);
+            core_reset();
+          end
+        join
+        while (cycle < core_low_until + SWEEP_CLOCKS + 8) tick();
+      end
+      set_control(3'd4, 2'd2);
+
+      progress("resets: a register reset in each reg_clk cycle of a register write");
+      for (int offset = 0; offset < 5; offset++) begin
+        fork
+          reg_write(REG_AGE_LIMIT, 32'hFFFF_FF00, 4'hF, offset % 3, response);
+          begin
+            repeat (offset) reg_wait();
+            register_reset();
+          end
+        join
+        progress($sformatf("write with a register reset %0d reg_clk cycles in answered %0d", offset, response));
+        tick(4);
+        expect_register(REG_AGE_LIMIT, 32'd0, 32'hFFFF_FFFF, "after a register reset");
+      end
+
+      progress("resets: a register reset alone restores control and keeps the tables");
+      set_rewind(24'd16);
+      set_control(3'd0, 2'd3);
+      set_age_limit(32'hFFFF_FF00);
+      serial = send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd90, 24'h345678, 16'd0, 32'd0, 24'd64));
+      wait_accepted(serial);
+      void'(send_command(8'd91, 16'h0091, 32'h7700_0091, 24'd128));
+      drain();
+      register_reset();
+      tick(4);
+      expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "after the register reset");
+      expect_register(REG_AGE_LIMIT, 32'd0, 32'hFFFF_FFFF, "after the register reset");
+      expect_register(REG_PSN_REWIND, REWIND_RESET, 32'h00FF_FFFF, "after the register reset");
+      check(model.psn_rewind == 24'h001000 && model.pmtu_code == 3'd4 && model.age_limit == 0, "model kept the control values");
+      e = expected_psn(DIR_I2T, 8'd90);
+      check(e == 24'h345679, "model lost the PSN entry");
+      psn_probe(DIR_I2T, 8'd90, e - 24'd100, VERDICT_DUPLICATE);
+      psn_probe(DIR_I2T, 8'd90, e, VERDICT_ACCEPT, OP_READ_REQUEST, 24'd8192);
+      psn_probe(DIR_I2T, 8'd90, e + 24'd2, VERDICT_ACCEPT);
+      void'(send_write(DIR_T2I, 8'd91, 32'h7700_0091, 24'd128));
+      void'(send_completion(8'd91, 16'h0091));
+      expect_bytes[key_of(8'd91, 16'h0091)] = 128;
+      drain();
+      check_counters("after the register reset alone");
+    endtask
+
+    // Start a memory test and wait for the inputs to close
+    task bist_start();
+      int waited;
+      write_register(REG_BIST_CTRL, 32'd1);
+      bist_start_cycle = (last_w_cycle > last_aw_cycle) ? last_w_cycle : last_aw_cycle;
+      waited = 0;
+      while ((ready_now(DIR_I2T) || ready_now(DIR_T2I)) && waited < 60) begin
+        tick();
+        waited++;
+      end
+      check(waited < 60, "inputs did not close for the memory test");
+    endtask
+
+    // Wait for mbist_done to rise after the last start, with the inputs closed meanwhile
+    task bist_wait_done(int limit = 4000);
+      int waited;
+      waited = 0;
+      reopen_cycle = -1;
+      while (done_rise_cycle <= bist_start_cycle && waited < limit) begin
+        tick();
+        waited++;
+        if (reopen_cycle < 0 && (ready_now(DIR_I2T) || ready_now(DIR_T2I))) reopen_cycle = cycle;
+      end
+      if (waited >= limit) fail("memory test did not finish");
+      check(reopen_cycle < 0 || reopen_cycle >= done_rise_cycle - 12, $sformatf("inputs reopened %0d clocks before done", done_rise_cycle - reopen_cycle));
+    endtask
+
+    task bist_expect(bit [15:0] fail_mask, output bit [31:0] length);
+      bit [31:0] value;
+      longint measured;
+      measured = done_rise_cycle - bist_start_cycle;
+      expect_register(REG_BIST_STATUS, {29'd0, fail_mask != 0, 2'b01}, 32'h7, "after the memory test");
+      expect_register(REG_BIST_FAIL, {16'd0, fail_mask}, 32'hFFFF, "after the memory test");
+      read_register(REG_BIST_CYCLES, length);
+      progress($sformatf("memory test took %0d clocks, mbist_done rose %0d clocks after the start was written", length, measured));
+      check(length >= BIST_OPERATIONS && length <= BIST_RUN_LIMIT && length < BIST_MACRO_LIMIT,
+            $sformatf("BIST_CYCLES %0d, expected %0d to %0d", length, BIST_OPERATIONS, BIST_RUN_LIMIT));
+      check(measured >= longint'(length) && measured <= longint'(length) + 12,
+            $sformatf("BIST_CYCLES %0d against %0d clocks seen at the pins", length, measured));
+      check(mbist_done === 1'b1 && mbist_fail === (fail_mask != 0), $sformatf("pins done %b fail %b", mbist_done, mbist_fail));
+    endtask
+
+    task expect_bist_clear(string what);
+      expect_register(REG_BIST_STATUS, 32'd0, 32'h7, what);
+      expect_register(REG_BIST_FAIL, 32'd0, 32'hFFFF, what);
+      expect_register(REG_BIST_CYCLES, 32'd0, 32'hFFFF_FFFF, what);
+    endtask
+
+    task test_mbist();
+      bit [31:0] value;
+      bit [31:0] length;
+      bit [31:0] second_length;
+      bit [31:0] idle_length;
+      int serials[2];
+      int serial;
+
+      progress("mbist: status after reset");
+      expect_bist_clear("after reset");
+      check(mbist_done === 1'b0 && mbist_fail === 1'b0, "BIST pins high after reset");
+
+      progress("mbist: a run with traffic ahead of it");
+      next_psn[DIR_I2T][9] = 24'h123400;
+      for (int i = 0; i < 3; i++) void'(send_command(8'd9, 16'h0010 + 16'(i), 32'hB000_0000 + 32'(i), 24'd256));
+      drain();
+      serials[0] = send_completion(8'd9, 16'h0010);
+      serials[1] = send_completion(8'd9, 16'h0011);
+      wait_accepted(serials[1]);
+      bist_start();
+      model.clear_tables();
+      gated[DIR_I2T] = 1'b0;
+      gated[DIR_T2I] = 1'b0;
+      serials[0] = send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd9, 24'h800000, 16'd0, 32'd0, 24'd64));
+      serials[1] = send_completion(8'd9, 16'h0012);
+      tick(200);
+      expect_register(REG_BIST_STATUS, 32'h2, 32'h7, "while running");
+      expect_register(REG_STATUS, 32'h1, 32'h1, "while running");
+      progress("mbist: a second start while running is ignored");
+      write_register(REG_BIST_CTRL, 32'd1);
+      bist_wait_done();
+      bist_expect(16'h0000, length);
+      $display("FIGURE mbist_cycles %0d", length);
+      wait_accepted(serials[0]);
+      wait_accepted(serials[1]);
+      check(accept_cycle[serials[0]] >= done_rise_cycle - 12, "descriptor accepted during the memory test");
+      gated[DIR_I2T] = 1'b1;
+      gated[DIR_T2I] = 1'b1;
+      drain();
+      check(model.counter[COUNT_PSN_RESYNC] == 0 && model.counter[COUNT_UNMATCHED_COMPLETION] == 1, "model kept tables across the memory test");
+      check_counters("after the memory test");
+      expect_register(REG_STATUS, 32'h0, 32'h1, "after the memory test");
+
+      progress("mbist: a register reset alone after a run keeps its results");
+      register_reset();
+      tick(16);
+      check(mbist_done === 1'b1 && mbist_fail === 1'b0, "mbist_done did not return after the register reset");
+      bist_expect_kept(length);
+      expect_no_run(300);
+
+      progress("mbist: a core reset alone after a run clears its results");
+      core_reset();
+      tick(8);
+      expect_bist_clear("during the sweep");
+      expect_register(REG_STATUS, 32'h1, 32'h1, "during the sweep");
+      wait_open();
+      expect_no_run(300);
+      check(mbist_done === 1'b0 && mbist_fail === 1'b0, "BIST pins high after a core reset");
+
+      progress("mbist: starts during a core reset and during the sweep are ignored");
+      schedule_core_reset(cycle + 1, 16);
+      write_register(REG_BIST_CTRL, 32'd1);
+      while (cycle < core_low_until + 8) tick();
+      write_register(REG_BIST_CTRL, 32'd1);
+      tick(100);
+      write_register(REG_BIST_CTRL, 32'd1);
+      wait_open();
+      expect_no_run(400);
+      expect_bist_clear("after starts in reset and sweep");
+
+      for (int offset = 0; offset < 6; offset++) begin
+        progress($sformatf("mbist: core reset %0d clocks after a start is written", offset));
+        fork
+          write_register(REG_BIST_CTRL, 32'd1);
+          begin
+            reg_wait();
+            tick(offset);
+            core_reset();
+          end
+        join
+        wait_open(3200);
+        expect_no_run(200);
+        expect_bist_clear("after a start cut by a core reset");
+      end
+
+      progress("mbist: a register reset during a run leaves it running");
+      bist_start();
+      tick(400);
+      register_reset();
+      tick(8);
+      expect_register(REG_BIST_STATUS, 32'h2, 32'h7, "after a register reset while running");
+      bist_wait_done();
+      bist_expect(16'h0000, idle_length);
+      check(idle_length <= length, $sformatf("a run on an empty pipeline took %0d clocks, one behind traffic %0d", idle_length, length));
+
+      progress("mbist: a core reset during a run aborts it");
+      bist_start();
+      tick(600);
+      core_reset();
+      tick(8);
+      expect_bist_clear("after a core reset while running");
+      wait_open();
+      expect_no_run(300);
+
+      progress("mbist: both resets during a run");
+      bist_start();
+      tick(300);
+      schedule_core_reset(cycle + 1, CORE_RESET_MIN);
+      schedule_register_reset(cycle + 1, REG_RESET_MIN);
+      while (cycle < core_low_until + 8) tick();
+      expect_bist_clear("after both resets while running");
+      wait_open();
+      expect_no_run(300);
+
+      progress("mbist: a last run passes and traffic follows");
+      bist_start();
+      bist_wait_done();
+      bist_expect(16'h0000, second_length);
+      check(second_length == idle_length, $sformatf("run lengths %0d and %0d differ on an empty pipeline", idle_length, second_length));
+      void'(send_command(8'd9, 16'h0020, 32'hB000_0020, 24'd256));
+      void'(send_write(DIR_T2I, 8'd9, 32'hB000_0020, 24'd256));
+      void'(send_completion(8'd9, 16'h0020));
+      expect_bytes[key_of(8'd9, 16'h0020)] = 256;
+      drain();
+    endtask
+
+    task bist_expect_kept(bit [31:0] length);
+      expect_register(REG_BIST_STATUS, 32'h1, 32'h7, "after a register reset");
+      expect_register(REG_BIST_FAIL, 32'd0, 32'hFFFF, "after a register reset");
+      expect_register(REG_BIST_CYCLES, length, 32'hFFFF_FFFF, "after a register reset");
+    endtask
+
+    function bit [15:0] fault_mask(string name);
+      for (int n = 0; n < 8; n++) if (name == $sformatf("u_exch_mem%0d", n)) return 16'(1 << n);
+      for (int n = 0; n < 4; n++) if (name == $sformatf("u_psn_mem%0d", n)) return 16'(1 << (8 + n));
+      for (int n = 0; n < 4; n++) if (name == $sformatf("u_rkey_mem%0d", n)) return 16'(1 << (12 + n));
+      return 16'd0;
+    endfunction
+
+    task test_mbist_fault();
+      string name;
+      bit [15:0] mask;
+      bit [31:0] length;
+      name = "";
+      void'($value$plusargs("fault_macro=%s", name));
+      mask = fault_mask(name);
+      check(mask != 16'd0, $sformatf("no known macro in +fault_macro=%s", name));
+      model_enabled = 1'b0;
+      progress($sformatf("mbist_fault: stuck bit in %s, BIST_FAIL 0x%04h expected", name, mask));
+      bist_start();
+      bist_wait_done();
+      bist_expect(mask, length);
+      $display("FIGURE mbist_cycles %0d", length);
+      progress("mbist_fault: a new start clears the results and finds the fault again");
+      bist_start();
+      tick(100);
+      expect_register(REG_BIST_STATUS, 32'h2, 32'h3, "while running again");
+      bist_wait_done();
+      bist_expect(mask, length);
+      progress("mbist_fault: a core reset clears the results");
+      core_reset();
+      tick(8);
+      expect_bist_clear("after a core reset");
+      wait_open();
+      check(mbist_done === 1'b0 && mbist_fail === 1'b0, "BIST pins high after a core reset");
+    endtask
+
+    task expect_slave_error_read(bit [11:0] address);
+      bit [31:0] value;
+      int response;
+      reg_read(address, value, response);
+      check(response == RESP_SLVERR && value == 32'd0, $sformatf("read of 0x%03h: data 0x%08h response %0d, expected 0 and SLVERR", address, value, response));
+    endtask
+
+    task expect_slave_error_write(bit [11:0] address, bit [31:0] data);
+      int response;
+      reg_write(address, data, 4'hF, random_below(3), response);
+      check(response == RESP_SLVERR, $sformatf("write to 0x%03h answered %0d, expected SLVERR", address, response));
+    endtask
+
+    // Leave a read and a write response untaken and offer a second request of each kind
+    task one_at_a_time();
+      int waited;
+      bit [31:0] first_data;
+      progress("registers: a second read or write waits for the response of the first");
+      reg_wait();
+      s_axil_rready = 1'b0;
+      s_axil_arvalid = 1'b1;
+      s_axil_araddr = REG_ID;
+      waited = 0;
+      do begin
+        reg_wait();
+        waited++;
+      end while (!fire_ar && waited < 20);
+      check(fire_ar, "read address not taken");
+      s_axil_araddr = REG_PSN_REWIND;
+      for (int i = 0; i < 6; i++) begin
+        reg_wait();
+        check(!fire_ar, "second read address taken before the first read data");
+      end
+      check(s_axil_rvalid === 1'b1, "read data not offered");
+      s_axil_rready = 1'b1;
+      reg_wait();
+      check(fire_r && sample_rdata == ID_VALUE, "first read data missing or wrong");
+      waited = 0;
+      while (!fire_ar && waited < 20) begin
+        reg_wait();
+        waited++;
+      end
+      s_axil_arvalid = 1'b0;
+      waited = 0;
+      while (!fire_r && waited < 20) begin
+        reg_wait();
+        waited++;
+      end
+      check(fire_r && (sample_rdata & 32'h00FF_FFFF) == REWIND_RESET, $sformatf("second read gave 0x%08h", sample_rdata));
+      s_axil_rready = 1'b0;
+
+      s_axil_bready = 1'b0;
+      s_axil_awvalid = 1'b1;
+      s_axil_awaddr = REG_AGE_LIMIT;
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata = 32'h0000_1111;
+      s_axil_wstrb = 4'hF;
+      waited = 0;
+      while (!(s_axil_awvalid === 1'b0 && s_axil_wvalid === 1'b0) && waited < 20) begin
+        reg_wait();
+        if (fire_aw) s_axil_awvalid = 1'b0;
+        if (fire_w) s_axil_wvalid = 1'b0;
+        waited++;
+      end
+      check(waited < 20, "write not taken");
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata = 32'h0000_2222;
+      for (int i = 0; i < 6; i++) begin
+        reg_wait();
+        check(!fire_aw && !fire_w, "second write taken before the first write response");
+      end
+      check(s_axil_bvalid === 1'b1, "write response not offered");
+      s_axil_bready = 1'b1;
+      waited = 0;
+      while (!(s_axil_awvalid === 1'b0 && s_axil_wvalid === 1'b0) && waited < 20) begin
+        reg_wait();
+        if (fire_aw) s_axil_awvalid = 1'b0;
+        if (fire_w) s_axil_wvalid = 1'b0;
+        waited++;
+      end
+      repeat (4) reg_wait();
+      s_axil_bready = 1'b0;
+      expect_register(REG_AGE_LIMIT, 32'h0000_2222, 32'hFFFF_FFFF, "after two writes");
+      write_register(REG_AGE_LIMIT, 32'd0);
+    endtask
+
+    task test_registers();
+      bit [31:0] value;
+      bit [31:0] age;
+      int response;
+      int serial;
+      bit [11:0] unmapped[$];
+      bit [11:0] read_only[$];
+      bit [31:0] before_i2t;
+      bit [31:0] before_t2i;
+
+      progress("registers: reset values");
+      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "reset");
+      expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "reset");
+      expect_register(REG_AGE_LIMIT, 32'd0, 32'hFFFF_FFFF, "reset");
+      expect_register(REG_PSN_REWIND, REWIND_RESET, 32'h00FF_FFFF, "reset");
+      expect_register(REG_BIST_STATUS, 32'd0, 32'h7, "reset");
+      expect_register(REG_BIST_FAIL, 32'd0, 32'hFFFF, "reset");
+      expect_register(REG_BIST_CYCLES, 32'd0, 32'hFFFF_FFFF, "reset");
+      expect_register(REG_STATUS, 32'd0, 32'h1, "reset");
+      reg_read(REG_BIST_CTRL, value, response);
+      check(value == 32'd0, $sformatf("BIST_CTRL reads 0x%08h", value));
+      progress($sformatf("BIST_CTRL, write-only, reads 0x%08h with response %0d", value, response));
+      check_counters("after reset");
+
+      progress("registers: write and read back with each order of address and data");
+      for (int order = 0; order < 3; order++) begin
+        for (int i = 0; i < 3; i++) begin
+          age = random_word();
+          reg_write(REG_AGE_LIMIT, age, 4'hF, order, response);
+          check(response == RESP_OKAY, $sformatf("write with order %0d answered %0d", order, response));
+          expect_register(REG_AGE_LIMIT, age, 32'hFFFF_FFFF, "written");
+        end
+      end
+      axi_random_delays = 1'b0;
+      write_register(REG_PSN_REWIND, 32'h00AB_CDEF);
+      expect_register(REG_PSN_REWIND, 32'h00AB_CDEF, 32'h00FF_FFFF, "written");
+      write_register(REG_PSN_REWIND, REWIND_RESET);
+      axi_random_delays = 1'b1;
+
+      progress("registers: byte strobes");
+      write_register(REG_AGE_LIMIT, 32'h1122_3344);
+      write_register(REG_AGE_LIMIT, 32'hAABB_CCDD, 4'b0101);
+      expect_register(REG_AGE_LIMIT, 32'h11BB_33DD, 32'hFFFF_FFFF, "strobe 0101");
+      write_register(REG_AGE_LIMIT, 32'h5566_7788, 4'b1010);
+      expect_register(REG_AGE_LIMIT, 32'h55BB_77DD, 32'hFFFF_FFFF, "strobe 1010");
+      write_register(REG_AGE_LIMIT, 32'h0000_0000, 4'b0000);
+      expect_register(REG_AGE_LIMIT, 32'h55BB_77DD, 32'hFFFF_FFFF, "strobe 0000");
+      write_register(REG_AGE_LIMIT, 32'h9900_0000, 4'b1000);
+      expect_register(REG_AGE_LIMIT, 32'h99BB_77DD, 32'hFFFF_FFFF, "strobe 1000");
+      write_register(REG_CTRL, 32'h0000_0300, 4'b0010);
+      expect_register(REG_CTRL, 32'h0004_0301, CTRL_FIELDS, "strobe 0010");
+      write_register(REG_CTRL, 32'h0001_0000, 4'b0100);
+      expect_register(REG_CTRL, 32'h0001_0301, CTRL_FIELDS, "strobe 0100");
+      write_register(REG_CTRL, 32'hFFFF_FFFF, 4'b0001);
+      expect_register(REG_CTRL, 32'h0001_0301, CTRL_FIELDS, "strobe 0001");
+      write_register(REG_CTRL, CTRL_RESET);
+      write_register(REG_PSN_REWIND, 32'hFF00_0010, 4'b0001);
+      expect_register(REG_PSN_REWIND, 32'h0000_1010, 32'h00FF_FFFF, "strobe 0001");
+      write_register(REG_PSN_REWIND, REWIND_RESET);
+      write_register(REG_AGE_LIMIT, 32'd0);
+
+      progress("registers: each byte strobe alone on every writable register");
+      for (int r = 0; r < 3; r++) begin
+        bit [11:0] address;
+        bit [31:0] fields;
+        bit [31:0] start;
+        address = (r == 0) ? REG_CTRL : ((r == 1) ? REG_AGE_LIMIT : REG_PSN_REWIND);
+        fields = (r == 0) ? CTRL_FIELDS : ((r == 1) ? 32'hFFFF_FFFF : 32'h00FF_FFFF);
+        start = (r == 0) ? 32'h0000_0201 : 32'h0000_0000;
+        for (int b = 0; b < 4; b++) begin
+          write_register(address, start);
+          write_register(address, 32'hFFFF_FFFE, 4'(1 << b));
+          expect_register(address, (start & ~(32'hFF << (8 * b))) | (32'hFFFF_FFFE & (32'hFF << (8 * b))), fields, $sformatf("strobe bit %0d alone", b));
+        end
+      end
+      write_register(REG_CTRL, CTRL_RESET);
+      write_register(REG_AGE_LIMIT, 32'd0);
+      write_register(REG_PSN_REWIND, REWIND_RESET);
+
+      one_at_a_time();
+
+      progress("registers: slave errors on unmapped and unaligned addresses");
+      unmapped = '{12'h024, 12'h028, 12'h030, 12'h03C, 12'h074, 12'h078, 12'h100, 12'h400, 12'h7FC, 12'hFFC,
+                   12'h001, 12'h002, 12'h003, 12'h005, 12'h00E, 12'h041, 12'h06F};
+      foreach (unmapped[i]) expect_slave_error_read(unmapped[i]);
+      foreach (unmapped[i]) expect_slave_error_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "after unaligned writes");
+      expect_register(REG_AGE_LIMIT, 32'd0, 32'hFFFF_FFFF, "after unaligned writes");
+      expect_register(REG_PSN_REWIND, REWIND_RESET, 32'h00FF_FFFF, "after unaligned writes");
+
+      progress("registers: writes to read-only registers");
+      read_only = '{REG_ID, REG_BIST_STATUS, REG_BIST_FAIL, REG_BIST_CYCLES, REG_STATUS};
+      for (int i = 0; i < COUNTERS; i++) read_only.push_back(REG_COUNTERS + 12'(4 * i));
+      foreach (read_only[i]) expect_slave_error_write(read_only[i], 32'h0000_0007);
+      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "after a write");
+      expect_bist_clear("after writes");
+      check_counters("after writes to the counters");
+
+      progress("registers: BIST_CTRL writes that start nothing");
+      write_register(REG_BIST_CTRL, 32'd0);
+      write_register(REG_BIST_CTRL, 32'd1, 4'b0000);
+      write_register(REG_BIST_CTRL, 32'hFFFF_FF00, 4'b1110);
+      expect_no_run(300);
+      expect_bist_clear("after BIST_CTRL writes");
+
+      progress("registers: a read and a write at once");
+      for (int i = 0; i < 4; i++) begin
+        age = random_word();
+        fork
+          write_register(REG_AGE_LIMIT, age);
+          expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "beside a write");
+        join
+        expect_register(REG_AGE_LIMIT, age, 32'hFFFF_FFFF, "written beside a read");
+      end
+      write_register(REG_AGE_LIMIT, 32'd0);
+
+      progress("registers: CTRL.enable closes both inputs");
+      write_register(REG_CTRL, CTRL_RESET & ~32'd1);
+      test_closed_from = last_b_cycle + 4;
+      test_closed_until = NEVER;
+      gated[DIR_I2T] = 1'b0;
+      gated[DIR_T2I] = 1'b0;
+      serial = send_ack(DIR_I2T, 8'd4);
+      void'(send_ack(DIR_T2I, 8'd4));
+      tick(150);
+      check(!accept_cycle.exists(serial), "descriptor accepted with CTRL.enable at 0");
+      write_register(REG_CTRL, CTRL_RESET);
+      test_closed_until = (last_w_cycle > last_aw_cycle) ? last_w_cycle : last_aw_cycle;
+      wait_sent();
+      check(accept_cycle[serial] <= last_b_cycle + 8, $sformatf("inputs opened %0d clocks after enable was written", accept_cycle[serial] - last_b_cycle));
+      gated[DIR_I2T] = 1'b1;
+      gated[DIR_T2I] = 1'b1;
+      test_closed_from = NEVER;
+
+      progress("registers: live counters read with a slow rready");
+      engine_defaults();
+      engine_qps.push_back(8'd4);
+      engine_on = 1'b1;
+      tick(50);
+      axi_read_delay = 6;
+      for (int i = 0; i < 6; i++) begin
+        bit [31:0] count_before;
+        bit [31:0] count_after;
+        count_before = model.counter[COUNT_DESC_I2T + i % 2];
+        read_register(REG_COUNTERS + 12'(4 * (i % 2)), value);
+        count_after = model.counter[COUNT_DESC_I2T + i % 2];
+        check(value >= count_before && value <= count_after, $sformatf("counter read %0d outside %0d to %0d", value, count_before, count_after));
+      end
+      axi_read_delay = 0;
+      engine_stop();
+
+      progress("registers: the counters follow the traffic");
+      before_i2t = model.counter[COUNT_DESC_I2T];
+      before_t2i = model.counter[COUNT_DESC_T2I];
+      for (int i = 0; i < 5; i++) void'(send_ack(DIR_I2T, 8'd4));
+      for (int i = 0; i < 3; i++) void'(send_ack(DIR_T2I, 8'd4));
+      drain();
+      check(model.counter[COUNT_DESC_I2T] == before_i2t + 5 && model.counter[COUNT_DESC_T2I] == before_t2i + 3, "model counted the wrong number of descriptors");
+      check_counters("after traffic");
+      expect_register(REG_STATUS, 32'd0, 32'h1, "idle");
+    endtask
+
+    // Run the selected test between the reset and the final checks
+    task run();
+      progress($sformatf("test %s, seed %0d", test_name, seed));
+      if (test_name == "resets") begin
+        random_start();
+      end else begin
+        while (cycle < reg_low_until + 2) tick();
+        reg_checks_armed = 1'b1;
+        wait_open();
+        progress($sformatf("inputs open %0d clocks after the core reset was released", cycle - core_low_until));
+      end
+
+      case (test_name)
+        "workload":    test_workload();
+        "latency":     test_latency();
+        "nvme":        test_nvme();
+        "psn":         test_psn();
+        "collisions":  test_collisions();
+        "ageing":      test_ageing();
+        "resets":      test_resets();
+        "mbist":       test_mbist();
+        "mbist_fault": test_mbist_fault();
+        "registers":   test_registers();
+        "random":      test_random();
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
