@@ -407,3 +407,39 @@ clocks at 250 MHz. The chain lengths differ by at most 10 flops. Each macro's
 inputs are compacted into observe flops on the chains, and its read data is
 replaced by the write data of the previous clock. ``scan_out`` is low while
 ``test_mode`` is 0.
+
+Limits of the correlation
+-------------------------
+
+The block sees each packet once, at the tap, and cannot see what the hosts
+and targets drop or repeat behind it. The protocol models found the cases
+below, and the block's outcome for each is fixed here.
+
+* The queue pairs' hosts must give their outstanding commands distinct
+  R_Keys, as per-command memory registration does. With one R_Key shared by
+  several outstanding commands on a queue pair, the first command owns the
+  map entry, the later ones open with ``no_map``, and data is credited to
+  the owner.
+* At most 33 PSNs of one direction of a queue pair may be unacknowledged at
+  once, a READ request counting all its PSNs, and a retry must go back no
+  further than ``PSN_REWIND``. Beyond these bounds a packet can be counted
+  twice or resynchronise the entry.
+* A connection's first packet must pass the tap. If it is lost before the
+  tap, the entry learns the next PSN and the retried first packet is dropped
+  as a duplicate.
+* A reconnect whose start PSN lies within ``PSN_REWIND`` behind the old
+  expected PSN is taken for a retry, and its packets are dropped until the
+  window catches up.
+* A completion is checked like any SEND. A completion accepted ahead of a
+  gap in the target's PSNs closes its exchange before the data in the gap is
+  seen, and that data is then unmatched.
+* A command that replaces an open exchange of its own key with the same
+  R_Key finds the old map entry live, opens with ``no_map``, and the old entry
+  is freed. Its data is then unmatched.
+* An open exchange whose host reconnected keeps its map entry until the ager
+  retires it, and data of a new command that reuses the R_Key on that queue
+  pair is credited to the old exchange.
+* An insert into a way that waits in the release queue cancels the free, so
+  a delayed free never clears a newer entry.
+* With ``FORWARD_DEPTH`` 2 the ager also gives up a slot whose third follower
+  may use the exchange table.
