@@ -22,6 +22,7 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 # Bar cells that the flow bars, and flops without a scan twin
 # DFFHQx4 has no SDFH counterpart and DFFASRHQN has an asynchronous reset, so the scan swap could not convert them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFLQ* DHL* DLL*}
+unset_dont_use ICGx2_ASAP7_75t_L
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # Keep every register of the RTL under its own name
@@ -39,7 +40,14 @@ foreach source $sources {
 read_rtl -top xcor {*}$blackbox {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# Gate the clocks of register groups that share an enable
+# The gate's SE pin is tied low here, and the scan swap connects it to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_L
+
+# Synthesize, with the inner stages and register hints that eqcheck reads
+# Neither changes the netlist. The hints cover the register enables that the inferred clock gates take over.
+synthesize -stages $out_dir/hints
+write_hints $out_dir/hints
 report_results
 report_checks -path_count 5 > $out_dir/timing.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
