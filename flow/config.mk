@@ -10,12 +10,13 @@ export BUILD_DIR ?= $(abspath $(FLOW_DIR)/../build/flow)
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/xcor.v
 export SDC_FILE = $(BUILD_DIR)/synth/xcor.sdc
 export FLOW_SDC = $(abspath $(FLOW_DIR)/../constraints/xcor_func.sdc)
+export MBIST_SDC = $(abspath $(FLOW_DIR)/../constraints/xcor_mbist.sdc)
+export SHIFT_SDC = $(abspath $(FLOW_DIR)/../constraints/xcor_shift.sdc)
 
 # Cells: LVT first, so flops, clock buffers, taps and fill are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export GDS_ALLOW_EMPTY = fake.*
 
 # Corners
 export CORNER = WC
@@ -68,6 +69,35 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export SCAN_CHAINS = 16
 
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# The skew bound keeps the port registers within the 30 ps of their clock's mean arrival that sign-off allows on ASAP7.
+export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repairs aim 20 ps beyond the clock, which detailed routing and extraction took back on paths between the two clocks.
+export SETUP_SLACK_MARGIN = 20
+
+# Global route
+# Detailed routing starts only without overflow and with the worst setup slack above GRT_WNS_LIMIT (ps).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export M6_ROUTING_ADJUSTMENT = 0.0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GRT_WNS_LIMIT = -20
+
+# Detailed route
+# A route that has not closed after 30 rounds is stopped and the stage fails.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Fill and final report
+export POST_FILLCELL_TCL = $(FLOW_DIR)/fill.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export SKIP_REPORT_METRICS = 1
+
+# GDS
+# The memory model has no layout, so its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*

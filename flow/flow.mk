@@ -20,14 +20,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# Write a digest of the named files, and touch it only when it changes
+# Settings that only the stages from the clock tree on read
+LATE_SETTINGS := PRE_CTS_TCL CTS_ARGS CLOCK_WIRE_LAYER CLOCK_DELAY_CELL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN \
+	PRE_GLOBAL_ROUTE_TCL M6_ROUTING_ADJUSTMENT POST_GLOBAL_ROUTE_TCL GRT_WNS_LIMIT POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION \
+	POST_FILLCELL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS GDS_ALLOW_EMPTY
+empty :=
+space := $(empty) $(empty)
+settings_pattern = ^export ($(subst $(space),|,$(strip $(1)))) 
+
+# Write a digest of the named files and of the stage's settings, and touch it only when it changes
+# Without a list of settings a stage reads every setting but the late ones.
 define fingerprint
 @mkdir -p $(dir $(1))
-@{ echo '$(2)'; cat $(2); } | md5sum > $(1).new
+@{ echo '$(2)'; cat $(2); echo '$(ORFS)'; \
+	$(if $(3),grep -E '$(call settings_pattern,$(3))' flow/config.mk,grep -v -E '$(call settings_pattern,$(LATE_SETTINGS))' flow/config.mk); \
+	} | md5sum > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
-.PHONY: synth floorplan place early-def check-floorplan FORCE
+.PHONY: synth floorplan place cts route final gds final-def views early-def check-floorplan FORCE
 FORCE:
 
 # Synthesis
@@ -45,11 +56,11 @@ $(FLOW_BUILD)/synth/xcor.v: $(FLOW_BUILD)/synth.md5
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 	echo "source $(abspath constraints/xcor_func.sdc)" > $(@D)/xcor.sdc
 
-# Layout stages: name, stage before, files that the stage reads
-# Each stage runs again when the content of its own files or of an earlier stage's files changes.
+# Layout stages: name, stage before, files that the stage reads, further targets, settings that it reads
+# Each stage runs again when the content of its own files or settings, or of an earlier stage's, changes.
 define stage
 $(FLOW_BUILD)/$(1).md5: $(FLOW_BUILD)/$(2).md5 FORCE
-	$$(call fingerprint,$$@,$(FLOW_BUILD)/$(2).md5 $(3) flow/config.mk flow/flow.mk flow/checks.tcl)
+	$$(call fingerprint,$$@,$(FLOW_BUILD)/$(2).md5 $(3) flow/checks.tcl,$(5))
 
 $(FLOW_BUILD)/$(1).done: $(FLOW_BUILD)/$(1).md5 | $(FLOW_BUILD)/$(2).done
 	@echo "stage $(1)"
@@ -59,7 +70,7 @@ $(FLOW_BUILD)/$(1).done: $(FLOW_BUILD)/$(1).md5 | $(FLOW_BUILD)/$(2).done
 endef
 
 $(FLOW_BUILD)/1_synth.md5: $(FLOW_BUILD)/synth/xcor.v FORCE
-	$(call fingerprint,$@,$(FLOW_BUILD)/synth/xcor.v $(FLOW_BUILD)/synth/xcor.sdc $(CONSTRAINTS) flow/netlist.tcl flow/outline.tcl flow/config.mk flow/flow.mk flow/checks.tcl)
+	$(call fingerprint,$@,$(FLOW_BUILD)/synth/xcor.v $(FLOW_BUILD)/synth/xcor.sdc $(CONSTRAINTS) flow/netlist.tcl flow/outline.tcl flow/checks.tcl)
 
 $(FLOW_BUILD)/1_synth.done: $(FLOW_BUILD)/1_synth.md5 | $(FLOW_BUILD)/synth/xcor.v
 	@echo "stage 1_synth"
@@ -80,9 +91,85 @@ $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/global_place.tcl flow/scan_e
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/resize.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/detail_place.tcl,do-3_place do-3_place.sdc))
 
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/post_cts.tcl $(CONSTRAINTS),do-4_cts,\
+	PRE_CTS_TCL CTS_ARGS CLOCK_WIRE_LAYER CLOCK_DELAY_CELL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/route_setup.tcl flow/global_route.tcl $(CONSTRAINTS),,\
+	PRE_GLOBAL_ROUTE_TCL M6_ROUTING_ADJUSTMENT POST_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+$(eval $(call stage,5_2_route,5_1_grt,flow/detail_route.tcl,,POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION))
+$(eval $(call stage,5_3_fillcell,5_2_route,flow/fill.tcl,do-5_route do-5_route.sdc,POST_FILLCELL_TCL))
+$(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
+$(eval $(call stage,6_report,6_1_fill,flow/final_setup.tcl flow/final_report.tcl $(CONSTRAINTS),,PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS))
+
 floorplan: $(FLOW_BUILD)/2_4_floorplan_pdn.done
 
 place: $(FLOW_BUILD)/3_5_place_dp.done
+
+cts: $(FLOW_BUILD)/4_1_cts.done
+
+# Judge the global route before the detailed route starts
+# Detailed routing takes most of the run, so it starts only without overflow and with setup nearly met.
+$(FLOW_BUILD)/5_2_route.done: $(FLOW_BUILD)/5_1_grt.judged
+
+$(FLOW_BUILD)/5_1_grt.judged: $(FLOW_BUILD)/5_1_grt.done
+	@overflow=$$(awk '/GRT-9010/ { for (i = 1; i < NF; i++) if ($$i == "by") found = $$(i + 1) } \
+		/^Total .*\// { found = $$NF } END { print found }' $(FLOW_BUILD)/5_1_grt.log); \
+	wns=$$(grep -E "^xcor: global route: slow " $(FLOW_BUILD)/5_1_grt.log | sed -E 's/.*setup wns (-?[0-9.]+).*/\1/'); \
+	limit=$$(sed -n -E 's/^export GRT_WNS_LIMIT = //p' flow/config.mk); \
+	echo "global route: overflow $$overflow, slow corner setup wns $$wns ps (limit $$limit)"; \
+	test -n "$$overflow" -a -n "$$wns" && test "$$overflow" -eq 0 && awk "BEGIN { exit !($$wns >= $$limit) }" \
+		|| { echo "global route judged not ready for detailed routing"; exit 1; }
+	@touch $@
+
+route: $(FLOW_BUILD)/5_3_fillcell.done
+
+final: $(FLOW_BUILD)/6_report.done
+
+# Routed design and layout for sign-off and hand-off
+FINAL_DEF := $(FLOW_BUILD)/xcor_final.def
+FINAL_GDS := $(FLOW_BUILD)/xcor_final.gds
+
+final-def: $(FINAL_DEF)
+
+$(FINAL_DEF): $(FLOW_BUILD)/6_report.done
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FLOW_BUILD)/6_report.done
+	@echo "stage gds"
+	$(ORFS) do-gds > $(FLOW_BUILD)/6_gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/6_gds.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Hand-off views
+# Each corner's timing model comes from a session of its own, with constraints that name no driving cell.
+VIEW_DIR := build/views
+VIEW_SDC_DIR := $(VIEW_DIR)/constraints
+VIEW_MODES := func mbist shift
+VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(ORFS_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/views.tcl
+
+views: $(VIEW_DIR)/xcor.gds $(VIEW_DIR)/xcor_slow.lib $(VIEW_DIR)/xcor_fast.lib $(VIEW_MODES:%=$(VIEW_DIR)/xcor_%.sdc)
+
+$(VIEW_DIR)/xcor.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_SDC_DIR)/xcor_func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	cp $(CONSTRAINTS) $(@D)
+	sed -i '/set_driving_cell/d' $(@D)/xcor_ports.tcl
+
+$(VIEW_DIR)/xcor_%.lib: $(FLOW_BUILD)/6_report.done $(VIEW_SDC_DIR)/xcor_func.sdc flow/views.tcl
+	@echo "views: $* corner"
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC_DIR)/xcor_func.sdc $(VIEW_RUN) > $(VIEW_DIR)/views_$*.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@grep -h "^views:" $(VIEW_DIR)/views_$*.log
+
+$(VIEW_DIR)/xcor.lef $(VIEW_DIR)/xcor.v: $(VIEW_DIR)/xcor_slow.lib
+
+$(VIEW_MODES:%=$(VIEW_DIR)/xcor_%.sdc): $(VIEW_DIR)/xcor_%.sdc: $(VIEW_DIR)/xcor_slow.lib $(CONSTRAINTS) flow/views.tcl
+	VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=constraints/xcor_$*.sdc $(VIEW_RUN) > $(VIEW_DIR)/views_$*.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@grep -h "^views:" $(VIEW_DIR)/views_$*.log
 
 # Placed design for the early sign-off run
 early-def: $(PLACED_DEF)
@@ -96,3 +183,14 @@ CHECK_DEF ?= $(PLACED_DEF)
 check-floorplan: $(if $(filter $(PLACED_DEF),$(CHECK_DEF)),$(PLACED_DEF))
 	CHECK_DEF=$(CHECK_DEF) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(CHECK_LAYOUT) scripts/check_floorplan.tcl
+
+# Placed netlist for the equivalence check
+PLACED_NETLIST := $(FLOW_BUILD)/xcor_placed.v
+
+.PHONY: placed-netlist
+placed-netlist: $(PLACED_NETLIST)
+
+$(PLACED_NETLIST): $(FLOW_BUILD)/3_5_place_dp.done flow/write_netlist.tcl
+	PLACED_ODB=$(ORFS_RESULTS)/3_place.odb PLACED_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl \
+		> $(FLOW_BUILD)/placed_netlist.log 2>&1 || { tail -20 $(FLOW_BUILD)/placed_netlist.log; exit 1; }
+	@grep -h "^xcor:" $(FLOW_BUILD)/placed_netlist.log

@@ -41,6 +41,22 @@ set pin [lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0]
 set pin_box [lindex [$pin getGeometry] 0]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
+# Keep the M5 tracks off the pin edge
+# Where an M5 track crossed the 24 nm pins, the router's access to them beside the macro's M4 supply bars, which start
+# 48 nm inside the edge, left hundreds of spacing violations. Each macro is moved by less than half a pitch, so that
+# its pins lie midway between two M5 tracks.
+set m5_tracks [lsort -integer [[$block findTrackGrid [$tech findLayer M5]] getGridX]]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+proc between_tracks {x pin_offset m5_origin m5_pitch} {
+    set off [expr {($x + $pin_offset - $m5_origin) % $m5_pitch}]
+    set shift [expr {$m5_pitch / 2 - $off}]
+    if {$shift >= $m5_pitch / 2} { incr shift -$m5_pitch }
+    return [expr {$x + $shift}]
+}
+
 proc on_track {y pin_offset direction m4_origin m4_pitch} {
     set off [expr {($y + $pin_offset - $m4_origin) % $m4_pitch}]
     if {$off == 0} { return $y }
@@ -61,6 +77,7 @@ foreach table {psn rkey exch} {
         set right [expr {$index % 2}]
         set x [expr {[$core xMin] + $band + $column * ($pair + $gap) + $right * ($width + $channel)}]
         set orient [lindex {{MY R0} {R180 MX}} [expr {!$north}] $right]
+        set x [between_tracks $x [expr {$orient in {MY R180} ? $width - $pin_x : $pin_x}] $m5_origin $m5_pitch]
         $inst setOrient $orient
         $inst setLocation $x [expr {$north ? $north_y : $south_y}]
         $inst setPlacementStatus FIRM

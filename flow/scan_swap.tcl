@@ -37,3 +37,26 @@ if {[llength $others]} {
     utl::error FLW 921 "[llength $others] registers have no scan twin, such as [lrange $others 0 4]"
 }
 flow_note "scan swap: $swapped flops now SDFH, SE on [$scan_enable getName]"
+
+# Open the clock gates in shift
+# Synthesis ties the SE pin of the gates that it infers low, so the registers behind them would miss the shift clock.
+set gates 0
+set clock_gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { list [[$inst getMaster] getName] $inst }] ICG*]
+foreach entry $clock_gates {
+    set inst [lindex $entry 1]
+    set test_enable [$inst findITerm SE]
+    set tie_net [$test_enable getNet]
+    if {$tie_net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+    if {$tie_net eq "NULL"} continue
+    set loads [llength [$tie_net getBTerms]]
+    foreach iterm [$tie_net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $tie_net
+}
+flow_note "scan swap: $gates inferred clock gates with SE on [$scan_enable getName]"

@@ -192,6 +192,18 @@ proc scan_loads {net} {
     return $found
 }
 
+# Output ports that a net reaches directly or through buffers
+proc driven_ports {net} {
+    set found [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend found {*}[driven_ports [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
 proc source_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -236,7 +248,7 @@ for {set index 0} {$index < [dict get $settings SCAN_CHAINS]} {incr index} {
             set other [[$inst findITerm B] getNet]
             set out [[$inst findITerm Y] getNet]
             if {[source_port $other] ne "test_mode"} { lappend faults "chain $index is not gated by test_mode" }
-            if {$out eq "NULL" || [lsearch -exact [lmap bterm [$out getBTerms] { $bterm getName }] "scan_out\[$index\]"] < 0} {
+            if {$out eq "NULL" || [lsearch -exact [driven_ports $out] "scan_out\[$index\]"] < 0} {
                 lappend faults "chain $index ends away from scan_out\[$index\]"
             }
             set ended 1
