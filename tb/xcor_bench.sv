@@ -165,6 +165,8 @@ package xcor_bench_pkg;
     int          idle_percent[2];
     arrival_t    arrivals[2][$];
     bit          model_enabled;
+    bit          feed_hold;
+    bit          arrival_order;
     longint      accepted_total[2];
     longint      accept_cycle[int];
     int          serial_count;
@@ -300,6 +302,8 @@ package xcor_bench_pkg;
         map_load[s] = 0;
       end
       model_enabled = 1'b1;
+      feed_hold = 1'b0;
+      arrival_order = 1'b0;
       serial_count = 0;
       ts_floor = 48'h0000_0001_0000 + 48'(random_below(1 << 20));
       order_hazards = 0;
@@ -479,7 +483,8 @@ package xcor_bench_pkg;
       drive_resets();
     endfunction
 
-    // Schedule a register reset, sampled low at `reg_cycles` reg_clk edges from `from` on
+    // Schedule a register reset, sampled low at `reg_cycles` reg_clk edges from `from` on.
+    // The reg_clk edges are the odd clk edges, since reg_clk starts low and rises on the first.
     function void schedule_register_reset(longint from, int reg_cycles);
       if (from[0] == 1'b0) from++;
       reg_low_from = from;
@@ -592,7 +597,9 @@ package xcor_bench_pkg;
       if (model_enabled && !core_checks_armed) core_checks_armed = 1'b1;
     endfunction
 
-    // Hand descriptors to the model in merge order: older key first, i2t on a tie
+    // Hand descriptors to the model in merge order: older key first, i2t on a tie.
+    // A test that sends an older descriptor late can keep a lone head back (feed_hold)
+    // or state that the merge takes them as they came (arrival_order).
     function void feed(bit flush);
       forever begin
         int dir;
@@ -603,10 +610,12 @@ package xcor_bench_pkg;
         have_t2i = arrivals[DIR_T2I].size() > 0;
         if (!have_i2t && !have_t2i) break;
         if (have_i2t && have_t2i) begin
-          dir = key_before(arrivals[DIR_T2I][0].desc.ts, DIR_T2I, arrivals[DIR_I2T][0].desc.ts, DIR_I2T) ? DIR_T2I : DIR_I2T;
+          if (arrival_order) dir = (arrivals[DIR_T2I][0].cycle < arrivals[DIR_I2T][0].cycle) ? DIR_T2I : DIR_I2T;
+          else dir = key_before(arrivals[DIR_T2I][0].desc.ts, DIR_T2I, arrivals[DIR_I2T][0].desc.ts, DIR_I2T) ? DIR_T2I : DIR_I2T;
         end else begin
           dir = have_i2t ? DIR_I2T : DIR_T2I;
-          if (!flush && presenting[1 - dir] &&
+          if (!flush && feed_hold) break;
+          if (!flush && !arrival_order && presenting[1 - dir] &&
               key_before(shown[1 - dir].desc.ts, 1 - dir, arrivals[dir][0].desc.ts, dir)) break;
         end
         arrival = arrivals[dir].pop_front();

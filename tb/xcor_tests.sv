@@ -121,6 +121,7 @@ package xcor_tests_pkg;
       set_control(3'd4, 2'd2);
 
       hold_latency();
+      hold_order();
 
       progress("latency: data and completion right behind their command");
       base = cycle + 4;
@@ -187,6 +188,60 @@ package xcor_tests_pkg;
         drain(2000, 20);
         check(latency_last == delay[0][size], $sformatf("completion behind %0d lone heads older than the other stream shown after %0d clocks, %0d without a hold",
                                                        2 * size + 1, latency_last, delay[0][size]));
+      end
+      strict_order = 1'b1;
+      set_control(3'd4, 2'd2);
+    endtask
+
+    // Race a late, older t2i descriptor against lone heads that i2t holds
+    task hold_order();
+      bit [47:0] stamp;
+      longint base;
+      bit [31:0] key;
+      bit [15:0] cid;
+      int serials[3];
+      progress("latency: a late older descriptor against a held lone head");
+      strict_order = 1'b0;
+      cid = 16'h0700;
+      for (int hold = 1; hold < 4; hold++) begin
+        set_control(3'd4, 2'(hold));
+        for (int late = hold; late <= hold + 1; late++) begin
+          bit data_first;
+          data_first = (late <= hold);
+          feed_hold = data_first;
+          arrival_order = !data_first;
+          key = rkey_in_set(random_word(), 8'd17, cid[6:0]);
+          stamp = ts_floor + 48'd10;
+          base = cycle + 4;
+          serials[0] = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid, key, 24'd80), stamp, base);
+          serials[1] = send_at_ts(DIR_T2I, make(OP_WRITE_ONLY, 8'd17, take_psn(DIR_T2I, 8'd17), 16'd0, key, 24'd80), stamp - 48'd1, base + late);
+          wait_sent();
+          feed_hold = 1'b0;
+          check(accept_cycle[serials[0]] == base && accept_cycle[serials[1]] == base + late, "stimulus: race not at the planned clocks");
+          void'(send_completion(8'd17, cid));
+          expect_bytes[key_of(8'd17, cid)] = data_first ? 0 : 80;
+          drain(2000, 20);
+          if (data_first) progress($sformatf("latency: merge hold %0d, older data %0d clocks behind a lone command passes first", hold, late));
+          else progress($sformatf("latency: merge hold %0d, older data %0d clocks behind a lone command passes after it", hold, late));
+          cid++;
+        end
+        arrival_order = 1'b1;
+        key = rkey_in_set(random_word(), 8'd17, cid[6:0]);
+        stamp = ts_floor + 48'd10;
+        base = cycle + 4;
+        serials[0] = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid, key ^ 32'h0100_0000, 24'd80), stamp, base);
+        void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid + 16'd1, key ^ 32'h0200_0000, 24'd80), stamp + 48'd1, base + 1));
+        serials[1] = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid + 16'd2, key, 24'd80), stamp + 48'd3, base + 2);
+        serials[2] = send_at_ts(DIR_T2I, make(OP_WRITE_ONLY, 8'd17, take_psn(DIR_T2I, 8'd17), 16'd0, key, 24'd80), stamp + 48'd2, base + 3 + hold);
+        wait_sent();
+        check(accept_cycle[serials[1]] == base + 2 && accept_cycle[serials[2]] == base + 3 + hold, "stimulus: race not at the planned clocks");
+        for (int i = 0; i < 3; i++) begin
+          void'(send_completion(8'd17, cid + 16'(i)));
+          expect_bytes[key_of(8'd17, cid + 16'(i))] = (i == 2) ? 80 : 0;
+        end
+        drain(2000, 20);
+        cid += 16'd3;
+        arrival_order = 1'b0;
       end
       strict_order = 1'b1;
       set_control(3'd4, 2'd2);
@@ -566,7 +621,58 @@ package xcor_tests_pkg;
       e = expected_psn(DIR_I2T, 8'd3);
       psn_probe(DIR_I2T, 8'd3, e - 24'd16, VERDICT_DUPLICATE);
       psn_probe(DIR_I2T, 8'd3, e - 24'd17, VERDICT_RESYNC);
+      set_rewind(24'd0);
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e - 24'd1, VERDICT_RESYNC);
+      set_rewind(24'hFFFFFF);
+      e = expected_psn(DIR_I2T, 8'd3);
+      psn_probe(DIR_I2T, 8'd3, e + 24'd33, VERDICT_DUPLICATE);
+      psn_probe(DIR_I2T, 8'd3, e - 24'h7FFFFF, VERDICT_DUPLICATE);
+      psn_probe(DIR_I2T, 8'd3, e + 24'd32, VERDICT_ACCEPT);
       set_rewind(24'h001000);
+
+      progress("psn: READ requests in order with marks past their span");
+      set_control(3'd0, 2'd2);
+      for (int span = 2; span <= 12; span++) begin
+        int first[$];
+        int later[$];
+        e = expected_psn(DIR_I2T, 8'd160);
+        for (int j = span; j <= 32; j++) begin
+          if (chance(60)) first.push_back(j);
+          else later.push_back(j);
+        end
+        shuffle(first);
+        foreach (first[i]) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(first[i]), 16'd0, 32'd0, 24'd64)));
+        void'(send(DIR_I2T, make(OP_READ_REQUEST, 8'd160, e, 16'd0, 32'hDEAD_0160, 24'(256 * span))));
+        foreach (first[i]) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(first[i]), 16'd0, 32'd0, 24'd64)));
+        foreach (later[i]) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(later[i]), 16'd0, 32'd0, 24'd64)));
+        wait_sent();
+        check(expected_psn(DIR_I2T, 8'd160) == e + 24'd33, "model did not close the READ request block");
+      end
+      set_control(3'd4, 2'd2);
+      drain();
+      check_counters("after READ requests with marks past their span");
+
+      progress("psn: sparse marks, then the gaps in random order");
+      for (int block = 0; block < 10; block++) begin
+        int first[$];
+        int later[$];
+        e = expected_psn(DIR_I2T, 8'd160);
+        for (int j = 1; j <= 32; j++) begin
+          if (chance(50)) first.push_back(j);
+          else later.push_back(j);
+        end
+        shuffle(first);
+        shuffle(later);
+        foreach (first[i]) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(first[i]), 16'd0, 32'd0, 24'd64)));
+        void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e, 16'd0, 32'd0, 24'd64)));
+        foreach (first[i]) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(first[i]), 16'd0, 32'd0, 24'd64)));
+        foreach (later[i]) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(later[i]), 16'd0, 32'd0, 24'd64)));
+        wait_sent();
+        check(expected_psn(DIR_I2T, 8'd160) == e + 24'd33, "model did not close the sparse block");
+      end
+      drain();
+      check_counters("after the sparse blocks");
 
       progress("psn: a dropped command neither opens nor replaces");
       rkey = 32'h1234_0009;
@@ -788,8 +894,16 @@ package xcor_tests_pkg;
 
       set_storm();
 
-      map_free_timing(3, 1'b0);
-      map_free_timing(4, 1'b1);
+      map_free_timing(0, 0, 1);
+      map_free_timing(1, 0, 3);
+      map_free_timing(2, 0, 4);
+      map_free_timing(3, 0, 6);
+      map_free_timing(4, 1, 2);
+      map_free_timing(5, 1, 4);
+      map_free_timing(6, 2, 1);
+      map_free_timing(7, 2, 3);
+      map_free_timing(8, 2, 4);
+      map_free_timing(9, 2, 5);
 
       progress("collisions: the whole exchange table");
       for (int s = 0; s < 128; s++) begin
@@ -874,27 +988,40 @@ package xcor_tests_pkg;
       check_counters("after the crowded set");
     endtask
 
-    // Free a map way with a completion and send a command to the full set `distance` clocks behind
-    task map_free_timing(int distance, bit free_expected);
+    // Free a way of a full map set by a completion (kind 0), a replacement (1) or a
+    // command dropped for a full exchange set (2), and send a command to the map set
+    // `distance` clocks behind, which finds the way free from 4 clocks on
+    task map_free_timing(int index, int kind, int distance);
       bit [7:0] qp;
       bit [15:0] base_cid;
+      bit [15:0] drop_cid[5];
       bit [31:0] keys[5];
+      bit free_expected;
       int serials[2];
       longint base;
-      progress($sformatf("collisions: a command %0d clocks behind the completion that frees a map way", distance));
-      qp = 8'(60 + distance);
-      base_cid = 16'h0300 + 16'(distance * 16);
-      for (int i = 0; i < 5; i++) keys[i] = rkey_in_set(32'h7000_0000 + 32'(distance * 16 + i) * 32'h0000_0280, qp, 7'd99);
-      for (int i = 0; i < 4; i++) void'(send_command(qp, base_cid + 16'(i), keys[i], 24'd100));
+      free_expected = (distance >= 4);
+      if (kind == 0) progress($sformatf("collisions: a command %0d clocks behind a completion that frees its map way", distance));
+      else if (kind == 1) progress($sformatf("collisions: a command %0d clocks behind a replacement that frees its map way", distance));
+      else progress($sformatf("collisions: a command %0d clocks behind a dropped command that frees its map way", distance));
+      qp = 8'(60 + index);
+      base_cid = 16'h0300 + 16'(index * 16);
+      for (int i = 0; i < 5; i++) keys[i] = rkey_in_set(32'h7000_0000 + 32'(index * 16 + i) * 32'h0000_0280, qp, 7'd99);
+      for (int i = 0; i < 5; i++) drop_cid[i] = {2'b01, 7'(index * 5 + i), 7'd90 ^ qp[6:0]};
+      for (int i = 0; i < ((kind == 2) ? 3 : 4); i++) void'(send_command(qp, base_cid + 16'(i), keys[i], 24'd100));
+      if (kind == 2)
+        for (int i = 0; i < 4; i++)
+          void'(send_command(qp, drop_cid[i], rkey_in_set(32'h7300_0000 + 32'(index * 16 + i) * 32'h0000_0280, qp, 7'(110 + i)), 24'd100));
       drain();
       set_control(3'd4, 2'd0);
       model.exact_free_timing = 1'b1;
       base = cycle + 4;
-      serials[0] = send_completion(qp, base_cid + 16'd3, base);
+      if (kind == 0) serials[0] = send_completion(qp, base_cid + 16'd3, base);
+      else if (kind == 1) serials[0] = send_command(qp, base_cid + 16'd3, rkey_in_set(32'h7400_0000 + 32'(index) * 32'h0000_0280, qp, 7'd120), 24'd100, base);
+      else serials[0] = send_command(qp, drop_cid[4], keys[3], 24'd100, base);
       serials[1] = send_command(qp, base_cid + 16'd4, keys[4], 24'd100, base + distance);
       wait_sent();
       check(accept_cycle[serials[0]] == base && accept_cycle[serials[1]] == base + distance,
-            "stimulus: completion and command not at the planned clocks");
+            "stimulus: the free and the command not at the planned clocks");
       drain();
       model.exact_free_timing = 1'b0;
       set_control(3'd4, 2'd2);
@@ -902,6 +1029,8 @@ package xcor_tests_pkg;
       expect_status[key_of(qp, base_cid + 16'd4)] = free_expected ? 8'h02 : 8'h04;
       expect_bytes[key_of(qp, base_cid + 16'd4)] = free_expected ? 44 : 0;
       for (int i = 0; i < 3; i++) void'(send_completion(qp, base_cid + 16'(i)));
+      if (kind == 1) void'(send_completion(qp, base_cid + 16'd3));
+      if (kind == 2) for (int i = 0; i < 4; i++) void'(send_completion(qp, drop_cid[i]));
       void'(send_completion(qp, base_cid + 16'd4));
       drain();
     endtask
@@ -1350,17 +1479,18 @@ package xcor_tests_pkg;
 
       progress("mbist: a run with traffic ahead of it");
       next_psn[DIR_I2T][9] = 24'h123400;
-      for (int i = 0; i < 3; i++) void'(send_command(8'd9, 16'h0010 + 16'(i), 32'hB000_0000 + 32'(i), 24'd256));
+      for (int i = 0; i < 41; i++) void'(send_command(8'd9, 16'h0100 + 16'(i), 32'hB000_0000 + 32'(i) * 32'h100, 24'd256));
       drain();
-      serials[0] = send_completion(8'd9, 16'h0010);
-      serials[1] = send_completion(8'd9, 16'h0011);
-      wait_accepted(serials[1]);
-      bist_start();
-      model.clear_tables();
       gated[DIR_I2T] = 1'b0;
       gated[DIR_T2I] = 1'b0;
+      for (int i = 0; i < 40; i++) void'(send_completion(8'd9, 16'h0100 + 16'(i)));
+      tick(2);
+      bist_start();
+      model.clear_tables();
+      progress($sformatf("mbist: %0d completions were taken before the inputs closed", model.counter[COUNT_RECORDS]));
+      check(model.counter[COUNT_RECORDS] > 0 && model.counter[COUNT_RECORDS] < 40, "stimulus: the completions did not straddle the start");
       serials[0] = send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd9, 24'h800000, 16'd0, 32'd0, 24'd64));
-      serials[1] = send_completion(8'd9, 16'h0012);
+      serials[1] = send_completion(8'd9, 16'h0128);
       tick(200);
       expect_register(REG_BIST_STATUS, 32'h2, 32'h7, "while running");
       expect_register(REG_STATUS, 32'h1, 32'h1, "while running");
@@ -1375,7 +1505,8 @@ package xcor_tests_pkg;
       gated[DIR_I2T] = 1'b1;
       gated[DIR_T2I] = 1'b1;
       drain();
-      check(model.counter[COUNT_PSN_RESYNC] == 0 && model.counter[COUNT_UNMATCHED_COMPLETION] == 1, "model kept tables across the memory test");
+      check(model.counter[COUNT_PSN_RESYNC] == 0 && model.counter[COUNT_RECORDS] + model.counter[COUNT_UNMATCHED_COMPLETION] == 41,
+            "model kept tables across the memory test");
       check_counters("after the memory test");
       expect_register(REG_STATUS, 32'h0, 32'h1, "after the memory test");
 
@@ -1450,11 +1581,18 @@ package xcor_tests_pkg;
       wait_open();
       expect_no_run(300);
 
-      progress("mbist: a last run passes and traffic follows");
+      progress("mbist: a last run passes with the ager enabled, and traffic follows");
+      check(model.open_exchanges() == 0, "model holds exchanges before the last run");
+      void'(send_ack(DIR_I2T, 8'd9, 100));
+      drain();
+      set_age_limit(32'd1);
       bist_start();
       bist_wait_done();
       bist_expect(16'h0000, second_length);
-      check(second_length == idle_length, $sformatf("run lengths %0d and %0d differ on an empty pipeline", idle_length, second_length));
+      tick(300);
+      check(seen_aged.size() == 0, "aged record from the memory test patterns");
+      set_age_limit(32'd0);
+      check(second_length >= idle_length, $sformatf("a run with the ager enabled took %0d clocks, an idle one %0d", second_length, idle_length));
       void'(send_command(8'd9, 16'h0020, 32'hB000_0020, 24'd256));
       void'(send_write(DIR_T2I, 8'd9, 32'hB000_0020, 24'd256));
       void'(send_completion(8'd9, 16'h0020));
