@@ -12,6 +12,24 @@ gds = "build/flow/xcor_final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# lockup latches between clock domains on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock's flops to the other's gets a lockup latch, so that shift keeps its hold margin"
+
+# reserved record bits
+[[allow]]
+what = "constant_output"
+names = ["rec_tdata[85]", "rec_tdata[86]", "rec_tdata[87]", "rec_tdata[88]", "rec_tdata[89]", "rec_tdata[90]", "rec_tdata[91]", "rec_tdata[92]", "rec_tdata[93]", "rec_tdata[94]", "rec_tdata[95]", "rec_tdata[152]", "rec_tdata[153]", "rec_tdata[154]", "rec_tdata[155]", "rec_tdata[156]", "rec_tdata[157]", "rec_tdata[158]", "rec_tdata[159]", "rec_tdata[189]", "rec_tdata[190]", "rec_tdata[191]", "rec_tdata[240]", "rec_tdata[241]", "rec_tdata[242]", "rec_tdata[243]", "rec_tdata[244]", "rec_tdata[245]", "rec_tdata[246]", "rec_tdata[247]", "rec_tdata[248]", "rec_tdata[249]", "rec_tdata[250]", "rec_tdata[251]", "rec_tdata[252]", "rec_tdata[253]", "rec_tdata[254]", "rec_tdata[255]"]
+reason = "reserved and zero-extended record fields are 0 by the record layout of the interface specification"
+
+# descriptor offset field
+[[allow]]
+what = "unread_input"
+names = ["i2t_data[136]", "i2t_data[137]", "i2t_data[138]", "i2t_data[139]", "i2t_data[140]", "i2t_data[141]", "i2t_data[142]", "i2t_data[143]", "i2t_data[144]", "i2t_data[145]", "i2t_data[146]", "i2t_data[147]", "i2t_data[148]", "i2t_data[149]", "i2t_data[150]", "i2t_data[151]", "i2t_data[152]", "i2t_data[153]", "i2t_data[154]", "i2t_data[155]", "i2t_data[156]", "i2t_data[157]", "i2t_data[158]", "i2t_data[159]", "i2t_data[160]", "i2t_data[161]", "i2t_data[162]", "i2t_data[163]", "i2t_data[164]", "i2t_data[165]", "i2t_data[166]", "i2t_data[167]", "t2i_data[136]", "t2i_data[137]", "t2i_data[138]", "t2i_data[139]", "t2i_data[140]", "t2i_data[141]", "t2i_data[142]", "t2i_data[143]", "t2i_data[144]", "t2i_data[145]", "t2i_data[146]", "t2i_data[147]", "t2i_data[148]", "t2i_data[149]", "t2i_data[150]", "t2i_data[151]", "t2i_data[152]", "t2i_data[153]", "t2i_data[154]", "t2i_data[155]", "t2i_data[156]", "t2i_data[157]", "t2i_data[158]", "t2i_data[159]", "t2i_data[160]", "t2i_data[161]", "t2i_data[162]", "t2i_data[163]", "t2i_data[164]", "t2i_data[165]", "t2i_data[166]", "t2i_data[167]"]
+reason = "the descriptor's offset field (bits 167:136) is carried by the stream but not used by the correlator"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xcor_func.sdc"]
