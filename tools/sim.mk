@@ -1,0 +1,45 @@
+# Gate-level simulations of the final netlist
+
+SIM_BUILD := build/sim
+SIM_SEED ?= 1
+SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS := $(SIM_BUILD)/cells.v
+SIM_MACRO := tb/models/fakeregfile_128x64.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+RESET_NETLIST ?= $(FINAL_NETLIST)
+
+# Four states from all X, without timing
+SIMULATE := poppy sim -nospecify --threads $(THREADS) --seed $(SIM_SEED)
+
+.PHONY: scan-sim reset-sim
+
+# Cell models for every threshold voltage
+$(SIM_CELLS): scripts/sim_cells.py
+	python3 scripts/sim_cells.py $(SIM_CELL_DIR) $@
+
+# Chain lengths as stitched
+$(SIM_BUILD)/scan_lengths.txt: $(FLOW_BUILD)/scan_chains.txt
+	@mkdir -p $(@D)
+	awk '$$1 == "chain" && $$3 != "lockup" { count[$$2]++ } END { for (chain in count) print chain, count[chain] }' $< \
+		| sort -n > $@
+
+# Run one bench: name, top, netlist, further arguments
+# The bench must exit 0 and print its PASS line, so a run that stops early fails.
+define run_bench
+	@mkdir -p $(SIM_BUILD)/$(1)
+	@test -f $(3) || { echo "$(1): FAIL, no netlist $(3)"; exit 1; }
+	@printf '%s\n' $(SIM_MACRO) $(SIM_CELLS) $(3) tests/$(1)/$(2).sv > $(SIM_BUILD)/$(1)/files.f
+	@echo "$(1): simulating $(3), seed $(SIM_SEED)"
+	@set -o pipefail; start=$$(date +%s); \
+	$(SIMULATE) -f $(SIM_BUILD)/$(1)/files.f --top $(2) $(4) 2>&1 | tee $(SIM_BUILD)/$(1)/sim.log \
+		| grep --line-buffered -E "^($(1):|FATAL|ERROR|error)"; status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, log in $(SIM_BUILD)/$(1)/sim.log"; \
+	test $$status -eq 0 && grep -q "^$(1): PASS" $(SIM_BUILD)/$(1)/sim.log \
+		|| { echo "$(1): FAIL"; exit 1; }
+endef
+
+scan-sim: $(SIM_CELLS) $(SIM_BUILD)/scan_lengths.txt $(filter $(FINAL_NETLIST),$(SCAN_NETLIST))
+	$(call run_bench,scan,xcor_scan_tb,$(SCAN_NETLIST),+scan_lengths=$(SIM_BUILD)/scan_lengths.txt)
+
+reset-sim: $(SIM_CELLS) $(filter $(FINAL_NETLIST),$(RESET_NETLIST))
+	$(call run_bench,reset,xcor_reset_tb,$(RESET_NETLIST))
