@@ -194,3 +194,16 @@ $(PLACED_NETLIST): $(FLOW_BUILD)/3_5_place_dp.done flow/write_netlist.tcl
 	PLACED_ODB=$(ORFS_RESULTS)/3_place.odb PLACED_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl \
 		> $(FLOW_BUILD)/placed_netlist.log 2>&1 || { tail -20 $(FLOW_BUILD)/placed_netlist.log; exit 1; }
 	@grep -h "^xcor:" $(FLOW_BUILD)/placed_netlist.log
+
+# Routed netlist for the scan and reset simulations
+FINAL_NETLIST := $(FLOW_BUILD)/xcor_final.v
+
+.PHONY: final-netlist
+final-netlist: $(FINAL_NETLIST)
+
+$(FINAL_NETLIST): $(FLOW_BUILD)/6_report.done flow/write_final_netlist.tcl
+	FINAL_ODB=$(ORFS_RESULTS)/6_final.odb FINAL_NETLIST=$@ $(LAYOUT) flow/write_final_netlist.tcl \
+		> $(FLOW_BUILD)/final_netlist.log 2>&1 || { tail -20 $(FLOW_BUILD)/final_netlist.log; exit 1; }
+	@grep -h "^xcor:" $(FLOW_BUILD)/final_netlist.log
+
+include tools/sim.mk
