@@ -24,9 +24,11 @@ early: $(PLACED_DEF)
 ci: bench place check-floorplan early equiv
 	@echo "ci: all checks passed"
 
-# Full sign-off from a clean checkout
+# Full sign-off from a clean checkout, then the own checks of the final design
 signoff: final-def gds views
 	$(SIGNOFF)
+	$(MAKE) check-floorplan
+	$(MAKE) scan-sim reset-sim
 
 # Layout picture for the README
 picture: $(PLACED_DEF)

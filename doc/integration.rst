@@ -40,7 +40,8 @@ Power
 
 The block's power grid uses M1 and M2 rails, M5 straps over the macros, and M8 and M9 straps. M6 carries signals only.
 Feed the grid on M9 on a 40 um grid for each rail, as the block's sign-off
-assumes. The static drop inside the block, measured with those feed points
+assumes. Each rail's M9 strap is a bundle of four 1.6 um straps, about
+13.6 um wide, and each bump must cover a whole bundle. The static drop inside the block, measured with those feed points
 and 1.5 mW added to each macro, must be added to the chip's own drop.
 
 Routing over the block

@@ -279,6 +279,19 @@ report [expr {$spread <= 10 && [llength $lengths]}] "chain balance" \
 report [expr {$on_chains == $scan_flops && $plain_flops == 0}] "scan flops" \
     "$on_chains of $scan_flops scan flops on chains, $plain_flops flops without scan"
 
+# Count the SLVT share of the standard cells
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} { continue }
+    incr standard_cells
+    if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+set slvt_share [expr {$standard_cells ? 100.0 * $slvt_cells / $standard_cells : 100.0}]
+report [expr {$standard_cells > 0 && $slvt_share <= 35.0}] "SLVT share" \
+    "[format %.1f $slvt_share]% of $standard_cells cells (at most 35%)"
+
 if {$failures} {
     puts "check: $failures failed"
     exit 1

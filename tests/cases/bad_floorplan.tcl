@@ -41,4 +41,16 @@ foreach inst [$block getInsts] {
 }
 
 file mkdir build/flow/tests
+# Swap every RVT and LVT cell for its SLVT twin
+set swapped 0
+set database [ord::get_db]
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_(R|L)$} $name _SL twin]} {
+        set master [$database findMaster $twin]
+        if {$master ne "NULL" && [$inst swapMaster $master]} { incr swapped }
+    }
+}
+puts "bad case: $swapped cells swapped to SLVT"
+
 write_def build/flow/tests/bad_floorplan.def
