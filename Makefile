@@ -14,7 +14,7 @@ SIGNOFF := signoff run $(CONFIG)
 
 # Testbench, mutants and the lock, from the sources alone
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)

@@ -31,3 +31,22 @@ the age test as one sum), which took that path to +40 ps or better.
 
 Not checked in this run: the clock tree, hold, and the port budgets against
 the propagated clock arrival.
+
+Placed timing at the current commit
+-----------------------------------
+
+The flow's detailed placement report on the RTL with inferred clock gates
+(the database that the routing run of record 03 continued from), slow corner,
+ideal clocks::
+
+    detailed place report_tns
+    tns max 0.00
+    detailed place report_worst_slack
+    worst slack max 37.95
+    Startpoint: u_regs.psn_rewind[0]$_DFFE_PP_
+    Endpoint: u_psn.s4_behind_wrap$_DFF_P_
+                                    834.96   data arrival time
+                                    872.91   data required time
+
+The worst path now runs from the ``PSN_REWIND`` register on ``reg_clk`` into
+the rewind bound of the PSN check, which adds 24 bits at S3.

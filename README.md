@@ -20,6 +20,7 @@ macro's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
+| Placed timing, slow corner | WNS no worse than -47 ps | WNS +37.95 ps, TNS 0 (ideal clocks) | flow detailed placement report, record 01 |
 | Clock `clk` | 1.0625 GHz (941.18 ps) | setup slack +30.1 ps, hold +10.4 ps, every mode and corner | sign-off slack |
 | Modes | func, mbist, shift | all three timed at SS, TT, FF | sign-off slack |
 | Cells | about 50,000 planned | 32,655 synthesized, 39,261 placed with taps and fill | sign-off size, placement |
@@ -34,6 +35,24 @@ macro's typical-only view and are estimates.
 | DRC, LVS | no marker | pass, pass | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | pass, pass | sign-off coverage, mutants |
 
+
+Slack by mode and corner in the full sign-off run (ns):
+
+| Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+|---|---|---|---|---|---|---|
+| func | +0.030 | +0.174 | +0.201 | +0.040 | +0.024 | +0.012 |
+| mbist | +0.030 | +0.174 | +0.201 | +0.040 | +0.024 | +0.012 |
+| shift | +1.539 | +1.768 | +1.830 | +0.032 | +0.020 | +0.010 |
+
+DRC gives 0 markers beyond the stock ones and LVS 0 opens, shorts or port
+faults. Power on the workload is 80.7 mW, 62.6 mW of it in the macros.
+
+## RTL freeze
+
+The RTL is frozen at commit a18570a (the last change under `rtl/`), with
+32,655 synthesized cells. At 53% starting utilisation that gives a die of
+198.72 by 100.44 um (19,959 um2) and a core of 196.56 by 98.28 um. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Status
 
