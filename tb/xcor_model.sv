@@ -372,10 +372,14 @@ package xcor_model_pkg;
       window = exact_free_timing ? free_window : loose_window;
       recent_free = 1'b0;
       if (map_find(d.qp, d.rkey) >= 0) return -1;
+
+      // A command inside the free window still sees the old entry, and with it the match
       for (int w = 0; w < 4; w++) begin
-        if (map_recent(set, w, cycle, window) && map[set][w].qp == d.qp && map[set][w].rkey == d.rkey)
+        if (map_recent(set, w, cycle, window) && map[set][w].qp == d.qp && map[set][w].rkey == d.rkey) begin
+          if (exact_free_timing) return -1;
           report($sformatf("hazard: command reuses R_Key 0x%08h on qp %0d freed %0d clocks before",
                            d.rkey, d.qp, cycle - map[set][w].freed_cycle));
+        end
       end
       for (int w = 0; w < 4; w++) begin
         if (!map[set][w].valid) begin

@@ -27,6 +27,49 @@ package xcor_tests_pkg;
       if (closed) fail("inputs closed with no memory test requested");
     endtask
 
+    bit [31:0] block_base[COUNTERS];
+    bit [31:0] model_base[COUNTERS];
+
+    // Take the event counters of the block and the model as a base
+    task counter_snapshot();
+      for (int i = COUNT_PSN_DUPLICATE; i <= COUNT_AGED; i++) begin
+        read_register(REG_COUNTERS + 12'(4 * i), block_base[i]);
+        model_base[i] = model.counter[i];
+      end
+    endtask
+
+    // Compare every event counter step since the snapshot, in the block and in the model
+    task expect_steps(string what, int duplicate = 0, int resync = 0, int opened = 0, int full = 0,
+                      int replaced = 0, int unmatched_data = 0, int unmatched_completion = 0,
+                      int map_missing = 0, int records = 0);
+      int steps[COUNTERS];
+      bit [31:0] value;
+      int wrong;
+      steps = '{default: 0};
+      steps[COUNT_PSN_DUPLICATE] = duplicate;
+      steps[COUNT_PSN_RESYNC] = resync;
+      steps[COUNT_EXCH_OPENED] = opened;
+      steps[COUNT_EXCH_FULL] = full;
+      steps[COUNT_EXCH_REPLACED] = replaced;
+      steps[COUNT_UNMATCHED_DATA] = unmatched_data;
+      steps[COUNT_UNMATCHED_COMPLETION] = unmatched_completion;
+      steps[COUNT_MAP_MISSING] = map_missing;
+      steps[COUNT_RECORDS] = records;
+      wrong = 0;
+      for (int i = COUNT_PSN_DUPLICATE; i <= COUNT_AGED; i++) begin
+        read_register(REG_COUNTERS + 12'(4 * i), value);
+        if (value - block_base[i] != 32'(steps[i])) begin
+          fail($sformatf("%s: %s moved by %0d in the block, %0d expected", what, counter_name(i), value - block_base[i], steps[i]));
+          wrong++;
+        end
+        if (model.counter[i] - model_base[i] != 32'(steps[i])) begin
+          fail($sformatf("%s: %s moved by %0d in the model, %0d expected", what, counter_name(i), model.counter[i] - model_base[i], steps[i]));
+          wrong++;
+        end
+      end
+      if (wrong == 0) progress($sformatf("counter steps agree %s", what));
+    endtask
+
     // Run sustained traffic on both streams, offered in every clock, records always taken
     task test_workload();
       longint start_count;
@@ -428,6 +471,25 @@ package xcor_tests_pkg;
       expect_status[key_of(8'd10, 16'h0061)] = 8'h00;
       drain();
 
+      progress("nvme: a completion accepted ahead of a gap in the target PSNs");
+      counter_snapshot();
+      rkey = rkey_in_set(32'h0A00_C000, 8'd0, 7'd5);
+      serial = send(DIR_I2T, make(OP_SEND_ONLY, 8'd0, 24'd100, 16'd1, rkey, 24'd2));
+      wait_accepted(serial);
+      serial = send(DIR_T2I, make(OP_WRITE_ONLY, 8'd0, 24'd200, 16'd0, rkey, 24'd1));
+      wait_accepted(serial);
+      serial = send(DIR_T2I, make(OP_SEND_ONLY, 8'd0, 24'd202, 16'd1, 32'd0, 24'd16));
+      wait_accepted(serial);
+      tick(8);
+      void'(send(DIR_T2I, make(OP_WRITE_ONLY, 8'd0, 24'd201, 16'd0, rkey, 24'd1)));
+      expect_bytes[key_of(8'd0, 16'd1)] = 1;
+      expect_status[key_of(8'd0, 16'd1)] = 8'h02;
+      drain();
+      check(expected_psn(DIR_T2I, 8'd0) == 24'd203, "model did not close the target gap at PSN 201");
+      expect_steps("after the completion ahead of the gap", .opened(1), .unmatched_data(1), .records(1));
+      next_psn[DIR_I2T][0] = 24'd101;
+      next_psn[DIR_T2I][0] = 24'd203;
+
       progress("nvme: several exchanges interleaved on three queue pairs");
       for (int i = 0; i < 12; i++) begin
         bit [7:0] qp;
@@ -692,6 +754,68 @@ package xcor_tests_pkg;
       drain();
       check_counters("after the window cases");
 
+      progress("psn: a reconnect that starts just behind the old expected PSN");
+      rkey = rkey_in_set(32'h1234_5000, 8'd0, 7'd5);
+      next_psn[DIR_I2T][0] = 24'h000300;
+      serial = send_command(8'd0, 16'd1, rkey, 24'd100);
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd0, rkey, 24'd100));
+      void'(send_completion(8'd0, 16'd1));
+      for (int i = 0; i < 4; i++) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd0, take_psn(DIR_I2T, 8'd0), 16'd0, 32'd0, 24'd64)));
+      expect_bytes[key_of(8'd0, 16'd1)] = 100;
+      drain();
+      e = expected_psn(DIR_I2T, 8'd0);
+      check(e == 24'h000305, "model did not learn the old connection up to PSN 0x305");
+      counter_snapshot();
+      rkey = rkey_in_set(32'h1234_6000, 8'd0, 7'd5);
+      serial = send(DIR_I2T, make(OP_SEND_ONLY, 8'd0, e - 24'd2, 16'd2, rkey, 24'd100));
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd0, rkey, 24'd30));
+      void'(send_completion(8'd0, 16'd2));
+      wait_sent();
+      serial = send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd0, e - 24'd1, 16'd0, 32'd0, 24'd64));
+      wait_accepted(serial);
+      serial = send(DIR_I2T, make(OP_SEND_ONLY, 8'd0, e, 16'd3, rkey, 24'd100));
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd0, rkey, 24'd50));
+      void'(send_completion(8'd0, 16'd3));
+      expect_bytes[key_of(8'd0, 16'd3)] = 50;
+      expect_status[key_of(8'd0, 16'd3)] = 8'h02;
+      drain();
+      expect_steps("after the reconnect behind the old PSN", .duplicate(2), .opened(1), .unmatched_data(1),
+                   .unmatched_completion(1), .records(1));
+      next_psn[DIR_I2T][0] = e + 24'd1;
+
+      progress("psn: a retried command beyond a rewind distance of 2");
+      set_rewind(24'd2);
+      counter_snapshot();
+      rkey = rkey_in_set(32'h1234_7000, 8'd0, 7'd5);
+      e = expected_psn(DIR_I2T, 8'd0);
+      serial = send_command(8'd0, 16'd4, rkey, 24'd100);
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd0, rkey, 24'd10));
+      void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd0, e + 24'd1, 16'd0, 32'd0, 24'd64)));
+      void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd0, e + 24'd2, 16'd0, 32'd0, 24'd64)));
+      void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd0, e + 24'd1, 16'd0, 32'd0, 24'd64)));
+      wait_sent();
+      serial = send(DIR_I2T, make(OP_SEND_ONLY, 8'd0, e, 16'd4, rkey, 24'd100));
+      wait_accepted(serial);
+      tick(1);
+      check(model.last_verdict == VERDICT_RESYNC && expected_psn(DIR_I2T, 8'd0) == e + 24'd1,
+            "model does not resynchronise on the retried command");
+      void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd0, e + 24'd1, 16'd0, 32'd0, 24'd64)));
+      void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd0, e + 24'd2, 16'd0, 32'd0, 24'd64)));
+      void'(send_write(DIR_T2I, 8'd0, rkey, 24'd20));
+      void'(send_completion(8'd0, 16'd4));
+      expect_bytes[key_of(8'd0, 16'd4)] = 0;
+      expect_status[key_of(8'd0, 16'd4)] = 8'h04;
+      drain();
+      check(expected_psn(DIR_I2T, 8'd0) == e + 24'd3, "model did not take the repeated PSNs after the resync");
+      expect_steps("after the retry beyond the rewind distance", .duplicate(1), .resync(1), .opened(1), .replaced(1),
+                   .unmatched_data(1), .map_missing(1), .records(1));
+      set_rewind(24'h001000);
+      check_counters("after the reconnect and retry cases");
+
       progress("psn: after a core reset every entry is forgotten");
       core_reset();
       wait_open();
@@ -905,6 +1029,13 @@ package xcor_tests_pkg;
       map_free_timing(8, 2, 4);
       map_free_timing(9, 2, 5);
 
+      shared_rkey_cases();
+      for (int distance = 1; distance <= 4; distance++) begin
+        release_queue_insert(distance, 1'b0);
+        release_queue_insert(distance, 1'b1);
+      end
+      check_counters("after the shared R_Key cases");
+
       progress("collisions: the whole exchange table");
       for (int s = 0; s < 128; s++) begin
         for (int q = 0; q < 4; q++) begin
@@ -932,6 +1063,118 @@ package xcor_tests_pkg;
       drain();
       check(model.open_exchanges() == 0, "model still holds exchanges");
       check_counters("after emptying the table");
+    endtask
+
+    // Reuse one R_Key of queue pair 0 by a replacing command, after a reconnect and
+    // by two outstanding commands
+    task shared_rkey_cases();
+      bit [31:0] first_key;
+      bit [31:0] second_key;
+      int serial;
+      first_key = rkey_in_set(32'h5A00_1000, 8'd0, 7'd5);
+      second_key = rkey_in_set(32'h5A00_2000, 8'd0, 7'd5);
+
+      progress("collisions: a command that replaces its own exchange with the same R_Key");
+      counter_snapshot();
+      serial = send_command(8'd0, 16'd1, first_key, 24'd100);
+      wait_accepted(serial);
+      serial = send_command(8'd0, 16'd1, first_key, 24'd100);
+      wait_accepted(serial);
+      tick(6);
+      serial = send_write(DIR_T2I, 8'd0, first_key, 24'd30);
+      wait_accepted(serial);
+      void'(send_completion(8'd0, 16'd1));
+      expect_bytes[key_of(8'd0, 16'd1)] = 0;
+      expect_status[key_of(8'd0, 16'd1)] = 8'h04;
+      drain();
+      expect_steps("after the replacement with the same R_Key", .opened(1), .replaced(1), .unmatched_data(1),
+                   .map_missing(1), .records(1));
+
+      progress("collisions: a reconnect that reuses the R_Key of an open exchange");
+      counter_snapshot();
+      serial = send_command(8'd0, 16'd1, first_key, 24'd100);
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd0, first_key, 24'd11));
+      wait_sent();
+      next_psn[DIR_I2T][0] = next_psn[DIR_I2T][0] + 24'h400000;
+      next_psn[DIR_T2I][0] = next_psn[DIR_T2I][0] + 24'h400000;
+      serial = send_command(8'd0, 16'd0, first_key, 24'd100);
+      wait_accepted(serial);
+      void'(send_write(DIR_T2I, 8'd0, first_key, 24'd40));
+      void'(send_completion(8'd0, 16'd0));
+      expect_bytes[key_of(8'd0, 16'd0)] = 0;
+      expect_status[key_of(8'd0, 16'd0)] = 8'h04;
+      drain();
+      void'(send_completion(8'd0, 16'd1));
+      expect_bytes[key_of(8'd0, 16'd1)] = 51;
+      expect_status[key_of(8'd0, 16'd1)] = 8'h02;
+      drain();
+      expect_steps("after the reconnect with a live R_Key", .resync(2), .opened(2), .map_missing(1), .records(2));
+
+      progress("collisions: one R_Key shared by two outstanding commands");
+      counter_snapshot();
+      void'(send_command(8'd0, 16'd2, second_key, 24'd200));
+      void'(send_command(8'd0, 16'd3, second_key, 24'd200));
+      wait_sent();
+      void'(send_write(DIR_T2I, 8'd0, second_key, 24'd60));
+      void'(send_completion(8'd0, 16'd3));
+      void'(send_write(DIR_T2I, 8'd0, second_key, 24'd70));
+      void'(send_completion(8'd0, 16'd2));
+      expect_bytes[key_of(8'd0, 16'd3)] = 0;
+      expect_status[key_of(8'd0, 16'd3)] = 8'h04;
+      expect_bytes[key_of(8'd0, 16'd2)] = 130;
+      expect_status[key_of(8'd0, 16'd2)] = 8'h02;
+      drain();
+      expect_steps("after the shared R_Key", .opened(2), .map_missing(1), .records(2));
+    endtask
+
+    // Close the owner of a map way and send a command with its R_Key `distance` clocks
+    // behind, to a set with free ways or with the other three ways taken. Closer than 4
+    // clocks the command still sees the old entry, which matches its R_Key, so it opens
+    // without a map even with free ways, and the later data is unmatched.
+    task release_queue_insert(int distance, bit full_set);
+      bit [31:0] keys[4];
+      int serials[3];
+      longint base;
+      bit mapped;
+      mapped = (distance >= 4);
+      if (full_set) progress($sformatf("collisions: an R_Key reused %0d clocks after its free in a full map set", distance));
+      else progress($sformatf("collisions: an R_Key reused %0d clocks after its free in a map set with free ways", distance));
+      for (int i = 0; i < 4; i++) keys[i] = rkey_in_set(32'h5B00_0000 + 32'(distance * 4 + i) * 32'h0000_0300, 8'd0, 7'd5);
+      for (int w = 0; w < 4; w++)
+        check(!model.map[5][w].valid && !model.map_recent(5, w, cycle, model.loose_window), "map set 5 is not empty at the start");
+      counter_snapshot();
+
+      // Take way 0, and the others too for a full set
+      void'(send_command(8'd0, 16'd1, keys[0], 24'd100));
+      if (full_set) for (int i = 1; i < 4; i++) void'(send_command(8'd0, 16'd3 + 16'(i), keys[i], 24'd100));
+      drain();
+
+      set_control(3'd4, 2'd0);
+      model.exact_free_timing = 1'b1;
+      base = cycle + 4;
+      serials[0] = send_completion(8'd0, 16'd1, base);
+      serials[1] = send_command(8'd0, 16'd2, keys[0], 24'd100, base + distance);
+      serials[2] = send_write(DIR_T2I, 8'd0, keys[0], 24'd25, base + distance + 8);
+      wait_sent();
+      check(accept_cycle[serials[0]] == base && accept_cycle[serials[1]] == base + distance && accept_cycle[serials[2]] >= base + distance + 8,
+            "stimulus: the completion, command and data not at the planned clocks");
+      drain();
+      model.exact_free_timing = 1'b0;
+      set_control(3'd4, 2'd2);
+
+      // Close what is left
+      void'(send_completion(8'd0, 16'd2));
+      expect_bytes[key_of(8'd0, 16'd2)] = mapped ? 25 : 0;
+      expect_status[key_of(8'd0, 16'd2)] = mapped ? 8'h02 : 8'h04;
+      if (full_set) for (int i = 1; i < 4; i++) void'(send_completion(8'd0, 16'd3 + 16'(i)));
+      drain();
+      if (full_set)
+        expect_steps($sformatf("after the reuse %0d clocks behind in a full set", distance), .opened(5),
+                     .unmatched_data(mapped ? 0 : 1), .map_missing(mapped ? 0 : 1), .records(5));
+      else
+        expect_steps($sformatf("after the reuse %0d clocks behind in a set with free ways", distance), .opened(2),
+                     .unmatched_data(mapped ? 0 : 1), .map_missing(mapped ? 0 : 1), .records(2));
     endtask
 
     // Crowd one exchange set from both streams in every clock

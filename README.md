@@ -77,8 +77,9 @@ Known weaknesses:
 - The limits of the correlation that the protocol models found are given in
   the interface specification. Some of them (a completion accepted ahead of a
   PSN gap, a command that replaces its own key with the same R_Key) are
-  defined outcomes but lose data, and are open for a design change. The
-  models' counterexamples are not yet testbench cases.
+  defined outcomes but lose data, and are open for a design change. Each
+  counterexample with a defined outcome is a directed case in the nvme, psn
+  or collisions run.
 - On mutant draws other than the default one, the testbench catches 24 or 25
   of 30 mutants, below the bar of 26. The survivors are scan-only and
   power-only logic, the BIST start edge, the last release queue entries, and
