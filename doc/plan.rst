@@ -66,10 +66,13 @@ Map frees
 Map frees are decided at S7 (completion, retirement, replacement, or a
 command dropped for a full set) and wait in an 8-entry release queue. The
 queue writes its head into the map in any clock in which the S5 insert does
-not write the same way. Every lookup at S4 treats a way named by a queue entry
-as free and not matching, from the clock after the entry is queued until two
-clocks after it has been written. The merge pauses while the queue holds two
-or more entries, which leaves room for the six slots in flight.
+not write the same way. Every lookup at S4 treats a way named by a free as
+free and not matching from the clock in which the free arrives at S8 until
+two clocks after it has been written, so a free is seen by every descriptor
+that passed the merge four or more clocks after the one that decided it. An
+insert into a way whose free still waits cancels that free. The merge pauses
+while the queue holds two or more entries, which leaves room for the six
+slots in flight.
 
 Units
 -----
@@ -109,9 +112,12 @@ request, 6 READ response, 7 other. The ingress also gives ``newest_ts[47:0]``
 (the newest timestamp that the merge passed), ``credit_free`` (at least one
 record credit is left after this clock's merge), ``ingress_idle`` and the
 accept pulses ``accept_i2t`` and ``accept_t2i``. It takes ``close`` (memory
-test or sweep), ``release_hold`` (from the map), ``hazard_hold`` (from the
-tables, for ``FORWARD_DEPTH`` below 3), ``credit_take_ager``,
-``credit_return_fifo`` and ``credit_return_slot``.
+test or sweep), ``release_hold`` (from the map), the S3 slot's table use
+from the PSN, map and exchange units (``s3_psn_update``, ``s3_psn_entry``,
+``s3_map_insert``, ``s3_map_set``, ``s3_exch_use``, ``s3_exch_set_known``,
+``s3_exch_set``), from which it builds its own hold for ``FORWARD_DEPTH``
+below 3, ``credit_take_ager``, ``credit_return_fifo`` and
+``credit_return_slot``.
 
 PSN to the pipeline, registered at S5: ``s5_psn_accept``, 1 for an accepted or
 unchecked descriptor and 0 for a duplicate. Events ``event_duplicate`` and

@@ -13,8 +13,10 @@ modes.
 
 ## Targets and results
 
-Figures come from commit 3d4cf52: the full sign-off run (`make signoff`,
-record in [runs/04_first_signoff.rst](runs/04_first_signoff.rst)) and the flow's
+Figures come from commit 3d4cf52 and were reproduced from a clean checkout of
+685ea15: the full sign-off run (`make signoff`, records
+[runs/04_first_signoff.rst](runs/04_first_signoff.rst) and
+[runs/05_clean_signoff.rst](runs/05_clean_signoff.rst)) and the flow's
 own reports ([runs/README.rst](runs/README.rst)). Macro figures rest on the
 macro's typical-only view and are estimates.
 
@@ -56,12 +58,13 @@ changes need a reason from a report, a review or a failing test.
 
 ## Status
 
-The sign-off command gave SIGNOFF PASS on the routed design of commit
-3d4cf52 (28 checks passed, none open), and the project's own checks (scan
-shift through every chain, four-state reset, floorplan and scan targets)
-passed on the same build. That run used the flow's existing build, so a
-`make signoff` from a clean checkout is the step that remains before the
-design counts as signed off.
+The design is signed off. `make signoff` on a clean checkout of commit
+685ea15 rebuilt the block to GDS and gave SIGNOFF PASS (29 checks passed,
+none open), and the project's own checks of the final design (floorplan and
+scan targets, scan shift through every chain, four-state reset) passed
+([runs/05_clean_signoff.rst](runs/05_clean_signoff.rst)). Later commits
+changed only the testbench, the documents and the checks that CI runs, and
+`make bench` passes on them. `signoff/pending` is empty, so it is not kept.
 
 The block is flat, so its flat timing is its own timing. The level has no
 hardened partitions.
