@@ -70,7 +70,8 @@ The block is flat, so its flat timing is its own timing. The level has no
 hardened partitions.
 
 `FORWARD_DEPTH` is 3, the smallest value with which no lookup stalls, as the
-pipeline model shows. No value in the range comes near the planned 50,000
+pipeline model shows. The first synthesis, at that value and before synthesis
+inferred clock gates, gave 39,589 cells (9,295 registers). No value in the range comes near the planned 50,000
 cells: the largest, 6, gives 36,491 cells, and values above 3 add only
 comparators against writes that have already landed. The planned size is
 therefore corrected to about 33,000 synthesized cells.
