@@ -1,17 +1,18 @@
 # Gate-level simulations of the final netlist
 
-SIM_BUILD := build/sim
+SIM_BUILD ?= build/sim
 SIM_SEED ?= 1
 SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := $(SIM_BUILD)/cells.v
 SIM_MACRO := tb/models/fakeregfile_128x64.v
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 RESET_NETLIST ?= $(FINAL_NETLIST)
+MBIST_NETLIST ?= $(FINAL_NETLIST)
 
 # Four states from all X, without timing
 SIMULATE := poppy sim -nospecify --threads $(THREADS) --seed $(SIM_SEED)
 
-.PHONY: scan-sim reset-sim
+.PHONY: scan-sim reset-sim mbist-sim mbist-sim-faults
 
 # Cell models for every threshold voltage
 $(SIM_CELLS): scripts/sim_cells.py
@@ -23,18 +24,18 @@ $(SIM_BUILD)/scan_lengths.txt: $(FLOW_BUILD)/scan_chains.txt
 	awk '$$1 == "chain" && $$3 != "lockup" { count[$$2]++ } END { for (chain in count) print chain, count[chain] }' $< \
 		| sort -n > $@
 
-# Run one bench: name, top, netlist, further arguments
+# Run one bench: name, top, netlist, further arguments, run folder if not the name
 # The bench must exit 0 and print its PASS line, so a run that stops early fails.
 define run_bench
-	@mkdir -p $(SIM_BUILD)/$(1)
+	@mkdir -p $(SIM_BUILD)/$(or $(5),$(1))
 	@test -f $(3) || { echo "$(1): FAIL, no netlist $(3)"; exit 1; }
-	@printf '%s\n' $(SIM_MACRO) $(SIM_CELLS) $(3) tests/$(1)/$(2).sv > $(SIM_BUILD)/$(1)/files.f
+	@printf '%s\n' $(SIM_MACRO) $(SIM_CELLS) $(3) tests/$(1)/$(2).sv > $(SIM_BUILD)/$(or $(5),$(1))/files.f
 	@echo "$(1): simulating $(3), seed $(SIM_SEED)"
 	@set -o pipefail; start=$$(date +%s); \
-	$(SIMULATE) -f $(SIM_BUILD)/$(1)/files.f --top $(2) $(4) 2>&1 | tee $(SIM_BUILD)/$(1)/sim.log \
+	$(SIMULATE) -f $(SIM_BUILD)/$(or $(5),$(1))/files.f --top $(2) $(4) 2>&1 | tee $(SIM_BUILD)/$(or $(5),$(1))/sim.log \
 		| grep --line-buffered -E "^($(1):|FATAL|ERROR|error)"; status=$$?; \
-	echo "$(1): $$(( $$(date +%s) - start )) s, log in $(SIM_BUILD)/$(1)/sim.log"; \
-	test $$status -eq 0 && grep -q "^$(1): PASS" $(SIM_BUILD)/$(1)/sim.log \
+	echo "$(1): $$(( $$(date +%s) - start )) s, log in $(SIM_BUILD)/$(or $(5),$(1))/sim.log"; \
+	test $$status -eq 0 && grep -q "^$(1): PASS" $(SIM_BUILD)/$(or $(5),$(1))/sim.log \
 		|| { echo "$(1): FAIL"; exit 1; }
 endef
 
@@ -43,3 +44,21 @@ scan-sim: $(SIM_CELLS) $(SIM_BUILD)/scan_lengths.txt $(filter $(FINAL_NETLIST),$
 
 reset-sim: $(SIM_CELLS) $(filter $(FINAL_NETLIST),$(RESET_NETLIST))
 	$(call run_bench,reset,xcor_reset_tb,$(RESET_NETLIST))
+
+mbist-sim: $(SIM_CELLS) $(filter $(FINAL_NETLIST),$(MBIST_NETLIST))
+	$(call run_bench,mbist,xcor_mbist_tb,$(MBIST_NETLIST))
+
+# Memory faults: one for each table, and a coupling fault
+# The macro model takes the fault from these plusargs, and the bench expects the named macro's fail bit alone.
+MBIST_FAULTS := psn rkey exch coupling
+MBIST_FAULT_psn := +fault_macro=u_psn_mem2 +fault_row=0 +fault_bit=0 +fault_value=0
+MBIST_FAULT_rkey := +fault_macro=u_rkey_mem1 +fault_row=127 +fault_bit=63
+MBIST_FAULT_exch := +fault_macro=u_exch_mem5
+MBIST_FAULT_coupling := +fault_macro=u_exch_mem2 +fault_coupling
+
+.PHONY: $(MBIST_FAULTS:%=mbist-fault-%)
+
+mbist-sim-faults: $(MBIST_FAULTS:%=mbist-fault-%)
+
+$(MBIST_FAULTS:%=mbist-fault-%): mbist-fault-%: $(SIM_CELLS) $(filter $(FINAL_NETLIST),$(MBIST_NETLIST))
+	$(call run_bench,mbist,xcor_mbist_tb,$(MBIST_NETLIST),$(MBIST_FAULT_$*),mbist_fault_$*)
