@@ -182,9 +182,19 @@ descriptor's. The same R_Key on two queue pairs is therefore two entries.
 
 * An accepted command with a length other than zero inserts its queue pair,
   R_Key and command ID into the lowest free way of its set. If a valid entry
-  already matches, or the set is full, nothing is inserted, the exchange is
-  opened without a mapping (record status ``no_map``) and ``MAP_MISSING``
-  counts it. A command with length zero inserts nothing and is not counted.
+  of another command ID already matches, or the set is full, nothing is
+  inserted, the exchange is opened without a mapping (record status
+  ``no_map``) and ``MAP_MISSING`` counts it. A command with length zero
+  inserts nothing and is not counted.
+* A command whose queue pair and R_Key match a valid entry that holds its own
+  command ID keeps that entry, and inserts nothing. This is the case of a
+  command ID reused after its completion was lost ahead of the tap. If the
+  command replaces an open exchange of its key that owns the entry, the new
+  exchange takes the entry over: it is not freed, and later data that hits it
+  goes to the new exchange. If no open exchange of its key owns the entry
+  (its exchange has closed and the free waits in the release queue), the
+  command opens with ``no_map``, ``MAP_MISSING`` counts it, and the queued
+  free goes ahead.
 * Data looks up its queue pair and R_Key. A hit gives the command ID, and the
   data then goes to the exchange of that queue pair and command ID. A miss
   makes the data unmatched.
@@ -209,7 +219,8 @@ last-data times relative to the command (21 bits each, saturating at
 Event               Outcome
 ==================  ==========================================================================
 command, key open   The open exchange is replaced in its way by the new one, ``EXCH_REPLACED``
-                    counts it, and its map entry is freed. No record is emitted for it.
+                    counts it, and its map entry is freed unless the new command keeps it.
+                    No record is emitted for the old exchange.
 command, new key    Takes the lowest free way of its set. ``EXCH_OPENED`` counts it.
 command, set full   Dropped, ``EXCH_FULL`` counts it, and its map entry (if any) is freed.
 data, matched       The exchange is open and owns the map entry that the data hit. The first
@@ -432,10 +443,17 @@ below, and the block's outcome for each is fixed here.
   window catches up.
 * A completion is checked like any SEND. A completion accepted ahead of a
   gap in the target's PSNs closes its exchange before the data in the gap is
-  seen, and that data is then unmatched.
-* A command that replaces an open exchange of its own key with the same
-  R_Key finds the old map entry live, opens with ``no_map``, and the old entry
-  is freed. Its data is then unmatched.
+  seen, and that data is then unmatched. This is a limit of a passive tap
+  with a bounded record latency. To credit the late data, the block would
+  have to hold such a completion, with its exchange open, until every PSN
+  before it has passed or the transport has given up its retries. That is up
+  to 33 completions for each of the 256 queue pairs, held for as long as the
+  local ACK timeout times the retry count (about 470 ms at the common timeout
+  code of 14 with 7 retries, or 5 x 10^8 clocks), while the trigger block
+  needs the record within 13 clocks of the completion.
+* A command that reuses its command ID and R_Key within three clocks after
+  its exchange closed finds the map entry still waiting to be freed, and
+  opens with ``no_map``.
 * An open exchange whose host reconnected keeps its map entry until the ager
   retires it, and data of a new command that reuses the R_Key on that queue
   pair is credited to the old exchange.
