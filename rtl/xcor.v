@@ -1,7 +1,7 @@
 // Exchange correlator top
 
 module xcor #(
-  parameter FORWARD_DEPTH = 3
+  parameter FORWARD_DEPTH = 6
 ) (
   input  wire         clk,
   input  wire         reg_clk,
@@ -103,6 +103,7 @@ module xcor #(
   wire [23:0]  s5_length;
   wire         s5_map_hit;
   wire         s5_map_insert;
+  wire         s5_map_kept;
   wire [8:0]   s5_map_location;
   wire         s5_no_map;
   wire [6:0]   s5_exch_set;
@@ -308,6 +309,7 @@ module xcor #(
     .s5_length         (s5_length),
     .s5_map_hit        (s5_map_hit),
     .s5_map_insert     (s5_map_insert),
+    .s5_map_kept       (s5_map_kept),
     .s5_map_location   (s5_map_location),
     .s5_no_map         (s5_no_map),
     .s5_exch_set       (s5_exch_set),
@@ -336,6 +338,7 @@ module xcor #(
     .s5_length                  (s5_length),
     .s5_map_hit                 (s5_map_hit),
     .s5_map_insert              (s5_map_insert),
+    .s5_map_kept                (s5_map_kept),
     .s5_map_location            (s5_map_location),
     .s5_no_map                  (s5_no_map),
     .s5_exch_set                (s5_exch_set),

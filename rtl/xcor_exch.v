@@ -23,6 +23,7 @@ module xcor_exch #(
   input  wire [23:0]  s5_length,
   input  wire         s5_map_hit,
   input  wire         s5_map_insert,
+  input  wire         s5_map_kept,
   input  wire [8:0]   s5_map_location,
   input  wire         s5_no_map,
   input  wire [6:0]   s5_exch_set,
@@ -125,6 +126,7 @@ module xcor_exch #(
   reg  [23:0] s6_length;
   reg         s6_add_length;
   reg         s6_owns_map;
+  reg         s6_map_kept;
   reg  [8:0]  s6_map_location;
   reg         s6_no_map;
   reg  [32:0] s6_age_base;
@@ -163,6 +165,7 @@ module xcor_exch #(
       s6_length <= s5_length;
       s6_add_length <= (s5_class == CLASS_WRITE) | (s5_class == CLASS_READ_REQUEST);
       s6_owns_map <= s5_map_insert & s5_psn_accept;
+      s6_map_kept <= s5_map_kept & s5_psn_accept;
       s6_map_location <= s5_map_location;
       s6_no_map <= s5_no_map;
     end
@@ -293,6 +296,7 @@ module xcor_exch #(
   reg  [23:0] s7_length;
   reg         s7_add_length;
   reg         s7_owns_map;
+  reg         s7_map_kept;
   reg  [8:0]  s7_map_location;
   reg         s7_no_map;
   reg  [127:0] s7_read_entry [0:3];
@@ -337,6 +341,7 @@ module xcor_exch #(
       s7_length <= s6_length;
       s7_add_length <= s6_add_length;
       s7_owns_map <= s6_owns_map;
+      s7_map_kept <= s6_map_kept;
       s7_map_location <= s6_map_location;
       s7_no_map <= s6_no_map;
       s7_read_keep <= read_keep;
@@ -473,6 +478,7 @@ module xcor_exch #(
   wire replaced;
   wire opened;
   wire full;
+  wire hit_owns_location;
   wire data_match;
   wire completed;
   wire retired;
@@ -481,10 +487,24 @@ module xcor_exch #(
   assign replaced = s7_command & hit_any;
   assign opened = s7_command & ~hit_any & free_any;
   assign full = s7_command & ~hit_any & ~free_any;
-  assign data_match = s7_data & hit_any & hit_entry[2] & (hit_entry[29:21] == s7_map_location);
+  assign hit_owns_location = hit_entry[2] & (hit_entry[29:21] == s7_map_location);
+  assign data_match = s7_data & hit_any & hit_owns_location;
   assign completed = s7_completion & hit_any;
   assign retired = s7_ager & aged_any;
   assign write_valid = replaced | opened | data_match | completed | retired;
+
+  // A kept map entry passes to the new exchange only from the exchange that
+  // it replaces. Without that owner its free is already on its way, so the
+  // new exchange opens without a mapping.
+  wire take_over;
+  wire location_stays;
+  wire opened_owns_map;
+  wire opened_no_map;
+
+  assign take_over = s7_map_kept & hit_any & hit_owns_location;
+  assign location_stays = (s7_owns_map | s7_map_kept) & hit_owns_location;
+  assign opened_owns_map = s7_owns_map | take_over;
+  assign opened_no_map = s7_no_map | (s7_map_kept & ~take_over);
 
   // add the bytes, saturating
   wire [24:0] bytes_sum;
@@ -499,7 +519,7 @@ module xcor_exch #(
   wire [127:0] closed_entry;
   wire [127:0] write_entry;
 
-  assign opened_entry = {24'd0, 21'd0, 21'd0, s7_ts[31:0], s7_map_location, s7_key, s7_no_map, s7_owns_map, 1'b0, 1'b1};
+  assign opened_entry = {24'd0, 21'd0, 21'd0, s7_ts[31:0], s7_map_location, s7_key, opened_no_map, opened_owns_map, 1'b0, 1'b1};
   assign updated_entry = {bytes_next, hit_relative, hit_entry[1] ? hit_entry[82:62] : hit_relative,
                           hit_entry[61:2], 1'b1, 1'b1};
   assign closed_entry = {target_entry, 1'b0};
@@ -546,7 +566,7 @@ module xcor_exch #(
       event_record <= 1'b0;
       event_aged <= 1'b0;
     end else begin
-      free_valid <= ((replaced | completed | retired) & target_owns_map) | (full & s7_owns_map);
+      free_valid <= (((replaced & ~location_stays) | completed | retired) & target_owns_map) | (full & s7_owns_map);
       s8_record_valid <= completed | retired;
       s8_aged <= retired;
       credit_return_slot <= s7_duplicate_completion | (s7_completion & ~hit_any) | (s7_ager & ~aged_any);
@@ -555,7 +575,7 @@ module xcor_exch #(
       event_replaced <= replaced;
       event_unmatched_data <= s7_data_missed | (s7_data & ~data_match);
       event_unmatched_completion <= s7_completion & ~hit_any;
-      event_map_missing <= (replaced | opened) & s7_no_map;
+      event_map_missing <= (replaced | opened) & opened_no_map;
       event_record <= completed;
       event_aged <= retired;
     end

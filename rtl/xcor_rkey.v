@@ -44,6 +44,7 @@ module xcor_rkey #(
     output reg  [23:0]  s5_length,
     output reg          s5_map_hit,
     output reg          s5_map_insert,
+    output reg          s5_map_kept,
     output reg  [8:0]   s5_map_location,
     output reg          s5_no_map,
     output reg  [6:0]   s5_exch_set,
@@ -364,6 +365,7 @@ module xcor_rkey #(
     reg  [3:0]  s4_way_valid;
     reg  [3:0]  s4_way_match;
     reg  [63:0] s4_way_cid;
+    reg  [3:0]  s4_way_own;
 
     always @* begin
         for (w = 0; w < 4; w = w + 1) begin
@@ -384,6 +386,12 @@ module xcor_rkey #(
                 s4_way_cid[16 * w +: 16] = s4_history_cid[16 * w +: 16];
             else
                 s4_way_cid[16 * w +: 16] = s4_read_cid[16 * w +: 16];
+            if (s4_way_insert[w])
+                s4_way_own[w] = s5_cid == s4_cid;
+            else if (s4_history_hit[w])
+                s4_way_own[w] = s4_history_cid[16 * w +: 16] == s4_cid;
+            else
+                s4_way_own[w] = s4_read_cid[16 * w +: 16] == s4_cid;
         end
     end
 
@@ -407,6 +415,11 @@ module xcor_rkey #(
     wire        s4_data_hit = s4_data && s4_hit;
     wire [15:0] s4_hit_cid = s4_way_cid[16 * s4_hit_way +: 16];
 
+    // A command keeps an entry that already holds its own command ID. Each
+    // source is compared apart, beside the forwarding selects, to keep the
+    // compare off the end of the S4 path.
+    wire        s4_own_hit = s4_hit && s4_way_own[s4_hit_way];
+
     // Data goes to the exchange of the command that owns the entry
     wire [15:0] s4_exchange_cid = s4_data_hit ? s4_hit_cid : s4_cid;
 
@@ -416,12 +429,14 @@ module xcor_rkey #(
             s5_valid <= 1'b0;
             s5_map_hit <= 1'b0;
             s5_map_insert <= 1'b0;
+            s5_map_kept <= 1'b0;
             s5_no_map <= 1'b0;
         end else begin
             s5_valid <= s4_valid;
             s5_map_hit <= s4_valid && s4_data_hit;
             s5_map_insert <= s4_valid && s4_insert && !s4_hit && !s4_full;
-            s5_no_map <= s4_valid && s4_insert && (s4_hit || s4_full);
+            s5_map_kept <= s4_valid && s4_insert && s4_own_hit;
+            s5_no_map <= s4_valid && s4_insert && !s4_own_hit && (s4_hit || s4_full);
         end
     end
 
@@ -432,7 +447,7 @@ module xcor_rkey #(
         s5_qp <= s4_qp;
         s5_cid <= s4_exchange_cid;
         s5_length <= s4_length;
-        s5_map_location <= {s4_data ? s4_hit_way : s4_free_way, s4_set};
+        s5_map_location <= {s4_hit ? s4_hit_way : s4_free_way, s4_set};
         s5_exch_set <= s4_qp[6:0] ^ s4_exchange_cid[6:0];
         s5_exch_key <= {s4_qp[7], s4_exchange_cid};
         s5_rkey <= s4_rkey;
