@@ -38,7 +38,7 @@ define fingerprint
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
-.PHONY: synth floorplan place cts route final gds final-def views early-def check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final gds final-def views early-def check-floorplan FORCE
 FORCE:
 
 # Synthesis
@@ -122,7 +122,29 @@ $(FLOW_BUILD)/5_1_grt.judged: $(FLOW_BUILD)/5_1_grt.done
 
 route: $(FLOW_BUILD)/5_3_fillcell.done
 
-final: $(FLOW_BUILD)/6_report.done
+# ECO on the routed design
+# The ECO edits a copy in a flow variant of its own, whose final report, GDS and views are the hand-off.
+# With nothing to mend it passes the routed design on unchanged.
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/xcor/eco
+ECO_RUN = $(ORFS) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base
+
+$(FLOW_BUILD)/eco.md5: $(FLOW_BUILD)/6_report.md5 FORCE
+	$(call fingerprint,$@,$(FLOW_BUILD)/6_report.md5 flow/eco.tcl flow/checks.tcl flow/final_setup.tcl flow/final_report.tcl $(CONSTRAINTS),\
+		DETAILED_ROUTE_END_ITERATION PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS GDS_ALLOW_EMPTY)
+
+$(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/eco.md5 | $(FLOW_BUILD)/6_report.done
+	@echo "stage eco"
+	@mkdir -p $(ECO_RESULTS)
+	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run > $(FLOW_BUILD)/eco.log 2>&1 \
+		|| { tail -30 $(FLOW_BUILD)/eco.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_RUN) do-6_report >> $(FLOW_BUILD)/eco.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco.log; exit 1; }
+	@grep -h "^xcor:" $(FLOW_BUILD)/eco.log || true
+	@touch $@
+
+eco: $(FLOW_BUILD)/eco.done
+
+final: $(FLOW_BUILD)/eco.done
 
 # Routed design and layout for sign-off and hand-off
 FINAL_DEF := $(FLOW_BUILD)/xcor_final.def
@@ -130,22 +152,22 @@ FINAL_GDS := $(FLOW_BUILD)/xcor_final.gds
 
 final-def: $(FINAL_DEF)
 
-$(FINAL_DEF): $(FLOW_BUILD)/6_report.done
-	cp $(ORFS_RESULTS)/6_final.def $@
+$(FINAL_DEF): $(FLOW_BUILD)/eco.done
+	cp $(ECO_RESULTS)/6_final.def $@
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FLOW_BUILD)/6_report.done
+$(FINAL_GDS): $(FLOW_BUILD)/eco.done
 	@echo "stage gds"
-	$(ORFS) do-gds > $(FLOW_BUILD)/6_gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/6_gds.log; exit 1; }
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(ECO_RUN) do-gds > $(FLOW_BUILD)/6_gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/6_gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own, with constraints that name no driving cell.
 VIEW_DIR := build/views
 VIEW_SDC_DIR := $(VIEW_DIR)/constraints
 VIEW_MODES := func mbist shift
-VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(ORFS_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/views.tcl
+VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(ECO_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/views.tcl
 
 views: $(VIEW_DIR)/xcor.gds $(VIEW_DIR)/xcor_slow.lib $(VIEW_DIR)/xcor_fast.lib $(VIEW_MODES:%=$(VIEW_DIR)/xcor_%.sdc)
 
@@ -158,7 +180,7 @@ $(VIEW_SDC_DIR)/xcor_func.sdc: $(CONSTRAINTS)
 	cp $(CONSTRAINTS) $(@D)
 	sed -i '/set_driving_cell/d' $(@D)/xcor_ports.tcl
 
-$(VIEW_DIR)/xcor_%.lib: $(FLOW_BUILD)/6_report.done $(VIEW_SDC_DIR)/xcor_func.sdc flow/views.tcl
+$(VIEW_DIR)/xcor_%.lib: $(FLOW_BUILD)/eco.done $(VIEW_SDC_DIR)/xcor_func.sdc flow/views.tcl
 	@echo "views: $* corner"
 	VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC_DIR)/xcor_func.sdc $(VIEW_RUN) > $(VIEW_DIR)/views_$*.log 2>&1 \
 		|| { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
@@ -201,9 +223,24 @@ FINAL_NETLIST := $(FLOW_BUILD)/xcor_final.v
 .PHONY: final-netlist
 final-netlist: $(FINAL_NETLIST)
 
-$(FINAL_NETLIST): $(FLOW_BUILD)/6_report.done flow/write_final_netlist.tcl
-	FINAL_ODB=$(ORFS_RESULTS)/6_final.odb FINAL_NETLIST=$@ $(LAYOUT) flow/write_final_netlist.tcl \
+$(FINAL_NETLIST): $(FLOW_BUILD)/eco.done flow/write_final_netlist.tcl
+	FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_NETLIST=$@ $(LAYOUT) flow/write_final_netlist.tcl \
 		> $(FLOW_BUILD)/final_netlist.log 2>&1 || { tail -20 $(FLOW_BUILD)/final_netlist.log; exit 1; }
 	@grep -h "^xcor:" $(FLOW_BUILD)/final_netlist.log
 
 include tools/sim.mk
+
+# Setup slack by path class on the final design, at the slow corner
+REPORT_DIR := build/report
+PATH_MODES := func mbist
+
+.PHONY: path-classes
+path-classes: $(PATH_MODES:%=$(REPORT_DIR)/paths_%.txt)
+
+$(REPORT_DIR)/paths_%.txt: $(VIEW_DIR)/xcor_slow.lib scripts/path_classes.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	PATH_MODE=$* PATH_ODB=$(ECO_RESULTS)/6_final.odb PATH_SPEF=$(VIEW_DIR)/xcor_slow.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) scripts/path_classes.tcl > $@.log 2>&1 \
+		|| { grep "^paths:" $@.log; tail -5 $@.log; exit 1; }
+	mv $@.log $@
+	@grep "^paths:" $@
