@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include flow/checks.mk
 -include tools/equiv.mk
 -include model/model.mk
 

@@ -57,8 +57,19 @@ taken per way, and it overrides the registered read data.
 model confirms. With 2, the merge holds a descriptor for one clock when the
 slot three clocks ahead of it updates a PSN entry, a map set or an exchange
 set that it may use. A data descriptor's exchange set is not known before S4,
-so it is held behind any slot that uses the exchange table. Values above 3
-add comparators that never change a result.
+so it is held behind any slot that uses the exchange table, and throughput
+falls to 597 descriptors per 1,000 clocks. Values above 3 add comparators
+whose matches the newer ones always override.
+
+The block is built with ``FORWARD_DEPTH`` 6, the top of the accepted range of
+2 to 6 and above the planned 4, because it brings the block nearest its
+planned size (36,672 synthesized cells at 6, against 32,655 at 3). Every
+table's merge then picks the newest of six history entries and the macro
+read data, which is the first known timing risk. The read data crosses the
+collar's bypass mux and the per-way merge before its register, and
+the routed design keeps that path well inside the period (the run records
+give its slack for each table). The pipeline model passes at 6, and the
+testbench runs at 6. Values 2 to 5 still build.
 
 Map frees
 ~~~~~~~~~
@@ -77,25 +88,25 @@ slots in flight.
 Units
 -----
 
-==================  =========================================================
-Module              Contents
-==================  =========================================================
-``xcor``            Top: reset registers, units, the 16 collars
-``xcor_ingress``    Input buffers, merge, record credit counter, opcode class
-``xcor_psn``        PSN lookup, forwarding and verdict (S2 to S5)
-``xcor_rkey``       Map lookup, forwarding, insert, release queue, slot
-                    registers S2 to S5
-``xcor_exch``       Exchange lookup, forwarding, event, map free, record
-                    request (S5 to S8)
-``xcor_ager``       Set pointer, slot and credit taking, wait count
-``xcor_record``     Latencies, record packing, record FIFO (S8 to S10)
-``xcor_regs``       AXI4-Lite slave and control registers on ``reg_clk``,
-                    event counters on ``clk``
-``xcor_mbist``      Init sweep, March C- controller, fail bits, run length
-``xcor_collar``     BIST muxes, compare, scan observe flops, scan bypass
+====================  =========================================================
+Module                Contents
+====================  =========================================================
+``xcor``              Top: reset registers, units, the 16 collars
+``xcor_ingress``      Input buffers, merge, record credit counter, opcode class
+``xcor_psn``          PSN lookup, forwarding and verdict (S2 to S5)
+``xcor_rkey``         Map lookup, forwarding, insert, release queue, slot
+                      registers S2 to S5
+``xcor_exch``         Exchange lookup, forwarding, event, map free, record
+                      request (S5 to S8)
+``xcor_ager``         Set pointer, slot and credit taking, wait count
+``xcor_record``       Latencies, record packing, record FIFO (S8 to S10)
+``xcor_regs``         AXI4-Lite slave and control registers on ``reg_clk``,
+                      event counters on ``clk``
+``xcor_mbist``        Init sweep, March C- controller, fail bits, run length
+``xcor_collar``       BIST muxes, compare, scan observe flops, scan bypass
 ``xcor_sram_128x64``  Macro and one clock gate for each of its clocks
-``xcor_clock_gate`` Integrated clock gate cell with its scan enable
-==================  =========================================================
+``xcor_clock_gate``   Integrated clock gate cell with its scan enable
+====================  =========================================================
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -249,3 +260,109 @@ the collar mux and up to 60 um of wire before its register, so it ends well
 inside the period. The descriptor inputs arrive 330 ps after the clock and
 reach the input buffers through one write enable mux, and the record outputs
 leave the FIFO head registers and must arrive 470 ps before the next edge.
+
+Own layout checks
+~~~~~~~~~~~~~~~~~
+
+The sign-off command times every mode and holds the clock slew and the port
+registers near their clock's mean arrival, but it bounds neither the
+utilisation nor the insertion delay, the skew over all sinks or the offset
+between the two clocks. Two checks of the final design hold these figures.
+``make check-utilisation`` reads the final DEF. ``make check-clocks`` reads
+the routed database with the SPEF of the hand-off views, at the slow and the
+fast corner, each in a session of its own with only that corner's Liberty
+loaded (with both loaded, the fast corner was timed with slow cell delays). It
+reads the ``func`` constraints with the tree marked built, so the clocks are
+propagated. Both checks print every figure and fail where a bound is broken
+or a figure cannot be measured.
+
+=================================  ================  =========================
+Figure                             Bound             Previous design, SS / FF
+=================================  ================  =========================
+Utilisation                        at most 60%       56.5%
+Insertion delay, largest           at most 300 ps    clk 265.0 / 161.3 ps,
+                                                     reg_clk 281.6 / 164.0 ps
+Skew over all sinks of a clock     at most 47 ps     clk 24.8 / 17.4 ps,
+                                                     reg_clk 5.5 / 4.8 ps
+Worst pair skew (setup)            at most 150 ps    clk 122.0 / 83.1 ps,
+                                                     reg_clk 104.2 / 73.7 ps
+``reg_clk`` minus ``clk`` mean     within 39 ps      +24.2 / +9.0 ps
+=================================  ================  =========================
+
+The utilisation is the area of the logic cells, tap cells and macros over the
+core area. Fillers and decaps only close the rows and are left out. The
+outline is drawn for 53%, and the previous design grew to 53.9% with the
+taps, 55.0% when placed, 56.1% after the clock tree and 56.5% when routed. The
+bound of 60% is the one that the floorplan check sets for the placed design,
+and it leaves 3.5 points (about 680 um2, a tenth more standard cells) for
+repair to grow into. A design above it has outgrown its outline, and the
+outline should be drawn again, because signals have only M2 to M7 with a
+third of M7 reserved.
+
+Each sink's arrival is the midpoint of its early and late arrival of the
+rising clock edge, which with the symmetric 5% derates is the tree's own
+delay. The sinks are the flops, the lockup latches and both clock pins of
+every macro. The means are taken over the registers alone, as the sign-off
+command takes them, and on the previous design they agree with its figures
+within 1.1 ps.
+
+The two clocks enter on ports of their own, so a path between ``clk`` and
+``reg_clk`` shares no part of the tree and gets no reconvergence credit. The
+derates then cost it 10% of the insertion delay: 30 ps at 300 ps, as much
+again as the 28 ps setup uncertainty and nearly four times the 8 ps hold
+uncertainty. The slow corner binds. ``reg_clk`` has the larger insertion
+delay because its tree is delayed at the port to meet ``clk``.
+
+The port budgets count from each clock's mean register arrival, and the
+sign-off command accepts a port register within 5% of the ``clk`` period
+(47 ps) of that mean. With all sinks of a clock within 47 ps of each other,
+every register lies within 47 ps of the mean, wherever the port logic is
+placed. The tree builder aims at 30 ps.
+
+The worst pair skew is the timer's ``report_clock_skew`` figure, late launch
+against early capture with the 28 ps setup uncertainty and the reconvergence
+credit. On the previous design the worst pair of each clock, at both corners,
+ends at a clock gate, whose clock pin sits about three buffer levels ahead of
+the registers behind it (about 100 ps at the slow corner), so this figure
+measures the depth of the tree below the gates. The bound leaves 28 ps above
+the previous design's 122 ps, about one buffer level of this tree at the slow
+corner.
+
+The paths between the register port and the core have one ``clk`` period. A
+late ``reg_clk`` is lost from the setup of paths into ``clk`` and from the hold
+of paths into ``reg_clk``, and an early one from the other two. The bound of
+39 ps is the 47 ps port allowance less the 8 ps hold uncertainty, so a hold
+path between the clocks needs no more delay than a port path at the edge of
+what the sign-off command accepts. The clock tree stage delays ``reg_clk`` at
+its port until it is within 8 ps of ``clk`` with placement parasitics, and
+routing moved it to +24 ps at the slow corner.
+
+By default the checks read the final design (``build/flow/xcor_final.def``,
+the routed database of the last flow stage and ``build/views/xcor_slow.spef``
+and ``xcor_fast.spef``) and remake what is missing. You can point them
+elsewhere and remake nothing.
+
+==================================================  ==========================================
+Command                                             Checks
+==================================================  ==========================================
+``make check-utilisation UTILISATION_DEF=F.def``    the DEF ``F.def``
+``make check-clocks CLOCK_ODB=F.odb``               the routed database ``F.odb``
+``make check-clocks CLOCK_SPEF_SLOW=S.spef``        with other parasitics (``CLOCK_SPEF_FAST``
+                                                    for the fast corner)
+``make check-clocks CHECK_ONLY=1``                  the files as they stand, remaking nothing
+==================================================  ==========================================
+
+The sign-off command's own extraction (``build/signoff/RUN/parasitics/SS.spef``
+and ``FF.spef``) gives the same figures within 2 ps. Each check also has a
+fault in the sign-off configuration, which plants a bad case from
+``tests/cases`` in a copy of the final design.
+
+================================  ==========================================  ========================================
+Bad case                          Damage                                      Failing line
+================================  ==========================================  ========================================
+``bad_utilisation.tcl``           top 15% of the core rows removed            ``utilisation: FAIL 66.4%``
+``bad_clock_leaf.tcl``            both buffers of one ``reg_clk`` branch      ``clocks: FAIL slow reg_clk skew:
+                                  (12 registers) made hold buffers            57.1 ps``
+``bad_clock_root.tcl``            ``clk`` root buffer made a hold buffer      ``clocks: FAIL slow reg_clk mean
+                                                                              arrival -98.6 ps``
+================================  ==========================================  ========================================

@@ -54,3 +54,69 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 sources.VDD = [["M9", 105.080, 10.220], ["M9", 105.080, 50.220], ["M9", 105.080, 90.220], ["M9", 109.080, 10.220], ["M9", 109.080, 50.220], ["M9", 109.080, 90.220], ["M9", 113.080, 10.220], ["M9", 113.080, 50.220], ["M9", 113.080, 90.220], ["M9", 117.080, 10.220], ["M9", 117.080, 50.220], ["M9", 117.080, 90.220], ["M9", 145.080, 10.220], ["M9", 145.080, 50.220], ["M9", 145.080, 90.220], ["M9", 149.080, 10.220], ["M9", 149.080, 50.220], ["M9", 149.080, 90.220], ["M9", 153.080, 10.220], ["M9", 153.080, 50.220], ["M9", 153.080, 90.220], ["M9", 157.080, 10.220], ["M9", 157.080, 50.220], ["M9", 157.080, 90.220], ["M9", 185.080, 10.220], ["M9", 185.080, 50.220], ["M9", 185.080, 90.220], ["M9", 189.080, 10.220], ["M9", 189.080, 50.220], ["M9", 189.080, 90.220], ["M9", 193.080, 10.220], ["M9", 193.080, 50.220], ["M9", 193.080, 90.220], ["M9", 197.080, 10.220], ["M9", 197.080, 50.220], ["M9", 197.080, 90.220], ["M9", 25.080, 10.220], ["M9", 25.080, 50.220], ["M9", 25.080, 90.220], ["M9", 29.080, 10.220], ["M9", 29.080, 50.220], ["M9", 29.080, 90.220], ["M9", 33.080, 10.220], ["M9", 33.080, 50.220], ["M9", 33.080, 90.220], ["M9", 37.080, 10.220], ["M9", 37.080, 50.220], ["M9", 37.080, 90.220], ["M9", 65.080, 10.220], ["M9", 65.080, 50.220], ["M9", 65.080, 90.220], ["M9", 69.080, 10.220], ["M9", 69.080, 50.220], ["M9", 69.080, 90.220], ["M9", 73.080, 10.220], ["M9", 73.080, 50.220], ["M9", 73.080, 90.220], ["M9", 77.080, 10.220], ["M9", 77.080, 50.220], ["M9", 77.080, 90.220]]
 sources.VSS = [["M9", 125.080, 10.220], ["M9", 125.080, 50.220], ["M9", 125.080, 90.220], ["M9", 129.080, 10.220], ["M9", 129.080, 50.220], ["M9", 129.080, 90.220], ["M9", 13.080, 10.220], ["M9", 13.080, 50.220], ["M9", 13.080, 90.220], ["M9", 133.080, 10.220], ["M9", 133.080, 50.220], ["M9", 133.080, 90.220], ["M9", 137.080, 10.220], ["M9", 137.080, 50.220], ["M9", 137.080, 90.220], ["M9", 165.080, 10.220], ["M9", 165.080, 50.220], ["M9", 165.080, 90.220], ["M9", 169.080, 10.220], ["M9", 169.080, 50.220], ["M9", 169.080, 90.220], ["M9", 17.080, 10.220], ["M9", 17.080, 50.220], ["M9", 17.080, 90.220], ["M9", 173.080, 10.220], ["M9", 173.080, 50.220], ["M9", 173.080, 90.220], ["M9", 177.080, 10.220], ["M9", 177.080, 50.220], ["M9", 177.080, 90.220], ["M9", 45.080, 10.220], ["M9", 45.080, 50.220], ["M9", 45.080, 90.220], ["M9", 49.080, 10.220], ["M9", 49.080, 50.220], ["M9", 49.080, 90.220], ["M9", 5.080, 10.220], ["M9", 5.080, 50.220], ["M9", 5.080, 90.220], ["M9", 53.080, 10.220], ["M9", 53.080, 50.220], ["M9", 53.080, 90.220], ["M9", 57.080, 10.220], ["M9", 57.080, 50.220], ["M9", 57.080, 90.220], ["M9", 85.080, 10.220], ["M9", 85.080, 50.220], ["M9", 85.080, 90.220], ["M9", 89.080, 10.220], ["M9", 89.080, 50.220], ["M9", 89.080, 90.220], ["M9", 9.080, 10.220], ["M9", 9.080, 50.220], ["M9", 9.080, 90.220], ["M9", 93.080, 10.220], ["M9", 93.080, 50.220], ["M9", 93.080, 90.220], ["M9", 97.080, 10.220], ["M9", 97.080, 50.220], ["M9", 97.080, 90.220]]
+
+# Own checks of the final design, each on its bad input
+# Each build damages a built file in place, and each command checks the files as they stand,
+# because a make target that remade them would rebuild the layout in the fault's copy.
+[[fault]]
+name = "floorplan_targets"
+build = "openroad -exit tests/cases/bad_floorplan.tcl && cp build/flow/tests/bad_floorplan.def build/flow/xcor_placed.def"
+command = "make -o build/flow/xcor_placed.def check-floorplan"
+says = "check: FAIL macro rows"
+needs = ["build/flow/xcor_placed.def"]
+
+[[fault]]
+name = "scan_swap"
+build = "python3 tests/cases/bad_scan_swap.py build/flow/xcor_final.v build/flow/scan_chains.txt build/flow/xcor_final.v"
+command = "make -o build/flow/xcor_final.v scan-sim"
+says = "scan: FAIL, 2 of 16 chains"
+needs = ["build/flow/xcor_final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "reset_flop"
+build = "python3 tests/cases/bad_reset_flop.py build/flow/xcor_final.v build/flow/xcor_final.v"
+command = "make -o build/flow/xcor_final.v reset-sim"
+says = "reset: s_axil_bvalid is x"
+needs = ["build/flow/xcor_final.v"]
+
+[[fault]]
+name = "clock_branch"
+build = "make layout-case CASE=tests/cases/bad_clock_leaf.tcl CASE_REPLACE=1"
+command = "make check-clocks CHECK_ONLY=1"
+says = "clocks: FAIL slow reg_clk skew"
+needs = ["build/flow/orfs/results/asap7/xcor/base/6_final.odb", "build/flow/orfs/results/asap7/xcor/eco/6_final.odb", "build/views/xcor_slow.spef", "build/views/xcor_fast.spef"]
+
+[[fault]]
+name = "clock_root"
+build = "make layout-case CASE=tests/cases/bad_clock_root.tcl CASE_REPLACE=1"
+command = "make check-clocks CHECK_ONLY=1"
+says = "clocks: FAIL slow reg_clk mean arrival"
+needs = ["build/flow/orfs/results/asap7/xcor/base/6_final.odb", "build/flow/orfs/results/asap7/xcor/eco/6_final.odb", "build/views/xcor_slow.spef", "build/views/xcor_fast.spef"]
+
+[[fault]]
+name = "utilisation_rows"
+build = "openroad -exit tests/cases/bad_utilisation.tcl && cp build/flow/tests/bad_utilisation.def build/flow/xcor_final.def"
+command = "make check-utilisation CHECK_ONLY=1"
+says = "utilisation: FAIL"
+needs = ["build/flow/xcor_final.def"]
+
+# Reverted design review fixes, each caught by its own bench run
+[[fault]]
+name = "mbist_read_ahead"
+patch = "tests/faults/mbist_read_ahead.patch"
+fails = "bench:run/test=mbist_fault,fault_macro=u_rkey_mem2,fault_coupling"
+
+[[fault]]
+name = "merge_hold_from_head"
+patch = "tests/faults/merge_hold_from_head.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name = "psn_no_rewind_resync"
+patch = "tests/faults/psn_no_rewind_resync.patch"
+fails = "bench:run/test=psn"
+
+[[fault]]
+name = "rkey_match_without_qp"
+patch = "tests/faults/rkey_match_without_qp.patch"
+fails = "bench:run/test=collisions"
