@@ -5,13 +5,14 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 -include tools/equiv.mk
 -include model/model.mk
 
 CONFIG := signoff/xcor.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: ci bench early signoff picture
+.PHONY: ci bench early signoff
 
 # Testbench, mutants and the lock, from the sources alone
 bench:
@@ -26,12 +27,10 @@ ci: bench place check-floorplan early equiv
 	@echo "ci: all checks passed"
 
 # Full sign-off from a clean checkout, then the own checks of the final design
-signoff: final-def gds views
+# The faults of the sign-off run plant their bad cases in the final netlist, views and layout, so these come first.
+signoff: final-def gds views final-netlist pin-order scan-chain-file
 	$(SIGNOFF)
-	$(MAKE) check-floorplan
-	$(MAKE) scan-sim reset-sim
+	$(MAKE) check-floorplan check-utilisation check-clocks
+	$(MAKE) scan-sim reset-sim mbist-sim mbist-sim-faults
+	$(MAKE) route-usage path-classes
 
-# Layout picture for the README
-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/images/layout.png \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(CHECK_LAYOUT) scripts/layout_picture.tcl

@@ -233,13 +233,14 @@ include tools/sim.mk
 # Setup slack by path class on the final design, at the slow corner
 REPORT_DIR := build/report
 PATH_MODES := func mbist
+PATH_SPEF ?= $(VIEW_DIR)/xcor_slow.spef
 
 .PHONY: path-classes
 path-classes: $(PATH_MODES:%=$(REPORT_DIR)/paths_%.txt)
 
 $(REPORT_DIR)/paths_%.txt: $(VIEW_DIR)/xcor_slow.lib scripts/path_classes.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	PATH_MODE=$* PATH_ODB=$(ECO_RESULTS)/6_final.odb PATH_SPEF=$(VIEW_DIR)/xcor_slow.spef \
+	PATH_MODE=$* PATH_ODB=$(ECO_RESULTS)/6_final.odb PATH_SPEF=$(PATH_SPEF) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) scripts/path_classes.tcl > $@.log 2>&1 \
 		|| { grep "^paths:" $@.log; tail -5 $@.log; exit 1; }
 	mv $@.log $@

@@ -90,8 +90,26 @@ proc open_reserved_tracks {lef} {
     puts "views: [llength $spans] reserved M7 tracks left open in the abstract"
 }
 
+# Name this script as the generator of a view
+# The writer's own first line names the tool and its build, which would change the view with every tool update.
+proc mark_view {path open close} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {[regexp {^[^\n]*generated-by[^\n]*\n} $text line]} {
+        set text [string range $text [string length $line] end]
+    }
+    set handle [open $path w]
+    puts $handle [string trimright "$open Written by flow/views.tcl (make views) from the final design of the flow. $close"]
+    puts -nonewline $handle $text
+    close $handle
+}
+
 if {[info exists ::env(VIEW_MODE)]} {
     write_mode $corner $out
+    mark_view $out/xcor_$::env(VIEW_MODE).sdc # ""
 } else {
     write_corner $corner $out $platform
+    mark_view $out/xcor_$corner.lib /* */
+    if {$corner eq "slow"} { mark_view $out/xcor.lef # "" }
 }
