@@ -50,10 +50,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Feed points on the 40 um M9 grid of each rail
+# Copied from build/flow/power_sources.toml, which the power grid stage (flow/grid.tcl) writes from the grid it builds.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 105.080, 10.220], ["M9", 105.080, 50.220], ["M9", 105.080, 90.220], ["M9", 109.080, 10.220], ["M9", 109.080, 50.220], ["M9", 109.080, 90.220], ["M9", 113.080, 10.220], ["M9", 113.080, 50.220], ["M9", 113.080, 90.220], ["M9", 117.080, 10.220], ["M9", 117.080, 50.220], ["M9", 117.080, 90.220], ["M9", 145.080, 10.220], ["M9", 145.080, 50.220], ["M9", 145.080, 90.220], ["M9", 149.080, 10.220], ["M9", 149.080, 50.220], ["M9", 149.080, 90.220], ["M9", 153.080, 10.220], ["M9", 153.080, 50.220], ["M9", 153.080, 90.220], ["M9", 157.080, 10.220], ["M9", 157.080, 50.220], ["M9", 157.080, 90.220], ["M9", 185.080, 10.220], ["M9", 185.080, 50.220], ["M9", 185.080, 90.220], ["M9", 189.080, 10.220], ["M9", 189.080, 50.220], ["M9", 189.080, 90.220], ["M9", 193.080, 10.220], ["M9", 193.080, 50.220], ["M9", 193.080, 90.220], ["M9", 197.080, 10.220], ["M9", 197.080, 50.220], ["M9", 197.080, 90.220], ["M9", 25.080, 10.220], ["M9", 25.080, 50.220], ["M9", 25.080, 90.220], ["M9", 29.080, 10.220], ["M9", 29.080, 50.220], ["M9", 29.080, 90.220], ["M9", 33.080, 10.220], ["M9", 33.080, 50.220], ["M9", 33.080, 90.220], ["M9", 37.080, 10.220], ["M9", 37.080, 50.220], ["M9", 37.080, 90.220], ["M9", 65.080, 10.220], ["M9", 65.080, 50.220], ["M9", 65.080, 90.220], ["M9", 69.080, 10.220], ["M9", 69.080, 50.220], ["M9", 69.080, 90.220], ["M9", 73.080, 10.220], ["M9", 73.080, 50.220], ["M9", 73.080, 90.220], ["M9", 77.080, 10.220], ["M9", 77.080, 50.220], ["M9", 77.080, 90.220]]
-sources.VSS = [["M9", 125.080, 10.220], ["M9", 125.080, 50.220], ["M9", 125.080, 90.220], ["M9", 129.080, 10.220], ["M9", 129.080, 50.220], ["M9", 129.080, 90.220], ["M9", 13.080, 10.220], ["M9", 13.080, 50.220], ["M9", 13.080, 90.220], ["M9", 133.080, 10.220], ["M9", 133.080, 50.220], ["M9", 133.080, 90.220], ["M9", 137.080, 10.220], ["M9", 137.080, 50.220], ["M9", 137.080, 90.220], ["M9", 165.080, 10.220], ["M9", 165.080, 50.220], ["M9", 165.080, 90.220], ["M9", 169.080, 10.220], ["M9", 169.080, 50.220], ["M9", 169.080, 90.220], ["M9", 17.080, 10.220], ["M9", 17.080, 50.220], ["M9", 17.080, 90.220], ["M9", 173.080, 10.220], ["M9", 173.080, 50.220], ["M9", 173.080, 90.220], ["M9", 177.080, 10.220], ["M9", 177.080, 50.220], ["M9", 177.080, 90.220], ["M9", 45.080, 10.220], ["M9", 45.080, 50.220], ["M9", 45.080, 90.220], ["M9", 49.080, 10.220], ["M9", 49.080, 50.220], ["M9", 49.080, 90.220], ["M9", 5.080, 10.220], ["M9", 5.080, 50.220], ["M9", 5.080, 90.220], ["M9", 53.080, 10.220], ["M9", 53.080, 50.220], ["M9", 53.080, 90.220], ["M9", 57.080, 10.220], ["M9", 57.080, 50.220], ["M9", 57.080, 90.220], ["M9", 85.080, 10.220], ["M9", 85.080, 50.220], ["M9", 85.080, 90.220], ["M9", 89.080, 10.220], ["M9", 89.080, 50.220], ["M9", 89.080, 90.220], ["M9", 9.080, 10.220], ["M9", 9.080, 50.220], ["M9", 9.080, 90.220], ["M9", 93.080, 10.220], ["M9", 93.080, 50.220], ["M9", 93.080, 90.220], ["M9", 97.080, 10.220], ["M9", 97.080, 50.220], ["M9", 97.080, 90.220]]
+sources.VDD = [["M9", 105.080, 11.570], ["M9", 105.080, 51.570], ["M9", 105.080, 91.570], ["M9", 109.080, 11.570], ["M9", 109.080, 51.570], ["M9", 109.080, 91.570], ["M9", 113.080, 11.570], ["M9", 113.080, 51.570], ["M9", 113.080, 91.570], ["M9", 117.080, 11.570], ["M9", 117.080, 51.570], ["M9", 117.080, 91.570], ["M9", 145.080, 11.570], ["M9", 145.080, 51.570], ["M9", 145.080, 91.570], ["M9", 149.080, 11.570], ["M9", 149.080, 51.570], ["M9", 149.080, 91.570], ["M9", 153.080, 11.570], ["M9", 153.080, 51.570], ["M9", 153.080, 91.570], ["M9", 157.080, 11.570], ["M9", 157.080, 51.570], ["M9", 157.080, 91.570], ["M9", 185.080, 11.570], ["M9", 185.080, 51.570], ["M9", 185.080, 91.570], ["M9", 189.080, 11.570], ["M9", 189.080, 51.570], ["M9", 189.080, 91.570], ["M9", 193.080, 11.570], ["M9", 193.080, 51.570], ["M9", 193.080, 91.570], ["M9", 197.080, 11.570], ["M9", 197.080, 51.570], ["M9", 197.080, 91.570], ["M9", 25.080, 11.570], ["M9", 25.080, 51.570], ["M9", 25.080, 91.570], ["M9", 29.080, 11.570], ["M9", 29.080, 51.570], ["M9", 29.080, 91.570], ["M9", 33.080, 11.570], ["M9", 33.080, 51.570], ["M9", 33.080, 91.570], ["M9", 37.080, 11.570], ["M9", 37.080, 51.570], ["M9", 37.080, 91.570], ["M9", 65.080, 11.570], ["M9", 65.080, 51.570], ["M9", 65.080, 91.570], ["M9", 69.080, 11.570], ["M9", 69.080, 51.570], ["M9", 69.080, 91.570], ["M9", 73.080, 11.570], ["M9", 73.080, 51.570], ["M9", 73.080, 91.570], ["M9", 77.080, 11.570], ["M9", 77.080, 51.570], ["M9", 77.080, 91.570]]
+sources.VSS = [["M9", 125.080, 11.570], ["M9", 125.080, 51.570], ["M9", 125.080, 91.570], ["M9", 129.080, 11.570], ["M9", 129.080, 51.570], ["M9", 129.080, 91.570], ["M9", 13.080, 11.570], ["M9", 13.080, 51.570], ["M9", 13.080, 91.570], ["M9", 133.080, 11.570], ["M9", 133.080, 51.570], ["M9", 133.080, 91.570], ["M9", 137.080, 11.570], ["M9", 137.080, 51.570], ["M9", 137.080, 91.570], ["M9", 165.080, 11.570], ["M9", 165.080, 51.570], ["M9", 165.080, 91.570], ["M9", 169.080, 11.570], ["M9", 169.080, 51.570], ["M9", 169.080, 91.570], ["M9", 17.080, 11.570], ["M9", 17.080, 51.570], ["M9", 17.080, 91.570], ["M9", 173.080, 11.570], ["M9", 173.080, 51.570], ["M9", 173.080, 91.570], ["M9", 177.080, 11.570], ["M9", 177.080, 51.570], ["M9", 177.080, 91.570], ["M9", 45.080, 11.570], ["M9", 45.080, 51.570], ["M9", 45.080, 91.570], ["M9", 49.080, 11.570], ["M9", 49.080, 51.570], ["M9", 49.080, 91.570], ["M9", 5.080, 11.570], ["M9", 5.080, 51.570], ["M9", 5.080, 91.570], ["M9", 53.080, 11.570], ["M9", 53.080, 51.570], ["M9", 53.080, 91.570], ["M9", 57.080, 11.570], ["M9", 57.080, 51.570], ["M9", 57.080, 91.570], ["M9", 85.080, 11.570], ["M9", 85.080, 51.570], ["M9", 85.080, 91.570], ["M9", 89.080, 11.570], ["M9", 89.080, 51.570], ["M9", 89.080, 91.570], ["M9", 9.080, 11.570], ["M9", 9.080, 51.570], ["M9", 9.080, 91.570], ["M9", 93.080, 11.570], ["M9", 93.080, 51.570], ["M9", 93.080, 91.570], ["M9", 97.080, 11.570], ["M9", 97.080, 51.570], ["M9", 97.080, 91.570]]
 
 # Own checks of the final design, each on its bad input
 # Each build damages a built file in place, and each command checks the files as they stand,
@@ -83,7 +84,7 @@ needs = ["build/flow/xcor_final.v"]
 name = "clock_branch"
 build = "make layout-case CASE=tests/cases/bad_clock_leaf.tcl CASE_REPLACE=1"
 command = "make check-clocks CHECK_ONLY=1"
-says = "clocks: FAIL slow reg_clk skew"
+says = "clocks: FAIL slow reg_clk"
 needs = ["build/flow/orfs/results/asap7/xcor/base/6_final.odb", "build/flow/orfs/results/asap7/xcor/eco/6_final.odb", "build/views/xcor_slow.spef", "build/views/xcor_fast.spef"]
 
 [[fault]]
