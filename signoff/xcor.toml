@@ -49,6 +49,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Hand-off views, committed under views/ and rebuilt by make views, pin-order and scan-chain-file
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "build/views/*.csv"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "build/views/*.txt"
+
+# Die area of the outline frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 21053
+
 # Feed points on the 40 um M9 grid of each rail
 # Copied from build/flow/power_sources.toml, which the power grid stage (flow/grid.tcl) writes from the grid it builds.
 [power]
