@@ -13,53 +13,80 @@ foreach scene [sta::scenes] {
 report_corners "eco start"
 
 # Count what the ECO must mend
-# Setup and hold in every mode and corner, and slew, capacitance and fanout.
+# Setup and hold in every mode and corner, and slew, capacitance and fanout, each on its own.
 proc violations {} {
-    set count 0
+    set counts [dict create setup 0 hold 0 limits 0]
     foreach scene [sta::scenes] {
         foreach side {max min} {
             with_output_to_variable text {
                 report_checks -scenes [$scene name] -path_delay $side -format end -group_path_count 1000000 -slack_max 0
             }
-            incr count [regexp -all {\(VIOLATED\)} $text]
+            dict incr counts [expr {$side eq "max" ? "setup" : "hold"}] [regexp -all {\(VIOLATED\)} $text]
         }
     }
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
-    incr count [regexp -all -line {^\S+\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $text]
-    return $count
+    dict incr counts limits [regexp -all -line {^\S+\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $text]
+    return $counts
 }
 
-# Note each instance and its cell before the edits
+proc note_violations {found when} {
+    flow_note "eco: [dict get $found setup] setup, [dict get $found hold] hold and [dict get $found limits] limit violations $when"
+}
+
+# Note each instance's cell and each net's pin count
+proc snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+    set pins [dict create]
+    foreach net [$block getNets] {
+        dict set pins [$net getName] [llength [$net getITerms]]
+    }
+    return [list $cells $pins]
+}
+
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+lassign [snapshot $block] start_cells start_pins
 set found [violations]
-flow_note "eco: $found violations on the routed design"
+note_violations $found "on the routed design"
 
-if {$found} {
+# Repair in rounds on fresh parasitics
+# A round that leaves the worst setup slack no better ends the ECO.
+set round 0
+set worst [sta::worst_slack -max]
+while {[tcl::mathop::+ {*}[dict values $found]] && $round < 3} {
+    incr round
+    lassign [snapshot $block] before pins_before
+
     # Take the fillers out and open the routing for changes
     remove_fillers
     global_route -start_incremental
 
-    # Repair on the extracted parasitics, then place the new cells
-    # Only new and resized cells move, so the rest of the routing stays as it is.
+    # Repair each kind only where it fails
+    # Hold repair runs without margin, so that endpoints that meet hold are not padded.
+    if {[dict get $found limits]} { repair_design -slew_margin 10 -cap_margin 10 }
+    if {[dict get $found setup]} { repair_timing -setup -setup_margin 5 -verbose }
+    if {[dict get $found hold]} { repair_timing -hold -hold_margin 0 -verbose }
+
+    # Place the new and resized cells
+    # The cells that kept their place and size are locked, so the rest of the routing stays as it is.
+    set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer" -verbose
-    repair_timing -hold -hold_margin 5 -verbose
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # Route the changed nets again
-    # A net whose pins moved or changed cell loses its old wiring, and the router starts from new guides.
+    # A net of a new, resized or moved cell loses its old wiring, as does a net that a removed buffer left with
+    # another pin count, and the router starts from new guides.
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -70,11 +97,16 @@ if {$found} {
             dict set touched [$net getName] $net
         }
     }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] == [llength [$net getITerms]])} continue
+        dict set touched $name $net
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    flow_note "eco: [dict size $touched] nets routed again"
+    flow_note "eco: round $round, [dict size $touched] nets routed again"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
     foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
@@ -89,8 +121,12 @@ if {$found} {
 
     # Time the result on fresh parasitics
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    report_corners "eco end"
-    flow_note "eco: [violations] violations left"
+    report_corners "eco round $round"
+    set found [violations]
+    note_violations $found "left after round $round"
+    set previous $worst
+    set worst [sta::worst_slack -max]
+    if {$worst <= $previous && [dict get $found setup]} break
 }
 
 # List what the ECO changed
@@ -98,17 +134,17 @@ set added 0
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} {
+    if {![dict exists $start_cells $name]} {
         if {![string match FILLER* $name]} { incr added }
-    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    } elseif {[dict get $start_cells $name] ne [[$inst getMaster] getName]} {
         incr resized
     }
 }
 set removed 0
-dict for {name master} $before {
+dict for {name master} $start_cells {
     if {[$block findInst $name] eq "NULL" && ![string match FILLER* $name]} { incr removed }
 }
-flow_note "eco: $added cells added, $resized resized, $removed removed"
+flow_note "eco: $round rounds, $added cells added, $resized resized, $removed removed"
 
 # Hand the result to the final report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -144,6 +144,21 @@ $(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/eco.md5 | $(FLOW_BUILD)/6_report.done
 
 eco: $(FLOW_BUILD)/eco.done
 
+# ECO on a copy of the routed design with its worst paths slowed
+# The case shows the repair rounds, placement and rerouting at work, which the clean design does not need.
+ECO_CASE_RESULTS := $(ORFS_WORK)/results/asap7/xcor/eco_case_source
+
+.PHONY: eco-case
+eco-case: $(FLOW_BUILD)/eco.done
+	CASE_SOURCE=$(ECO_RESULTS) CASE_OUT=$(ECO_CASE_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(LAYOUT) tests/cases/eco_slow_paths.tcl 2>&1 | grep "^bad case:"
+	$(ORFS) FLOW_VARIANT=eco_case ECO_SOURCE_VARIANT=eco_case_source RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
+		run > $(FLOW_BUILD)/eco_case.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_case.log; exit 1; }
+	@grep -h "^xcor: eco" $(FLOW_BUILD)/eco_case.log | grep -v -E "(fast|shift|mbist)"
+	@grep -q "^xcor: eco: 0 setup, 0 hold and 0 limit violations left" $(FLOW_BUILD)/eco_case.log \
+		|| { echo "eco-case: FAIL, violations left"; exit 1; }
+	@echo "eco-case: PASS"
+
 final: $(FLOW_BUILD)/eco.done
 
 # Routed design and layout for sign-off and hand-off
