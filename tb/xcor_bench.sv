@@ -249,6 +249,8 @@ package xcor_bench_pkg;
     // Record fields that a test states for itself, keyed by {qp, cid}
     int          expect_bytes[bit [23:0]];
     int          expect_status[bit [23:0]];
+    int          expect_first_data[bit [23:0]];
+    int          expect_last_to_event[bit [23:0]];
 
     // Generated traffic
     job_t        jobs[int];
@@ -676,6 +678,16 @@ package xcor_bench_pkg;
       if (expect_status.exists(key)) begin
         if (r.status != expect_status[key]) fail($sformatf("qp %0d cid 0x%04h status 0x%02h, the test expects 0x%02h", r.qp, r.cid, r.status, expect_status[key]));
         expect_status.delete(key);
+      end
+      if (expect_first_data.exists(key)) begin
+        if (r.first_data != 32'(expect_first_data[key]))
+          fail($sformatf("qp %0d cid 0x%04h command to first data %0d, the test expects %0d", r.qp, r.cid, r.first_data, expect_first_data[key]));
+        expect_first_data.delete(key);
+      end
+      if (expect_last_to_event.exists(key)) begin
+        if (r.last_to_event != 32'(expect_last_to_event[key]))
+          fail($sformatf("qp %0d cid 0x%04h last data to event %0d, the test expects %0d", r.qp, r.cid, r.last_to_event, expect_last_to_event[key]));
+        expect_last_to_event.delete(key);
       end
     endfunction
 
@@ -1343,6 +1355,8 @@ package xcor_bench_pkg;
       if (pending[0].size() > 0 || pending[1].size() > 0) fail("descriptors left unsent");
       foreach (expect_bytes[key]) fail($sformatf("no record seen for qp %0d cid 0x%04h", key[23:16], key[15:0]));
       foreach (expect_status[key]) if (!expect_bytes.exists(key)) fail($sformatf("no record seen for qp %0d cid 0x%04h", key[23:16], key[15:0]));
+      foreach (expect_first_data[key]) fail($sformatf("no record seen for qp %0d cid 0x%04h with its data times", key[23:16], key[15:0]));
+      foreach (expect_last_to_event[key]) if (!expect_first_data.exists(key)) fail($sformatf("no record seen for qp %0d cid 0x%04h with its data times", key[23:16], key[15:0]));
       finish_bench();
     endtask
 

@@ -208,6 +208,8 @@ package xcor_model_pkg;
     int      way;
   } expected_t;
 
+  localparam int KEEP_ENTRY = -2;
+
   class xcor_model;
 
     psn_entry_t psn[2][256];
@@ -363,15 +365,18 @@ package xcor_model_pkg;
       return -1;
     endfunction
 
-    // Find the way for an insert, or -1 for no mapping
+    // Find the way for an insert, -1 for no mapping, or KEEP_ENTRY when a live
+    // entry of the key already holds the command's own ID
     function int map_insert_way(descriptor_t d, longint cycle);
       int set;
       int window;
+      int found;
       bit recent_free;
       set = map_set(d.qp, d.rkey);
       window = exact_free_timing ? free_window : loose_window;
       recent_free = 1'b0;
-      if (map_find(d.qp, d.rkey) >= 0) return -1;
+      found = map_find(d.qp, d.rkey);
+      if (found >= 0) return (map[set][found].cid == d.cid) ? KEEP_ENTRY : -1;
 
       // A command inside the free window still sees the old entry, and with it the match
       for (int w = 0; w < 4; w++) begin
@@ -430,17 +435,37 @@ package xcor_model_pkg;
       int set;
       int way;
       int free_way;
+      int kept_set;
+      int kept_way;
+      bit kept;
       exchange_t entry;
       map_way = -1;
+      kept = 1'b0;
       entry = '{default: 0};
       entry.valid = 1'b1;
       entry.qp = d.qp;
       entry.cid = d.cid;
       entry.command_time = d.ts[31:0];
+      set = exchange_set(d.qp, d.cid);
+      way = exchange_find(d.qp, d.cid);
 
       if (d.length != 0) begin
         map_way = map_insert_way(d, cycle);
-        if (map_way >= 0) begin
+        if (map_way == KEEP_ENTRY) begin
+          // Take the entry over from the open exchange that it replaces
+          kept_set = map_set(d.qp, d.rkey);
+          kept_way = map_find(d.qp, d.rkey);
+          if (way >= 0 && exchange[set][way].owns && exchange[set][way].map_set == kept_set &&
+              exchange[set][way].map_way == kept_way) begin
+            kept = 1'b1;
+            entry.owns = 1'b1;
+            entry.map_set = kept_set;
+            entry.map_way = kept_way;
+          end else begin
+            entry.no_map = 1'b1;
+            report($sformatf("map entry of command ID 0x%04h on qp %0d is live without its exchange", d.cid, d.qp));
+          end
+        end else if (map_way >= 0) begin
           entry.owns = 1'b1;
           entry.map_set = map_set(d.qp, d.rkey);
           entry.map_way = map_way;
@@ -453,18 +478,16 @@ package xcor_model_pkg;
         end
       end
 
-      set = exchange_set(d.qp, d.cid);
-      way = exchange_find(d.qp, d.cid);
       free_way = -1;
       for (int w = 3; w >= 0; w--)
         if (!exchange[set][w].valid) free_way = w;
 
       if (way >= 0) begin
         counter[COUNT_EXCH_REPLACED]++;
-        if (exchange[set][way].owns) map_free(exchange[set][way].map_set, exchange[set][way].map_way, cycle);
+        if (exchange[set][way].owns && !kept) map_free(exchange[set][way].map_set, exchange[set][way].map_way, cycle);
         exchange[set][way] = entry;
         if (entry.no_map) counter[COUNT_MAP_MISSING]++;
-        if (verbose) $display("model: replaced exchange set %0d way %0d", set, way);
+        if (verbose) $display("model: replaced exchange set %0d way %0d, map entry %0s", set, way, kept ? "kept" : "not kept");
       end else if (free_way >= 0) begin
         counter[COUNT_EXCH_OPENED]++;
         exchange[set][free_way] = entry;

@@ -41,7 +41,7 @@ package xcor_tests_pkg;
     // Compare every event counter step since the snapshot, in the block and in the model
     task expect_steps(string what, int duplicate = 0, int resync = 0, int opened = 0, int full = 0,
                       int replaced = 0, int unmatched_data = 0, int unmatched_completion = 0,
-                      int map_missing = 0, int records = 0);
+                      int map_missing = 0, int records = 0, int aged = 0);
       int steps[COUNTERS];
       bit [31:0] value;
       int wrong;
@@ -55,6 +55,7 @@ package xcor_tests_pkg;
       steps[COUNT_UNMATCHED_COMPLETION] = unmatched_completion;
       steps[COUNT_MAP_MISSING] = map_missing;
       steps[COUNT_RECORDS] = records;
+      steps[COUNT_AGED] = aged;
       wrong = 0;
       for (int i = COUNT_PSN_DUPLICATE; i <= COUNT_AGED; i++) begin
         read_register(REG_COUNTERS + 12'(4 * i), value);
@@ -115,6 +116,31 @@ package xcor_tests_pkg;
       engine_stop();
       check(records_checked > 500, $sformatf("only %0d records in the workload", records_checked));
       check_counters("after the workload");
+      lone_stream();
+    endtask
+
+    // Offer one stream alone in every clock at each merge hold. The first descriptor
+    // waits out the hold, and the ones behind it have waited as long by the time they
+    // reach the head, so the stream is taken at one descriptor per clock.
+    task lone_stream();
+      int first;
+      int last;
+      longint span;
+      for (int hold = 0; hold < 4; hold++) begin
+        set_control(3'd4, 2'(hold));
+        for (int dir = 0; dir < 2; dir++) begin
+          first = send(dir, make(OP_SEND_MIDDLE, 8'd50, take_psn(dir, 8'd50), 16'd0, 32'd0, 24'd64), 0);
+          for (int i = 1; i < 40; i++) last = send(dir, make(OP_SEND_MIDDLE, 8'd50, take_psn(dir, 8'd50), 16'd0, 32'd0, 24'd64), 0);
+          wait_sent();
+          span = accept_cycle[last] - accept_cycle[first];
+          progress($sformatf("workload: %s alone at merge hold %0d took 40 descriptors in %0d clocks",
+                             dir == DIR_I2T ? "i2t" : "t2i", hold, span + 1));
+          check(span == 39, $sformatf("a lone stream at merge hold %0d was taken at 40 descriptors in %0d clocks", hold, span + 1));
+          drain(2000, 20);
+        end
+      end
+      set_control(3'd4, 2'd2);
+      check_counters("after the lone streams");
     endtask
 
     // Measure completions that meet no backpressure
@@ -236,6 +262,51 @@ package xcor_tests_pkg;
       set_control(3'd4, 2'd2);
     endtask
 
+    // Race a late, older descriptor against the second of two lone descriptors on the
+    // other stream, accepted `gap` clocks after the first and waiting in the buffer
+    // behind it. On i2t the two are commands and the late one is data for the second.
+    // On t2i the two are an acknowledgement and data, and the late one is the command
+    // that the data needs.
+    task body_race(int hold, int gap, int late, bit on_t2i, inout bit [15:0] cid);
+      bit [47:0] stamp;
+      bit [31:0] key;
+      longint base;
+      int serials[2];
+      bit late_first;
+      string outcome;
+      late_first = (late <= hold);
+      feed_hold = late_first;
+      arrival_order = !late_first;
+      key = rkey_in_set(random_word(), 8'd17, cid[6:0]);
+      stamp = ts_floor + 48'd10;
+      base = cycle + 4;
+      if (!on_t2i) begin
+        void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid, key ^ 32'h0400_0000, 24'd80), stamp, base));
+        serials[0] = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid + 16'd1, key, 24'd80), stamp + 48'd2, base + gap);
+        serials[1] = send_at_ts(DIR_T2I, make(OP_WRITE_ONLY, 8'd17, take_psn(DIR_T2I, 8'd17), 16'd0, key, 24'd80), stamp + 48'd1, base + gap + late);
+      end else begin
+        void'(send_at_ts(DIR_T2I, make(OP_ACK, 8'd17, 24'd0, 16'd0, 32'd0, 24'd0), stamp, base));
+        serials[0] = send_at_ts(DIR_T2I, make(OP_WRITE_ONLY, 8'd17, take_psn(DIR_T2I, 8'd17), 16'd0, key, 24'd80), stamp + 48'd2, base + gap);
+        serials[1] = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid + 16'd1, key, 24'd80), stamp + 48'd1, base + gap + late);
+        void'(send_command(8'd17, cid, key ^ 32'h0400_0000, 24'd80, base + 8));
+      end
+      wait_sent();
+      feed_hold = 1'b0;
+      arrival_order = 1'b0;
+      check(accept_cycle[serials[0]] == base + gap && accept_cycle[serials[1]] == base + gap + late, "stimulus: race not at the planned clocks");
+      void'(send_completion(8'd17, cid));
+      void'(send_completion(8'd17, cid + 16'd1));
+      expect_bytes[key_of(8'd17, cid)] = 0;
+      expect_bytes[key_of(8'd17, cid + 16'd1)] = (late_first == on_t2i) ? 80 : 0;
+      drain(2000, 20);
+      outcome = late_first ? "first" : "after it";
+      if (on_t2i) progress($sformatf("latency: merge hold %0d, an older command %0d clocks behind a WRITE buffered %0d behind the head passes %s",
+                                     hold, late, gap, outcome));
+      else progress($sformatf("latency: merge hold %0d, older data %0d clocks behind a command buffered %0d behind the head passes %s",
+                              hold, late, gap, outcome));
+      cid += 16'd2;
+    endtask
+
     // Race a late, older t2i descriptor against lone heads that i2t holds
     task hold_order();
       bit [47:0] stamp;
@@ -267,6 +338,14 @@ package xcor_tests_pkg;
           if (data_first) progress($sformatf("latency: merge hold %0d, older data %0d clocks behind a lone command passes first", hold, late));
           else progress($sformatf("latency: merge hold %0d, older data %0d clocks behind a lone command passes after it", hold, late));
           cid++;
+        end
+        // The same race against the second descriptor in the buffer, once for each
+        // of its four places behind the head, on each stream
+        for (int gap = 1; gap <= hold; gap++) begin
+          for (int round = 0; round < 8; round++) begin
+            body_race(hold, gap, (round < 4) ? hold : hold + 1, 1'b0, cid);
+            body_race(hold, gap, (round < 4) ? hold : hold + 1, 1'b1, cid);
+          end
         end
         arrival_order = 1'b1;
         key = rkey_in_set(random_word(), 8'd17, cid[6:0]);
@@ -507,7 +586,213 @@ package xcor_tests_pkg;
       wait_sent();
       for (int i = 11; i >= 0; i--) void'(send_completion(8'(100 + i % 3), 16'h0700 + 16'(i)));
       drain();
+
+      forwarding_distances();
+      lost_completion_reuse();
+      for (int distance = 1; distance <= 5; distance++) completed_reuse(distance);
+      completed_reuse(40);
       check_counters("after the NVMe cases");
+    endtask
+
+    // Exchanges of the random gaps, four in each of exchange sets 21 and 22
+    function bit [15:0] gap_cid(bit [7:0] qp, int index);
+      return {2'b10, 7'(index + 1), ((index < 4) ? 7'd21 : 7'd22) ^ qp[6:0]};
+    endfunction
+
+    function bit [31:0] gap_key(bit [7:0] qp, int index);
+      return rkey_in_set(32'h0C80_0000 + 32'(index) * 32'h0001_0100, qp, 7'(80 + index));
+    endfunction
+
+    // Update one exchange set and one map set again `distance` clocks later from the
+    // merge, with acknowledgements between, so that each forwarding position and the
+    // macro read beyond them are used
+    task forwarding_distances();
+      bit [7:0] qp;
+      bit [15:0] cids[4];
+      bit [31:0] keys[4];
+      int bytes[4];
+      int pairs[4][2];
+      qp = 8'd115;
+      pairs = '{'{0, 0}, '{1, 2}, '{3, 1}, '{2, 3}};
+      for (int w = 0; w < 4; w++) begin
+        cids[w] = {2'b01, 7'(w + 1), 7'd21 ^ qp[6:0]};
+        keys[w] = rkey_in_set(32'h0C00_0000 + 32'(w) * 32'h0001_0100, qp, 7'(90 + w));
+        bytes[w] = 0;
+        void'(send_command(qp, cids[w], keys[w], 24'd100000));
+      end
+      drain();
+      set_control(3'd4, 2'd0);
+
+      progress("nvme: data to the ways of one exchange set at distances 1 to 8");
+      for (int distance = 1; distance <= 8; distance++) begin
+        foreach (pairs[p]) begin
+          int first;
+          int second;
+          first = pairs[p][0];
+          second = pairs[p][1];
+          void'(send(DIR_I2T, make(OP_WRITE_ONLY, qp, take_psn(DIR_I2T, qp), 16'd0, keys[first], 24'(distance * 8 + p)), 0));
+          for (int i = 1; i < distance; i++) void'(send_ack(DIR_I2T, qp, 0));
+          void'(send(DIR_I2T, make(OP_WRITE_ONLY, qp, take_psn(DIR_I2T, qp), 16'd0, keys[second], 24'(distance * 16 + p)), 0));
+          bytes[first] += distance * 8 + p;
+          bytes[second] += distance * 16 + p;
+        end
+        wait_sent();
+        tick(12);
+      end
+      for (int w = 0; w < 4; w++) begin
+        void'(send_completion(qp, cids[w]));
+        expect_bytes[key_of(qp, cids[w])] = bytes[w];
+        expect_status[key_of(qp, cids[w])] = 8'h02;
+      end
+      drain();
+
+      progress("nvme: data to the ways of two exchange sets with random gaps");
+      for (int w = 0; w < 8; w++) void'(send_command(qp, gap_cid(qp, w), gap_key(qp, w), 24'd100000));
+      drain();
+      for (int i = 0; i < 300; i++) begin
+        if (chance(35)) void'(send_ack(DIR_I2T, qp, 0));
+        else void'(send(DIR_I2T, make(OP_WRITE_ONLY, qp, take_psn(DIR_I2T, qp), 16'd0, gap_key(qp, random_below(8)),
+                                      24'(1 + random_below(200))), 0));
+      end
+      wait_sent();
+      for (int w = 0; w < 8; w++) void'(send_completion(qp, gap_cid(qp, w)));
+      drain();
+
+      progress("nvme: two commands into one map set, and data behind a command, at distances 1 to 8");
+      for (int distance = 1; distance <= 8; distance++) begin
+        bit [15:0] first_cid;
+        bit [15:0] second_cid;
+        bit [31:0] first_key;
+        bit [31:0] second_key;
+        first_cid = 16'h0900 + 16'(2 * distance);
+        second_cid = first_cid + 16'd1;
+        first_key = rkey_in_set(32'h0D00_0000 + 32'(distance) * 32'h0002_0000, qp, 7'(100 + distance));
+        second_key = rkey_in_set(32'h0D80_0000 + 32'(distance) * 32'h0002_0000, qp, 7'(100 + distance));
+        void'(send(DIR_I2T, make(OP_SEND_ONLY, qp, take_psn(DIR_I2T, qp), first_cid, first_key, 24'd800), 0));
+        for (int i = 1; i < distance; i++) void'(send_ack(DIR_I2T, qp, 0));
+        void'(send(DIR_I2T, make(OP_SEND_ONLY, qp, take_psn(DIR_I2T, qp), second_cid, second_key, 24'd800), 0));
+        for (int i = 1; i < distance; i++) void'(send_ack(DIR_I2T, qp, 0));
+        void'(send(DIR_I2T, make(OP_WRITE_ONLY, qp, take_psn(DIR_I2T, qp), 16'd0, second_key, 24'(distance)), 0));
+        void'(send(DIR_I2T, make(OP_WRITE_ONLY, qp, take_psn(DIR_I2T, qp), 16'd0, first_key, 24'(100 + distance)), 0));
+        wait_sent();
+        void'(send_completion(qp, first_cid));
+        void'(send_completion(qp, second_cid));
+        expect_bytes[key_of(qp, first_cid)] = 100 + distance;
+        expect_bytes[key_of(qp, second_cid)] = distance;
+        expect_status[key_of(qp, first_cid)] = 8'h02;
+        expect_status[key_of(qp, second_cid)] = 8'h02;
+        drain(2000, 20);
+      end
+      set_control(3'd4, 2'd2);
+    endtask
+
+    // A host reuses command ID C and R_Key R on queue pair Q for a new command after
+    // the completion of the first one was lost ahead of the tap. The new command
+    // replaces the open exchange and keeps its map entry.
+    task lost_completion_reuse();
+      bit [7:0] qp;
+      bit [15:0] cid;
+      bit [31:0] rkey;
+      bit [47:0] stamp;
+      bit [47:0] command_ts;
+      bit [47:0] first_ts;
+      bit [47:0] last_ts;
+      bit [47:0] event_ts;
+      bit [23:0] request;
+      int span;
+      int serial;
+      qp = 8'd110;
+      cid = 16'h0810;
+      rkey = rkey_in_set(32'h0B00_4000, qp, 7'd12);
+      progress("nvme: command ID and R_Key reused after the completion was lost ahead of the tap");
+      counter_snapshot();
+
+      // first command and part of its data
+      stamp = ts_floor + 48'd100;
+      serial = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, qp, take_psn(DIR_I2T, qp), cid, rkey, 24'd4096), stamp);
+      wait_accepted(serial);
+      void'(send_at_ts(DIR_T2I, make(OP_WRITE_FIRST, qp, take_psn(DIR_T2I, qp), 16'd0, rkey, 24'd1500), stamp + 48'd20));
+      serial = send_at_ts(DIR_T2I, make(OP_WRITE_LAST, qp, take_psn(DIR_T2I, qp), 16'd0, rkey, 24'd1200), stamp + 48'd31);
+      wait_accepted(serial);
+
+      // lose the completion before the tap: its PSN is used but never seen
+      void'(take_psn(DIR_T2I, qp));
+      tick(20);
+
+      // new command with the same command ID and R_Key
+      command_ts = ts_floor + 48'd5000;
+      serial = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, qp, take_psn(DIR_I2T, qp), cid, rkey, 24'd6000), command_ts);
+      wait_accepted(serial);
+
+      // WRITEs, then a READ request and its responses
+      first_ts = command_ts + 48'd37;
+      void'(send_at_ts(DIR_T2I, make(OP_WRITE_FIRST, qp, take_psn(DIR_T2I, qp), 16'd0, rkey, 24'd2048), first_ts));
+      void'(send_at_ts(DIR_T2I, make(OP_WRITE_MIDDLE, qp, take_psn(DIR_T2I, qp), 16'd0, rkey, 24'd1024), first_ts + 48'd9));
+      void'(send_at_ts(DIR_T2I, make(OP_WRITE_LAST, qp, take_psn(DIR_T2I, qp), 16'd0, rkey, 24'd928), first_ts + 48'd17));
+      span = psn_span(KIND_READ_REQUEST, 24'd2000, model.pmtu_code);
+      request = take_psn(DIR_T2I, qp, span);
+      serial = send_at_ts(DIR_T2I, make(OP_READ_REQUEST, qp, request, 16'd0, rkey, 24'd2000), first_ts + 48'd60);
+      wait_accepted(serial);
+      last_ts = first_ts + 48'd140;
+      void'(send_at_ts(DIR_I2T, make(OP_READ_FIRST, qp, request, 16'd0, rkey, 24'd1024), first_ts + 48'd111));
+      serial = send_at_ts(DIR_I2T, make(OP_READ_LAST, qp, request + 24'(span) - 24'd1, 16'd0, rkey, 24'd976), last_ts);
+      wait_accepted(serial);
+
+      // completion of the new command
+      event_ts = last_ts + 48'd300;
+      serial = send_at_ts(DIR_T2I, make(OP_SEND_ONLY, qp, take_psn(DIR_T2I, qp), cid, 32'd0, 24'd16), event_ts);
+      wait_accepted(serial);
+      expect_bytes[key_of(qp, cid)] = 6000;
+      expect_status[key_of(qp, cid)] = 8'h02;
+      expect_first_data[key_of(qp, cid)] = int'(first_ts - command_ts);
+      expect_last_to_event[key_of(qp, cid)] = int'(event_ts - last_ts);
+      drain();
+      expect_steps("after the reuse behind a lost completion", .opened(1), .replaced(1), .records(1));
+    endtask
+
+    // Complete an exchange normally and reuse its command ID and R_Key `distance`
+    // clocks behind the completion. Closer than 4 clocks the free still waits, so
+    // the new command opens without a map and its data is unmatched.
+    task completed_reuse(int distance);
+      bit [7:0] qp;
+      bit [15:0] cid;
+      bit [31:0] rkey;
+      int serials[3];
+      longint base;
+      bit mapped;
+      mapped = (distance >= 4);
+      qp = 8'd111;
+      cid = 16'h0820 + 16'(distance);
+      rkey = rkey_in_set(32'h0B00_8000 + 32'(distance) * 32'h100, qp, 7'(20 + distance));
+      progress($sformatf("nvme: command ID and R_Key reused %0d clocks after a normal completion", distance));
+      counter_snapshot();
+      serials[0] = send_command(qp, cid, rkey, 24'd700);
+      wait_accepted(serials[0]);
+      void'(send_write(DIR_T2I, qp, rkey, 24'd700));
+      wait_sent();
+      expect_bytes[key_of(qp, cid)] = 700;
+      expect_status[key_of(qp, cid)] = 8'h02;
+      drain();
+
+      set_control(3'd4, 2'd0);
+      model.exact_free_timing = 1'b1;
+      base = cycle + 4;
+      serials[0] = send_completion(qp, cid, base);
+      serials[1] = send_command(qp, cid, rkey, 24'd500, base + distance);
+      serials[2] = send_write(DIR_T2I, qp, rkey, 24'd500, base + distance + 8);
+      wait_sent();
+      check(accept_cycle[serials[0]] == base && accept_cycle[serials[1]] == base + distance && accept_cycle[serials[2]] >= base + distance + 8,
+            "stimulus: the completion, command and data not at the planned clocks");
+      drain();
+      model.exact_free_timing = 1'b0;
+      set_control(3'd4, 2'd2);
+
+      void'(send_completion(qp, cid));
+      expect_bytes[key_of(qp, cid)] = mapped ? 500 : 0;
+      expect_status[key_of(qp, cid)] = mapped ? 8'h02 : 8'h04;
+      drain();
+      expect_steps($sformatf("after the reuse %0d clocks behind a completion", distance), .opened(2),
+                   .unmatched_data(mapped ? 0 : 1), .map_missing(mapped ? 0 : 1), .records(2));
     endtask
 
     // Look up the R_Key of an exchange that the model holds open
@@ -541,6 +826,19 @@ package xcor_tests_pkg;
                        model.counter[COUNT_PSN_DUPLICATE], model.counter[COUNT_PSN_RESYNC]));
     endtask
 
+    // Compare the verdict counters once the descriptors sent so far have passed. A
+    // block can hide a wrong verdict behind an opposite one, so each block is checked.
+    task verdicts_agree();
+      bit [31:0] duplicates;
+      bit [31:0] resyncs;
+      tick(14);
+      read_register(REG_COUNTERS + 12'(4 * COUNT_PSN_DUPLICATE), duplicates);
+      read_register(REG_COUNTERS + 12'(4 * COUNT_PSN_RESYNC), resyncs);
+      if (duplicates != model.counter[COUNT_PSN_DUPLICATE] || resyncs != model.counter[COUNT_PSN_RESYNC])
+        fail($sformatf("duplicates %0d resyncs %0d after the block, model %0d and %0d", duplicates, resyncs,
+                       model.counter[COUNT_PSN_DUPLICATE], model.counter[COUNT_PSN_RESYNC]));
+    endtask
+
     function bit [23:0] expected_psn(int dir, bit [7:0] qp);
       return model.psn[dir][qp].expected;
     endfunction
@@ -556,6 +854,32 @@ package xcor_tests_pkg;
                        length, pmtu, expected_psn(DIR_T2I, qp) - start, span));
       psn_probe(DIR_T2I, qp, start + 24'(span) - 24'd1, VERDICT_DUPLICATE);
       psn_probe(DIR_T2I, qp, start + 24'(span), VERDICT_ACCEPT);
+    endtask
+
+    // Check one PSN entry again `distance` descriptors later in merge order, with
+    // in-order descriptors of other queue pairs between. Each step reads the entry that
+    // the step before it wrote: a READ request marks E + 2 to E + 31, E + 32 and E + 1
+    // fill the window, E advances over all 32 marks, and a mark and a second advance
+    // follow with the new expected PSN.
+    task psn_distance(bit [7:0] qp, int distance);
+      bit [23:0] e;
+      bit [23:0] psns[6];
+      e = expected_psn(DIR_I2T, qp);
+      psns = '{e + 24'd2, e + 24'd32, e + 24'd1, e, e + 24'd38, e + 24'd33};
+      foreach (psns[step]) begin
+        if (step == 0) void'(send(DIR_I2T, make(OP_READ_REQUEST, qp, psns[step], 16'd0, 32'd0, 24'd7680), 0));
+        else void'(send(DIR_I2T, make(OP_SEND_MIDDLE, qp, psns[step], 16'd0, 32'd0, 24'd64), 0));
+        if (step < 5)
+          for (int i = 1; i < distance; i++) begin
+            bit [7:0] other;
+            other = qp + 8'(i);
+            void'(send(DIR_I2T, make(OP_SEND_MIDDLE, other, take_psn(DIR_I2T, other), 16'd0, 32'd0, 24'd64), 0));
+          end
+      end
+      wait_sent();
+      tick(4);
+      check(expected_psn(DIR_I2T, qp) == e + 24'd34, $sformatf("model left E at 0x%06h after the steps from 0x%06h at distance %0d",
+                                                             expected_psn(DIR_I2T, qp), e, distance));
     endtask
 
     task test_psn();
@@ -655,6 +979,7 @@ package xcor_tests_pkg;
         wait_sent();
         tick(4);
         check(expected_psn(DIR_I2T, qp) == e + 24'(size), $sformatf("model did not close a shuffled block of %0d", size));
+        verdicts_agree();
       end
       drain();
       check_counters("after the shuffled blocks");
@@ -669,6 +994,7 @@ package xcor_tests_pkg;
         void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(run), 16'd0, 32'd0, 24'd64)));
         wait_sent();
         check(expected_psn(DIR_I2T, 8'd160) == e + 24'd33, "model did not close the window");
+        verdicts_agree();
       end
       drain();
       check_counters("after every shift of the window");
@@ -710,6 +1036,7 @@ package xcor_tests_pkg;
         foreach (later[i]) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(later[i]), 16'd0, 32'd0, 24'd64)));
         wait_sent();
         check(expected_psn(DIR_I2T, 8'd160) == e + 24'd33, "model did not close the READ request block");
+        verdicts_agree();
       end
       set_control(3'd4, 2'd2);
       drain();
@@ -732,9 +1059,40 @@ package xcor_tests_pkg;
         foreach (later[i]) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd160, e + 24'(later[i]), 16'd0, 32'd0, 24'd64)));
         wait_sent();
         check(expected_psn(DIR_I2T, 8'd160) == e + 24'd33, "model did not close the sparse block");
+        verdicts_agree();
       end
       drain();
       check_counters("after the sparse blocks");
+
+      progress("psn: one entry checked again at distances 1 to 8, with two patterns of the expected PSN");
+      set_control(3'd0, 2'd0);
+      psn_probe(DIR_I2T, 8'd180, 24'h5A5A40, VERDICT_ACCEPT);
+      for (int distance = 1; distance <= 8; distance++) psn_distance(8'd180, distance);
+      psn_probe(DIR_I2T, 8'd180, 24'hA5A5A0, VERDICT_RESYNC);
+      for (int distance = 1; distance <= 8; distance++) psn_distance(8'd180, distance);
+      progress("psn: shuffled blocks on one entry with other queue pairs between at random");
+      for (int block = 0; block < 6; block++) begin
+        int order[$];
+        e = expected_psn(DIR_I2T, 8'd180);
+        for (int i = 0; i < 32; i++) order.push_back(i);
+        shuffle(order);
+        foreach (order[i]) begin
+          void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd180, e + 24'(order[i]), 16'd0, 32'd0, 24'd64), 0));
+          if (chance(20)) void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd180, e + 24'(order[random_below(i + 1)]), 16'd0, 32'd0, 24'd64), 0));
+          for (int f = random_below(6); f > 0; f--) begin
+            bit [7:0] other;
+            other = 8'(180 + f);
+            void'(send(DIR_I2T, make(OP_SEND_MIDDLE, other, take_psn(DIR_I2T, other), 16'd0, 32'd0, 24'd64), 0));
+          end
+        end
+        wait_sent();
+        tick(4);
+        check(expected_psn(DIR_I2T, 8'd180) == e + 24'd32, "model did not close a shuffled block with gaps");
+        verdicts_agree();
+      end
+      set_control(3'd4, 2'd2);
+      drain();
+      check_counters("after the PSN distances");
 
       progress("psn: a dropped command neither opens nor replaces");
       rkey = 32'h1234_0009;
@@ -807,12 +1165,12 @@ package xcor_tests_pkg;
       void'(send(DIR_I2T, make(OP_SEND_MIDDLE, 8'd0, e + 24'd2, 16'd0, 32'd0, 24'd64)));
       void'(send_write(DIR_T2I, 8'd0, rkey, 24'd20));
       void'(send_completion(8'd0, 16'd4));
-      expect_bytes[key_of(8'd0, 16'd4)] = 0;
-      expect_status[key_of(8'd0, 16'd4)] = 8'h04;
+      expect_bytes[key_of(8'd0, 16'd4)] = 20;
+      expect_status[key_of(8'd0, 16'd4)] = 8'h02;
       drain();
       check(expected_psn(DIR_I2T, 8'd0) == e + 24'd3, "model did not take the repeated PSNs after the resync");
       expect_steps("after the retry beyond the rewind distance", .duplicate(1), .resync(1), .opened(1), .replaced(1),
-                   .unmatched_data(1), .map_missing(1), .records(1));
+                   .records(1));
       set_rewind(24'h001000);
       check_counters("after the reconnect and retry cases");
 
@@ -966,7 +1324,8 @@ package xcor_tests_pkg;
       wait_accepted(serial);
       void'(send_write(DIR_T2I, 8'd22, 32'h6000_0003, 24'd80));
       void'(send_completion(8'd22, 16'h0041));
-      expect_status[key_of(8'd22, 16'h0041)] = 8'h04;
+      expect_bytes[key_of(8'd22, 16'h0041)] = 80;
+      expect_status[key_of(8'd22, 16'h0041)] = 8'h02;
       drain();
 
       progress("collisions: unmatched transfers");
@@ -1023,6 +1382,7 @@ package xcor_tests_pkg;
       map_free_timing(2, 0, 4);
       map_free_timing(3, 0, 6);
       map_free_timing(4, 1, 2);
+      map_free_timing(10, 1, 3);
       map_free_timing(5, 1, 4);
       map_free_timing(6, 2, 1);
       map_free_timing(7, 2, 3);
@@ -1034,6 +1394,7 @@ package xcor_tests_pkg;
         release_queue_insert(distance, 1'b0);
         release_queue_insert(distance, 1'b1);
       end
+      release_queue_storm();
       check_counters("after the shared R_Key cases");
 
       progress("collisions: the whole exchange table");
@@ -1074,7 +1435,7 @@ package xcor_tests_pkg;
       first_key = rkey_in_set(32'h5A00_1000, 8'd0, 7'd5);
       second_key = rkey_in_set(32'h5A00_2000, 8'd0, 7'd5);
 
-      progress("collisions: a command that replaces its own exchange with the same R_Key");
+      progress("collisions: a command that replaces its own exchange with the same R_Key takes its map entry over");
       counter_snapshot();
       serial = send_command(8'd0, 16'd1, first_key, 24'd100);
       wait_accepted(serial);
@@ -1084,11 +1445,10 @@ package xcor_tests_pkg;
       serial = send_write(DIR_T2I, 8'd0, first_key, 24'd30);
       wait_accepted(serial);
       void'(send_completion(8'd0, 16'd1));
-      expect_bytes[key_of(8'd0, 16'd1)] = 0;
-      expect_status[key_of(8'd0, 16'd1)] = 8'h04;
+      expect_bytes[key_of(8'd0, 16'd1)] = 30;
+      expect_status[key_of(8'd0, 16'd1)] = 8'h02;
       drain();
-      expect_steps("after the replacement with the same R_Key", .opened(1), .replaced(1), .unmatched_data(1),
-                   .map_missing(1), .records(1));
+      expect_steps("after the replacement with the same R_Key", .opened(1), .replaced(1), .records(1));
 
       progress("collisions: a reconnect that reuses the R_Key of an open exchange");
       counter_snapshot();
@@ -1175,6 +1535,157 @@ package xcor_tests_pkg;
       else
         expect_steps($sformatf("after the reuse %0d clocks behind in a set with free ways", distance), .opened(2),
                      .unmatched_data(mapped ? 0 : 1), .map_missing(mapped ? 0 : 1), .records(2));
+    endtask
+
+    // Keys of the release queue cases, all on one queue pair
+    localparam bit [7:0] STORM_QP = 8'd120;
+    localparam int STORM_FULL_SET = 127;
+
+    function bit [31:0] storm_key(int phase, int index, int set);
+      return rkey_in_set({4'h6, 4'(phase), 24'(index * 32'h0001_0300)}, STORM_QP, 7'(set));
+    endfunction
+
+    // Command ID of `index` in exchange set `set`, with `group` keeping the phases apart
+    function bit [15:0] storm_cid(int group, int index, int set);
+      return {2'(group), 7'(index), 7'(set) ^ STORM_QP[6:0]};
+    endfunction
+
+    // Wait for a burst to pass the inputs and report how long it took
+    task storm_burst(string what);
+      longint start;
+      start = cycle;
+      wait_sent();
+      progress($sformatf("collisions: %s passed in %0d clocks", what, cycle - start));
+    endtask
+
+    // Free map ways faster than the release queue can write them. Replacements and
+    // commands dropped for a full exchange set free a way while the commands behind
+    // them insert into the same way of other sets, which holds the queue head. The
+    // ager retires stale exchanges in the clocks that the merge leaves idle.
+    task release_queue_storm();
+      bit [31:0] limit;
+      bit [47:0] stamp;
+      int expected;
+
+      progress("collisions: stale exchanges in every exchange set but one, for the ager");
+      limit = 32'd100000;
+      for (int s = 0; s < 128; s++)
+        if (s != STORM_FULL_SET) void'(send_command(STORM_QP, storm_cid(3, 0, s), storm_key(0, s, s % 64), 24'd64));
+      drain();
+      set_age_limit(limit);
+      ts_floor = ts_floor + 48'd60000;
+
+      progress("collisions: young exchanges to replace, to complete and to fill one exchange set");
+      for (int i = 0; i < 12; i++) void'(send_command(STORM_QP, storm_cid(2, 0, 3 * i), storm_key(1, i, 64 + i), 24'd500));
+      for (int i = 0; i < 6; i++) begin
+        void'(send_command(STORM_QP, storm_cid(2, 1, 3 * i + 1), storm_key(2, i, 100 + i), 24'd500));
+        void'(send_command(STORM_QP, storm_cid(2, 2, 3 * i + 2), storm_key(3, i, 106 + i), 24'd500));
+      end
+      for (int n = 0; n < 4; n++) void'(send_command(STORM_QP, storm_cid(1, n, STORM_FULL_SET), 32'd0, 24'd0));
+      drain();
+      counter_snapshot();
+
+      progress("collisions: twelve replacements back to back, then new keys in the freed sets");
+      // One timestamp for the whole burst gives every aged record the same event time
+      set_control(3'd4, 2'd0);
+      stamp = ts_floor + 48'd70000;
+      for (int i = 0; i < 12; i++) void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, STORM_QP, take_psn(DIR_I2T, STORM_QP), storm_cid(2, 0, 3 * i),
+                                                             storm_key(4, i, 76 + i), 24'd500), stamp));
+      for (int i = 0; i < 12; i++) void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, STORM_QP, take_psn(DIR_I2T, STORM_QP), storm_cid(2, 3, 3 * i),
+                                                             storm_key(5, i, 64 + i), 24'd300), stamp));
+      storm_burst("replacements and inserts");
+      tick(4);
+      expected = model.age_all(cycle);
+      check(expected == 127, $sformatf("model retires %0d exchanges, 127 expected", expected));
+      drain();
+      set_age_limit(32'd0);
+      for (int i = 0; i < 12; i++) begin
+        void'(send_write(DIR_T2I, STORM_QP, storm_key(4, i, 76 + i), 24'(100 + i)));
+        void'(send_write(DIR_T2I, STORM_QP, storm_key(1, i, 64 + i), 24'd7));
+        void'(send_write(DIR_T2I, STORM_QP, storm_key(5, i, 64 + i), 24'(200 + i)));
+        void'(send_completion(STORM_QP, storm_cid(2, 0, 3 * i)));
+        void'(send_completion(STORM_QP, storm_cid(2, 3, 3 * i)));
+        expect_bytes[key_of(STORM_QP, storm_cid(2, 0, 3 * i))] = 100 + i;
+        expect_status[key_of(STORM_QP, storm_cid(2, 0, 3 * i))] = 8'h02;
+        expect_bytes[key_of(STORM_QP, storm_cid(2, 3, 3 * i))] = 200 + i;
+        expect_status[key_of(STORM_QP, storm_cid(2, 3, 3 * i))] = 8'h02;
+      end
+      drain();
+      expect_steps("after the replacements back to back", .opened(12), .replaced(12), .unmatched_data(12), .records(24), .aged(127));
+
+      progress("collisions: sixteen replacements back to back, from the seventh on each taking the way freed four commands ahead");
+      counter_snapshot();
+      for (int k = 0; k < 16; k++) void'(send_command(STORM_QP, storm_cid(2, 4, 3 * k), storm_key(9, k, 64 + k), 24'd500));
+      drain();
+      for (int k = 0; k < 16; k++)
+        void'(send(DIR_I2T, make(OP_SEND_ONLY, STORM_QP, take_psn(DIR_I2T, STORM_QP), storm_cid(2, 4, 3 * k),
+                                 storm_key(10, k, (k < 6) ? 80 + k : 60 + k), 24'd500), 0));
+      storm_burst("chained replacements");
+      for (int k = 0; k < 16; k++) begin
+        void'(send_write(DIR_T2I, STORM_QP, storm_key(9, k, 64 + k), 24'd5));
+        void'(send_write(DIR_T2I, STORM_QP, storm_key(10, k, (k < 6) ? 80 + k : 60 + k), 24'(300 + k)));
+        void'(send_completion(STORM_QP, storm_cid(2, 4, 3 * k)));
+        expect_bytes[key_of(STORM_QP, storm_cid(2, 4, 3 * k))] = 300 + k;
+        expect_status[key_of(STORM_QP, storm_cid(2, 4, 3 * k))] = 8'h02;
+      end
+      drain();
+      expect_steps("after the chained replacements", .opened(16), .replaced(16), .unmatched_data(16), .records(16));
+
+      progress("collisions: twelve commands dropped for a full exchange set, back to back");
+      counter_snapshot();
+      for (int n = 0; n < 12; n++) void'(send(DIR_I2T, make(OP_SEND_ONLY, STORM_QP, take_psn(DIR_I2T, STORM_QP), storm_cid(1, 4 + n, STORM_FULL_SET),
+                                                       storm_key(6, n, 88 + n), 24'd300), 0));
+      storm_burst("dropped commands");
+      for (int n = 0; n < 12; n++) void'(send_write(DIR_T2I, STORM_QP, storm_key(6, n, 88 + n), 24'd9));
+      for (int n = 0; n < 4; n++) void'(send_completion(STORM_QP, storm_cid(1, n, STORM_FULL_SET)));
+      drain();
+      expect_steps("after the dropped commands", .full(12), .unmatched_data(12), .records(4));
+
+      progress("collisions: completions and replacements interleaved, three of each in turn");
+      counter_snapshot();
+      strict_order = 1'b0;
+      ts_floor = ts_floor + 48'd1000;
+      for (int group = 0; group < 2; group++) begin
+        for (int j = 0; j < 3; j++) begin
+          int i;
+          i = 3 * group + j;
+          void'(send_at_ts(DIR_T2I, make(OP_SEND_ONLY, STORM_QP, take_psn(DIR_T2I, STORM_QP), storm_cid(2, 1, 3 * i + 1), 32'd0, 24'd16),
+                           ts_floor + 48'(12 * group + j + 1)));
+          void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, STORM_QP, take_psn(DIR_I2T, STORM_QP), storm_cid(2, 2, 3 * i + 2),
+                                         storm_key(7, i, 100 + i), 24'd500), ts_floor + 48'(12 * group + j + 4)));
+        end
+      end
+      storm_burst("completions and replacements");
+      strict_order = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        void'(send_write(DIR_T2I, STORM_QP, storm_key(7, i, 100 + i), 24'(50 + i)));
+        void'(send_completion(STORM_QP, storm_cid(2, 2, 3 * i + 2)));
+        expect_bytes[key_of(STORM_QP, storm_cid(2, 2, 3 * i + 2))] = 50 + i;
+        expect_status[key_of(STORM_QP, storm_cid(2, 2, 3 * i + 2))] = 8'h02;
+        expect_bytes[key_of(STORM_QP, storm_cid(2, 1, 3 * i + 1))] = 0;
+        expect_status[key_of(STORM_QP, storm_cid(2, 1, 3 * i + 1))] = 8'h00;
+      end
+      drain();
+      expect_steps("after the interleaved completions and replacements", .replaced(6), .records(12));
+      set_control(3'd4, 2'd2);
+      check_counters("after the release queue storms");
+
+      progress("collisions: every map set takes four new keys after the storms");
+      for (int batch = 0; batch < 4; batch++) begin
+        for (int m = 32 * batch; m < 32 * batch + 32; m++)
+          for (int k = 0; k < 4; k++) void'(send_command(STORM_QP, storm_cid(0, m, (4 * m + k) % 128), storm_key(8, 4 * m + k, m), 24'd64));
+        wait_sent();
+        for (int m = 32 * batch; m < 32 * batch + 32; m++) begin
+          for (int k = 0; k < 4; k++) begin
+            void'(send_write(DIR_T2I, STORM_QP, storm_key(8, 4 * m + k, m), 24'(10 + k)));
+            void'(send_completion(STORM_QP, storm_cid(0, m, (4 * m + k) % 128)));
+            expect_bytes[key_of(STORM_QP, storm_cid(0, m, (4 * m + k) % 128))] = 10 + k;
+            expect_status[key_of(STORM_QP, storm_cid(0, m, (4 * m + k) % 128))] = 8'h02;
+          end
+        end
+        drain();
+      end
+      check_counters("after reusing every map set");
     endtask
 
     // Crowd one exchange set from both streams in every clock
@@ -1352,6 +1863,33 @@ package xcor_tests_pkg;
       tready_hold_low = 1'b0;
       drain();
       gated[DIR_T2I] = 1'b1;
+
+      progress("ageing: data and acknowledgements on t2i pass while the record FIFO is full");
+      void'(send_command(8'd12, 16'h0080, 32'h9100_0080, 24'd5000));
+      for (int i = 0; i < FIFO_RECORDS; i++) void'(send_command(8'd12, 16'h00B0 + 16'(i), rkey_in_set(random_word(), 8'd12, 7'(40 + i)), 24'd64));
+      drain();
+      tready_hold_low = 1'b1;
+      for (int i = 0; i < FIFO_RECORDS; i++) void'(send_completion(8'd12, 16'h00B0 + 16'(i)));
+      wait_sent();
+      tick(30);
+      begin
+        int first;
+        int last;
+        first = send_write(DIR_T2I, 8'd12, 32'h9100_0080, 24'd100);
+        for (int i = 1; i < 20; i++) begin
+          if (i % 4 == 0) last = send_ack(DIR_T2I, 8'd12, 0);
+          else last = send_write(DIR_T2I, 8'd12, 32'h9100_0080, 24'd100);
+        end
+        wait_sent(200);
+        check(seen_completions.size() == 0, "a record was taken while rec_tready was low");
+        check(accept_cycle.exists(last) && accept_cycle[last] - accept_cycle[first] < 60,
+              "t2i data held back while the record FIFO was full");
+      end
+      tready_hold_low = 1'b0;
+      drain();
+      void'(send_completion(8'd12, 16'h0080));
+      expect_bytes[key_of(8'd12, 16'h0080)] = 1600;
+      drain();
 
       progress("ageing: a completion waiting for a credit holds a younger command on its key");
       void'(send_command(8'd12, 16'h0090, 32'h9100_0090, 24'd64));
@@ -1660,11 +2198,12 @@ package xcor_tests_pkg;
       check_counters("after the register reset alone");
     endtask
 
-    // Start a memory test and wait for the inputs to close
+    // Start a memory test and wait for the inputs to close. The write applies from
+    // the clock after its response is taken.
     task bist_start();
       int waited;
       write_register(REG_BIST_CTRL, 32'd1);
-      bist_start_cycle = (last_w_cycle > last_aw_cycle) ? last_w_cycle : last_aw_cycle;
+      bist_start_cycle = last_b_cycle;
       waited = 0;
       while ((ready_now(DIR_I2T) || ready_now(DIR_T2I)) && waited < 60) begin
         tick();
@@ -1687,6 +2226,15 @@ package xcor_tests_pkg;
       check(reopen_cycle < 0 || reopen_cycle >= done_rise_cycle - 12, $sformatf("inputs reopened %0d clocks before done", done_rise_cycle - reopen_cycle));
     endtask
 
+    // The start is seen in the clock after its write completes at edge `written`, and
+    // BIST_CYCLES counts from there to the clock in which done is set, both included.
+    // mbist_done follows done at the next reg_clk edge, and reg_clk rises on odd edges.
+    function longint done_pin_edge(longint written, bit [31:0] length);
+      longint done_set;
+      done_set = written + longint'(length);
+      return done_set[0] ? done_set + 2 : done_set + 1;
+    endfunction
+
     task bist_expect(bit [15:0] fail_mask, output bit [31:0] length);
       bit [31:0] value;
       longint measured;
@@ -1697,8 +2245,9 @@ package xcor_tests_pkg;
       progress($sformatf("memory test took %0d clocks, mbist_done rose %0d clocks after the start was written", length, measured));
       check(length >= BIST_OPERATIONS && length <= BIST_RUN_LIMIT && length < BIST_MACRO_LIMIT,
             $sformatf("BIST_CYCLES %0d, expected %0d to %0d", length, BIST_OPERATIONS, BIST_RUN_LIMIT));
-      check(measured >= longint'(length) && measured <= longint'(length) + 12,
-            $sformatf("BIST_CYCLES %0d against %0d clocks seen at the pins", length, measured));
+      check(done_rise_cycle == done_pin_edge(bist_start_cycle, length),
+            $sformatf("mbist_done rose %0d clocks after the start was written, %0d expected from BIST_CYCLES %0d",
+                      measured, done_pin_edge(bist_start_cycle, length) - bist_start_cycle, length));
       check(mbist_done === 1'b1 && mbist_fail === (fail_mask != 0), $sformatf("pins done %b fail %b", mbist_done, mbist_fail));
     endtask
 
@@ -1824,6 +2373,9 @@ package xcor_tests_pkg;
       wait_open();
       expect_no_run(300);
 
+      bist_start_rules();
+      bist_drain_cases();
+
       progress("mbist: a last run passes with the ager enabled, and traffic follows");
       check(model.open_exchanges() == 0, "model holds exchanges before the last run");
       void'(send_ack(DIR_I2T, 8'd9, 100));
@@ -1841,6 +2393,249 @@ package xcor_tests_pkg;
       void'(send_completion(8'd9, 16'h0020));
       expect_bytes[key_of(8'd9, 16'h0020)] = 256;
       drain();
+    endtask
+
+    // Write BIST_CTRL and hold bready low until the response can be taken at edge
+    // `at`, a reg_clk edge, so that the core sees the write at edge at + 1
+    task bist_ctrl_at(longint at, bit [31:0] data, bit [3:0] strobe = 4'hF);
+      bit address_done;
+      bit data_done;
+      reg_wait();
+      s_axil_bready = 1'b0;
+      s_axil_awvalid = 1'b1;
+      s_axil_awaddr = REG_BIST_CTRL;
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata = data;
+      s_axil_wstrb = strobe;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      for (int waited = 0; waited < 400 && !(address_done && data_done); waited++) begin
+        reg_wait();
+        if (fire_aw) begin
+          address_done = 1'b1;
+          s_axil_awvalid = 1'b0;
+        end
+        if (fire_w) begin
+          data_done = 1'b1;
+          s_axil_wvalid = 1'b0;
+        end
+      end
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      check(address_done && data_done && at[0] == 1'b1 && cycle < at - 1,
+            $sformatf("stimulus: BIST_CTRL response planned at edge %0d, now %0d", at, cycle));
+      while (cycle < at - 1) tick();
+      s_axil_bready = 1'b1;
+      tick();
+      check(fire_b && sample_bresp == RESP_OKAY, $sformatf("stimulus: BIST_CTRL response not taken at edge %0d", at));
+      for (int waited = 0; waited < 400 && !fire_b; waited++) tick();
+      last_b_cycle = cycle;
+      s_axil_bready = 1'b0;
+    endtask
+
+    // Watch for a run that nothing started: the inputs stay open and done stays up
+    task expect_quiet(int clocks, string what);
+      int closed;
+      int dropped;
+      closed = 0;
+      dropped = 0;
+      for (int i = 0; i < clocks; i++) begin
+        tick();
+        if (!ready_now(DIR_I2T) || !ready_now(DIR_T2I)) closed++;
+        if (mbist_done !== 1'b1) dropped++;
+      end
+      check(closed == 0 && dropped == 0, $sformatf("%s: inputs closed for %0d clocks and mbist_done low for %0d clocks", what, closed, dropped));
+    endtask
+
+    // Start a run with its write response at edge `at`, one ACK accepted `lead` clocks
+    // before that edge, and a second BIST_CTRL write taken at edge `second` (0 for none)
+    task bist_planned_run(longint at, int lead, longint second, bit [31:0] second_data, output bit [31:0] length);
+      int serial;
+      serial = -1;
+      if (lead >= 0) serial = send(DIR_I2T, make(OP_ACK, 8'd9, 24'd0, 16'd0, 32'd0, 24'd0), 0, at - lead);
+      bist_ctrl_at(at, 32'd1);
+      bist_start_cycle = at;
+      if (serial >= 0) begin
+        wait_accepted(serial);
+        check(accept_cycle[serial] == at - lead, $sformatf("stimulus: ACK accepted at %0d, planned %0d", accept_cycle[serial], at - lead));
+      end
+      model.clear_tables();
+      if (second > 0) bist_ctrl_at(second, second_data);
+      bist_wait_done();
+      bist_expect(16'h0000, length);
+    endtask
+
+    // As above, with the second write a start that lands in the clock after done,
+    // which clears the results of the run just ended
+    task bist_back_to_back(longint at, int lead, bit [31:0] first_length, output bit [31:0] length);
+      int serial;
+      longint second;
+      second = at + longint'(first_length) + 1;
+      serial = send(DIR_I2T, make(OP_ACK, 8'd9, 24'd0, 16'd0, 32'd0, 24'd0), 0, at - lead);
+      bist_ctrl_at(at, 32'd1);
+      bist_start_cycle = at;
+      wait_accepted(serial);
+      check(accept_cycle[serial] == at - lead, $sformatf("stimulus: ACK accepted at %0d, planned %0d", accept_cycle[serial], at - lead));
+      model.clear_tables();
+      bist_ctrl_at(second, 32'd1);
+      bist_wait_done();
+      check(done_rise_cycle == done_pin_edge(at, first_length),
+            $sformatf("mbist_done rose %0d clocks after the first start, %0d expected", done_rise_cycle - at, done_pin_edge(at, first_length) - at));
+      bist_start_cycle = second;
+      tick(4);
+      check(mbist_done === 1'b0, "mbist_done not cleared by the start right behind done");
+      bist_wait_done();
+      bist_expect(16'h0000, length);
+    endtask
+
+    // Descriptors accepted before the start is seen are processed before the run: a
+    // command that the merge hold keeps in the input buffer, and completions on their
+    // way through the pipeline
+    task bist_drain_cases();
+      bit [31:0] length;
+      longint at;
+      int serials[4];
+
+      progress("mbist: a command held by the merge when the start is seen is processed before the run");
+      set_control(3'd4, 2'd3);
+      at = cycle + 41 - cycle % 2;
+      serials[0] = send(DIR_I2T, make(OP_SEND_ONLY, 8'd9, take_psn(DIR_I2T, 8'd9), 16'h0060, 32'hB000_0060, 24'd256), 0, at);
+      bist_ctrl_at(at, 32'd1);
+      bist_start_cycle = at;
+      wait_accepted(serials[0]);
+      check(accept_cycle[serials[0]] == at, $sformatf("stimulus: command accepted at %0d, planned %0d", accept_cycle[serials[0]], at));
+      model.clear_tables();
+      bist_wait_done();
+      bist_expect(16'h0000, length);
+      set_control(3'd4, 2'd2);
+      void'(send_write(DIR_T2I, 8'd9, 32'hB000_0060, 24'd256));
+      void'(send_completion(8'd9, 16'h0060));
+      drain();
+      check_counters("after a command held across the start");
+
+      progress("mbist: completions right ahead of the start still give their records");
+      for (int i = 0; i < 3; i++) void'(send_command(8'd9, 16'h0070 + 16'(i), 32'hB000_0070 + 32'(i) * 32'h100, 24'd256));
+      drain();
+      set_control(3'd4, 2'd0);
+      at = cycle + 41 - cycle % 2;
+      for (int i = 0; i < 3; i++) serials[i] = send_completion(8'd9, 16'h0070 + 16'(i), at - 2 + i);
+      bist_ctrl_at(at, 32'd1);
+      bist_start_cycle = at;
+      for (int i = 0; i < 3; i++) begin
+        wait_accepted(serials[i]);
+        check(accept_cycle[serials[i]] == at - 2 + i, "stimulus: completion not accepted at its planned clock");
+      end
+      model.clear_tables();
+      bist_wait_done();
+      bist_expect(16'h0000, length);
+      set_control(3'd4, 2'd2);
+      drain();
+      check_counters("after completions right ahead of the start");
+    endtask
+
+    // Read a register with the address taken at reg_clk edge `at`. The read data is
+    // registered at the next reg_clk edge from the core clock just before it.
+    task read_at(bit [11:0] address, longint at, output bit [31:0] data);
+      check(at[0] == 1'b1 && cycle < at - 1, $sformatf("stimulus: read planned at edge %0d, now %0d", at, cycle));
+      while (cycle < at - 1) tick();
+      s_axil_arvalid = 1'b1;
+      s_axil_araddr = address;
+      s_axil_rready = 1'b1;
+      tick();
+      check(fire_ar, $sformatf("stimulus: read address not taken at edge %0d", at));
+      s_axil_arvalid = 1'b0;
+      for (int waited = 0; waited < 20 && !fire_r; waited++) tick();
+      data = sample_rdata;
+      s_axil_rready = 1'b0;
+    endtask
+
+    // Let a core reset act in the clocks around the end of a run, and read BIST_STATUS
+    // in the first clock of the reset, where the run must already be aborted
+    task bist_reset_at_end(bit [31:0] idle_length);
+      bit [31:0] status;
+      longint at;
+      longint done_set;
+      longint acts;
+      for (int offset = -5; offset <= 1; offset += 2) begin
+        at = cycle + 41 - cycle % 2;
+        done_set = at + longint'(idle_length);
+        acts = done_set + offset;
+        progress($sformatf("mbist: a core reset acting %0d clocks from the end of a run", offset));
+        bist_ctrl_at(at, 32'd1);
+        bist_start_cycle = at;
+        model.clear_tables();
+        fork
+          begin
+            while (cycle < acts - 2) tick();
+            schedule_core_reset(acts - 1, CORE_RESET_MIN);
+          end
+          read_at(REG_BIST_STATUS, acts - 1, status);
+        join
+        check((status & 32'h7) == 32'd0, $sformatf("BIST_STATUS reads 0x%0h in the first clock of a core reset %0d clocks from the end of a run",
+                                                   status & 32'h7, offset));
+        while (cycle < core_low_until + 8) tick();
+        expect_bist_clear("after a core reset at the end of a run");
+        wait_open();
+      end
+    endtask
+
+    // Each start write gives exactly one run, seen in the clock after its response
+    task bist_start_rules();
+      bit [31:0] idle_length;
+      bit [31:0] length;
+      bit [31:0] odd_length;
+      longint at;
+      int lead;
+
+      progress("mbist: one run for each start write, done at the clock given by BIST_CYCLES");
+      at = cycle + 41 - cycle % 2;
+      bist_planned_run(at, -1, 0, 0, idle_length);
+      expect_quiet(BIST_RUN_LIMIT + 100, "after one start");
+      expect_register(REG_BIST_CYCLES, idle_length, 32'hFFFF_FFFF, "after one start");
+
+      progress("mbist: writes with the start bit low, idle and during a run, start nothing");
+      at = cycle + 41 - cycle % 2;
+      bist_ctrl_at(at, 32'd0);
+      bist_ctrl_at(at + 40, 32'hFFFF_FFFE);
+      bist_ctrl_at(at + 80, 32'h0000_0001, 4'b1110);
+      expect_quiet(200, "after BIST_CTRL writes with the start bit low");
+      at = cycle + 41 - cycle % 2;
+      bist_planned_run(at, -1, at + 600, 32'h0000_0000, length);
+      check(length == idle_length, $sformatf("a write of 0 during a run changed its length from %0d to %0d", idle_length, length));
+      expect_quiet(BIST_RUN_LIMIT + 100, "after a write of 0 during a run");
+
+      progress("mbist: a second start during a run is ignored and leaves its length alone");
+      at = cycle + 41 - cycle % 2;
+      bist_planned_run(at, -1, at + 1200, 32'h0000_0001, length);
+      check(length == idle_length, $sformatf("a second start during a run changed its length from %0d to %0d", idle_length, length));
+      expect_quiet(BIST_RUN_LIMIT + 100, "after a second start during a run");
+
+      // The last clock of a run falls between reg_clk edges only for an odd run
+      // length, which one ACK just ahead of the start gives for one of two leads.
+      progress("mbist: a start seen in the last clock of a run is ignored");
+      odd_length = 0;
+      for (lead = 0; lead < 2 && odd_length == 0; lead++) begin
+        at = cycle + 41 - cycle % 2;
+        bist_planned_run(at, lead, 0, 0, length);
+        if (length[0]) odd_length = length;
+      end
+      lead--;
+      check(odd_length != 0, "stimulus: no run of odd length found");
+      if (odd_length != 0) begin
+        progress($sformatf("mbist: a lead of %0d clocks gives %0d clocks, so the start goes in at clock %0d of the run", lead, odd_length, odd_length));
+        at = cycle + 41 - cycle % 2;
+        bist_planned_run(at, lead, at + longint'(odd_length) - 1, 32'h0000_0001, length);
+        check(length == odd_length, $sformatf("stimulus: the repeated run took %0d clocks, %0d before", length, odd_length));
+        expect_quiet(BIST_RUN_LIMIT + 100, "after a start in the last clock of a run");
+        expect_register(REG_BIST_CYCLES, length, 32'hFFFF_FFFF, "after a start in the last clock of a run");
+
+        progress("mbist: a start seen in the clock after done starts the next run");
+        at = cycle + 41 - cycle % 2;
+        bist_back_to_back(at, lead, odd_length, length);
+        expect_quiet(BIST_RUN_LIMIT + 100, "after the start right behind done");
+      end
+
+      bist_reset_at_end(idle_length);
     endtask
 
     task bist_expect_kept(bit [31:0] length);
