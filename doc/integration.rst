@@ -1,60 +1,307 @@
-Integration notes
-=================
+Piave-XCOR integration notes
+============================
 
-The block is delivered flat, with its macros inside, as a GDS, a LEF
-abstract, Liberty views at the slow and fast corners, a netlist, SPEF and one
-SDC for each mode. ``make views`` builds all of them from the repository.
+Piave-XCOR is a flat ASAP7 hard block of 204.12 by 103.14 um. It holds
+43,792 logic cells and the 16 SRAM macros of its tables, runs its core at
+1.0625 GHz and has 792 signal pins on its west, east and south edges. The
+ports and registers are defined in the interface specification (Piave-XCOR
+interface), and the pipeline, test logic and floorplan in the design plan.
 
-Clocks and resets
------------------
+Views
+-----
 
-You must supply ``clk`` at 1.0625 GHz and ``reg_clk`` at half that, from the
-same source, with every rising edge of ``reg_clk`` aligned to a rising edge of
-``clk``. The block times paths between the two clocks as synchronous, so the
-skew between the two ports at the block's edge must be balanced by the chip's
-clock controller in the same way as between any two of its own leaf clocks.
-In shift mode both ports run at 250 MHz.
+The text views of the final design are kept under ``views/``. They are the
+LEF abstract, the Liberty models at the slow corner (SS, 0.63 V, 100 C) and
+the fast corner (FF, 0.77 V, 0 C), an SDC file for each of the modes
+``func``, ``mbist`` and ``shift``, the pin order table and the scan chain
+file. The GDS, the final netlist and the SPEF of each corner are built by
+``make views`` into ``build/views`` and are not kept in the repository. Their
+checksums are given in the release notes. The last section lists the targets.
+The Liberty models time the ``func`` mode of the routed design. Paths through
+the macros rest on a typical-only macro view with a 10% derate, so their
+figures are estimates.
 
-``rst_n`` and ``reg_rst_n`` are synchronous to their own clocks and may be
-asserted separately. Their minimum lengths and effects are given in the
-interface document.
+Clocks
+------
 
-Pins
-----
+The SDC views define ``clk`` on its port with a period of 941.18 ps in the
+``func`` and ``mbist`` modes and 4 ns in ``shift``. ``reg_clk`` is a clock
+generated from the ``clk`` port on its own port, divided by 2 (by 1 in
+``shift``). You must drive ``reg_clk`` at half the rate of ``clk`` from the
+same source, with each rising edge of ``reg_clk`` on a rising edge of
+``clk``. The block times every path between the two clocks as synchronous,
+and its sign-off assumes that the edges at the two ports coincide, so the
+chip must deliver both ports aligned. An offset between them is not covered
+by the block's timing. In the ``shift`` mode both ports carry the same
+250 MHz clock. Every mode has 28 ps of setup and 8 ps of hold uncertainty and
+5% derates on cells and nets. ``make check-clocks`` measures the trees of the
+routed design, whose sinks include the 32 clock pins of the macros.
 
-============================  ======  =====================================
-Group                         Edge    Budget inside the block
-============================  ======  =====================================
-``i2t_*``, ``t2i_*``          west    330 ps after the clock
-``rec_*``                     east    470 ps before the clock
-``s_axil_*``                  south   1,000 ps
-Scan, test, ``mbist_*``       south   1.6 ns
-Clocks and resets             south   470 ps for resets
-============================  ======  =====================================
+====================================================  =============  =============  ======
+Figure                                                Slow           Fast           Bound
+====================================================  =============  =============  ======
+``clk`` insertion delay                               237 to 252 ps  141 to 156 ps  300 ps
+``reg_clk`` insertion delay                           273 to 280 ps  157 to 161 ps  300 ps
+``clk`` skew over all sinks                           15.4 ps        15.6 ps        47 ps
+``reg_clk`` skew over all sinks                       6.6 ps         4.2 ps         47 ps
+``reg_clk`` mean register arrival after ``clk``'s     31.0 ps        9.7 ps         39 ps
+====================================================  =============  =============  ======
 
-The pin order on each edge is written by the pin placement script and can be
-read from the LEF.
+The port budgets count from each clock's mean arrival at the registers, and
+the SDC views give each port delay against a register's clock pin at that
+mean. Sign-off found every port register within 8.5 ps of its clock's mean.
+
+Resets
+------
+
+``rst_n`` resets the core on ``clk`` and ``reg_rst_n`` resets the register
+port on ``reg_clk``. Both are active low and synchronous, and each is
+registered once on its own clock before it reaches any logic. ``rst_n`` must
+be held low for at least 4 ``clk`` cycles and ``reg_rst_n`` for at least 2
+``reg_clk`` cycles (interface specification, section Clocks and resets). You
+can assert them in any order, alone or together.
+
+A core reset alone discards the descriptors in flight and the records in the
+record FIFO, clears the event counters, and aborts a running memory test with
+its results. After it, the init sweep clears every table in 256 clocks, and
+the first descriptor can be accepted on the 257th clock after the reset ends.
+The control registers and the register port are not disturbed. A register
+reset alone returns the control registers to their reset values and drops an
+AXI4-Lite transaction in progress without a response, while the core keeps
+running. The interface specification gives the details in sections What a
+core reset alone does and What a register reset alone does.
+
+No port accepts a transfer while the logic behind it is in reset.
+``i2t_ready``, ``t2i_ready`` and ``rec_tvalid`` are low during a core reset,
+and the ready outputs stay low through the init sweep. The AXI4-Lite ready
+and valid outputs, ``mbist_done`` and ``mbist_fail`` are low during a
+register reset.
+
+Ports and pins
+--------------
+
+A budget is the external delay of a port, with a minimum of 0. In sign-off
+every input is driven by a ``BUFx4`` cell and every port is loaded with 4 fF
+(8 fF on the records). The scan and BIST pins have 40% of the 4 ns shift
+period in every mode.
+
+=====================================================  =====  ===========  ===========  =========
+Ports                                                  Edge   Clock        ``func``,    ``shift``
+                                                                           ``mbist``
+=====================================================  =====  ===========  ===========  =========
+``i2t_*``, ``t2i_*`` (descriptors)                     west   ``clk``      330 ps       470 ps
+``rec_*`` (records)                                    east   ``clk``      470 ps       470 ps
+``s_axil_*`` (AXI4-Lite)                               south  ``reg_clk``  1,000 ps     470 ps
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  south  ``clk``      1.6 ns       1.6 ns
+``mbist_done``, ``mbist_fail``                         south  ``reg_clk``  1.6 ns       1.6 ns
+``rst_n``                                              south  ``clk``      470 ps       470 ps
+``reg_rst_n``                                          south  ``reg_clk``  470 ps       470 ps
+=====================================================  =====  ===========  ===========  =========
+
+The pin order table (``views/xcor_pins.csv``) gives each port bit its edge,
+layer, centre coordinate in um from the lower left corner of the block, and
+position along the edge, counted from the south end of the west and east
+edges and from the west end of the south edge. The west edge holds 388 pins
+on M4 (``t2i_*`` from the south end, then ``i2t_*``) from y = 13.164 to
+50.316 um, the east edge 258 pins on M4 from y = 45.900 to 70.572 um, and the
+south edge 146 pins on M5 from x = 8.364 to 35.532 um. No pin is on the north
+edge.
 
 Power
 -----
 
-The block's power grid uses M1 and M2 rails, M5 straps over the macros, and M8 and M9 straps. M6 carries signals only.
-Feed the grid on M9 on a 40 um grid for each rail, as the block's sign-off
-assumes. Each rail's M9 strap is a bundle of four 1.6 um straps, about
-13.6 um wide, and each bump must cover a whole bundle. The static drop inside the block, measured with those feed points
-and 1.5 mW added to each macro, must be added to the chip's own drop.
+The grid has M1 and M2 rails, M5 straps every 5.4 um, M8 straps every
+7.2 um, and on M9 a bundle of four 1.6 um straps every 40 um for each rail.
+A bundle is 13.6 um wide, and VDD and VSS bundles alternate every 20 um. M6
+carries no straps. The M9 straps are the supply pins of the abstract.
+
+The IR drop figure assumes 60 feed points for each rail on M9, one on each
+strap of a bundle at each point of a 40 um grid centred on the core (rows at
+y = 11.57, 51.57 and 91.57 um). The power grid stage writes them to
+``build/flow/power_sources.toml``, and the ``[power]`` table of the sign-off
+configuration lists them. The chip must feed the whole bundle at each point.
+
+================================================  ================================  =====
+Figure                                            Result                            Limit
+================================================  ================================  =====
+Power on the sustained workload, typical corner   83.6 mW, 62.6 mW in the macros
+Static IR drop, VDD                               1.41% (9.9 mV)                    3%
+Static IR drop, VSS                               1.38% (9.7 mV)                    3%
+================================================  ================================  =====
+
+Sign-off adds 1.5 mW to each macro beyond its Liberty power, and the macro
+power rests on that model alone, so both figures are estimates. The drop is
+computed with ideal supplies at the feed points. The chip's own drop up to
+those points adds to it, and the 3% limit is shared between the two levels,
+so 1.59% is left for the chip.
 
 Routing over the block
 ----------------------
 
-Signals inside the block use M1 to M7. A third of the M7 tracks over the
-whole block is left free for the chip's capture buses. M8 and M9 carry power
-only.
+The block routes its signals on M1 to M7, and M8 and M9 carry power only. On
+M7, which runs north to south, one track in three over the whole core is
+kept from the block's router for the chip's capture buses (1,053 of 3,156
+tracks). Where a supply pad takes a track, the reservation moves to the next
+free one, so take the track positions from the abstract. The abstract blocks
+M1 to M9 over the whole block except the pins and the reserved M7 tracks.
+The routed design leaves 56.8% of the M7 tracks free of metal over the whole
+core height, and 41.6% in the worst region, the central band beside the
+eastern exchange macros.
 
-Test
+Memory test
+-----------
+
+The memory test runs March C- on both ports of every macro at the core clock.
+It needs no test pin, because ``test_mode`` and ``scan_en`` stay low and both
+clocks run at their functional rates. It is started and read through the
+register port (interface specification, sections Registers and Memory test).
+
+=======  ===============  ====  =====  ===========================================
+Offset   Register         Type  Reset  Fields
+=======  ===============  ====  =====  ===========================================
+0x010    ``BIST_CTRL``    WO    0      [0] start, write 1 to start a test
+0x014    ``BIST_STATUS``  RO    0      [0] done, [1] running, [2] fail
+0x018    ``BIST_FAIL``    RO    0      [15:0] one fail bit for each macro
+0x01C    ``BIST_CYCLES``  RO    0      Core clocks from the start to done
+0x020    ``STATUS``       RO    none   [0] busy in a core reset, the init sweep or
+                                       a test
+=======  ===============  ====  =====  ===========================================
+
+To run the test:
+
+1. Wait until ``STATUS.busy`` reads 0. A start during a core reset, the init
+   sweep or a test is ignored.
+2. Write 1 to ``BIST_CTRL.start``.
+3. Poll ``BIST_STATUS`` until ``done`` reads 1, or wait for ``mbist_done``.
+4. Read ``BIST_FAIL`` and ``BIST_CYCLES``.
+
+The test closes both descriptor inputs, waits until the pipeline has drained,
+and then tests group A (the eight exchange macros) and group B (the four PSN
+and four R_Key macros) in turn. The clocks of the idle group are stopped, so
+at most 8 macros are enabled in any clock, against up to 10 in function. The
+test ends with every row at zero, so the tables are empty afterwards and the
+open exchanges and PSN windows are lost. The inputs open again by themselves
+when the test is done.
+
+``running`` is 1 during the run and ``done`` is set at its end. After
+``done``, ``fail`` is the OR of ``BIST_FAIL``, whose bit for a macro is set
+when a read of that macro returned a wrong word (both can rise during the
+run). The pins ``mbist_done`` and ``mbist_fail`` show ``done`` and ``fail``
+for a tester that does not use the register port. A new start clears the
+results, a core reset aborts a test and clears them, and a register reset
+leaves a test alone.
+
+The macro instances are named ``<collar>.u_sram.u_macro``.
+
+========  ===================================  ============  ==========================  =====
+Bits      Collars, in bit order                Table         Position                    Group
+========  ===================================  ============  ==========================  =====
+0 to 7    ``u_exch_mem0`` to ``u_exch_mem7``   Exchanges     Way w, low half in bit 2w,  A
+                                                             high half in bit 2w + 1
+8 to 11   ``u_psn_mem0`` to ``u_psn_mem3``     PSN windows   Banks 0 to 3                B
+12 to 15  ``u_rkey_mem0`` to ``u_rkey_mem3``   R_Key map     Ways 0 to 3                 B
+========  ===================================  ============  ==========================  =====
+
+``make mbist-sim`` runs the test from the register port on the final routed
+netlist, at gate level in four states and without delays. The paths of the
+test at speed are covered by the ``mbist`` mode of sign-off. ``BIST_CYCLES``
+grows by one for each clock that the pipeline takes to drain.
+
+=====================================================  ===========  =====================
+Figure                                                 Result       Limit
+=====================================================  ===========  =====================
+Macros passing                                         16 of 16
+Reads and writes at each macro                         640 and 640
+``BIST_CYCLES`` with an idle pipeline                  2,564        2,590 (specification)
+``clk`` cycles from the start write to ``mbist_done``  2,567        under 3,000
+Most macros enabled in one clock                       8            8
+=====================================================  ===========  =====================
+
+``make mbist-sim-faults`` plants one fault in the macro model for each run.
+A run passes only if the faulty macro's bit alone is set in ``BIST_FAIL`` and
+``fail`` and ``mbist_fail`` are 1, and all four pass.
+
+========================  ===============  ==================================  =============
+Target                    Macro            Fault                               ``BIST_FAIL``
+========================  ===============  ==================================  =============
+``mbist-fault-psn``       ``u_psn_mem2``   Row 0 bit 0 stuck at 0              0x0400
+``mbist-fault-rkey``      ``u_rkey_mem1``  Row 127 bit 63 stuck at 1           0x2000
+``mbist-fault-exch``      ``u_exch_mem5``  Row 37 bit 5 stuck at 1             0x0020
+``mbist-fault-coupling``  ``u_exch_mem2``  A rising write of row 37 bit 5      0x0004
+                                           sets row 38 bit 5
+========================  ===============  ==================================  =============
+
+Scan
 ----
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with
-``test_mode`` high. The memory test is started and read through the register
-port. ``mbist_done`` and ``mbist_fail`` show its status on pins for a tester
-that does not use the register port.
+With ``test_mode`` high the block is 16 scan chains from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` is high in shift and low in capture, and its
+buffer tree is timed in the ``shift`` mode. Both clock ports run at 250 MHz,
+and capture is timed at that rate only, so the scan test is not at speed.
+``scan_out`` is gated by ``test_mode`` and stays low in function.
+
+==============  ==============================================
+Figure          Value
+==============  ==============================================
+Chain length    632 flops (5 chains) or 633 flops (11 chains)
+Scan flops      10,123 (9,955 on ``clk``, 168 on ``reg_clk``)
+Lockup latches  6, two each on chains 2, 3 and 6
+==============  ==============================================
+
+The chain file (``views/xcor_scan_chains.txt``) lists each chain from
+``scan_in`` to ``scan_out`` with the instance and clock of every flop and the
+lockup latches where they stand. The flops are ASAP7 SDFH cells, and as the
+file notes, each flop's QN drives the next scan input, so the data inverts at
+every flop. A chain of 633 flops therefore delivers its input inverted at
+``scan_out``, and a chain of 632 delivers it true. ``make scan-sim`` shifts
+through every chain of the final netlist and finds this polarity on each.
+
+In each collar a 64-bit bypass register captures the macro write data in
+every clock of test mode and replaces the macro read data toward the
+function, so capture never sees the macro output. The enables and the two
+addresses of the macro are compacted in pairs by XOR into 8 observe flops on
+the chains, and the write mask is tied high. The macros are not tested by
+scan, only by the memory test, and since their outputs are not observed in
+test mode an ATPG tool can treat them as black boxes.
+
+No ATPG pattern set and no fault coverage figure are delivered. They need a
+stuck-at ATPG tool, such as the open tool Fault, run on the final netlist
+with the chain file. No ATPG tool is installed on the build machine, so none
+was run on this block.
+
+Limits of the correlation
+-------------------------
+
+The block sees each packet once, at the tap, and some traffic cannot be
+correlated. The interface specification lists these cases in section Limits
+of the correlation. The most important for a user are these. The hosts must
+give their outstanding commands distinct R_Keys, or data is credited to the
+first command that holds the R_Key. A completion accepted ahead of a gap in
+the target's PSNs closes its exchange, and the data in the gap is then
+unmatched. A reconnect whose start PSN lies within ``PSN_REWIND`` behind the
+old expected PSN is taken for a retry, and its packets are dropped until the
+window catches up.
+
+View list
+---------
+
+Each target writes into ``build/views``. ``make handoff-views`` runs all
+three, copies the committed views to ``views/`` and prints the sha256 of
+every view. The sign-off run compares each committed view with a rebuild.
+
+======================  ================================  ==========================  =========
+View                    Files                             Written by                  Committed
+======================  ================================  ==========================  =========
+LEF abstract            ``xcor.lef``                      ``make views``              yes
+Liberty models          ``xcor_slow.lib``,                ``make views``              yes
+                        ``xcor_fast.lib``
+SDC for each mode       ``xcor_func.sdc``,                ``make views``              yes
+                        ``xcor_mbist.sdc``,
+                        ``xcor_shift.sdc``
+Pin order table         ``xcor_pins.csv``                 ``make pin-order``          yes
+Scan chain file         ``xcor_scan_chains.txt``          ``make scan-chain-file``    yes
+GDS                     ``xcor.gds``                      ``make views``              no
+Final netlist           ``xcor.v``                        ``make views``              no
+SPEF                    ``xcor_slow.spef``,               ``make views``              no
+                        ``xcor_fast.spef``
+======================  ================================  ==========================  =========

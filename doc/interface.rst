@@ -310,6 +310,10 @@ one descriptor, and the heads are chosen as follows:
 The merge also pauses while the map's release queue holds two or more
 entries, and, with ``FORWARD_DEPTH`` below 3, for one clock in front of a
 descriptor that would otherwise meet an update outside the forwarding window.
+The ager uses the bubbles of such a pause, and each exchange that it retires
+with a map entry adds a free, so a run of stale mapped exchanges can hold the
+pause for about one clock per retirement, up to about 512 clocks when every
+way has aged. The input buffers then fill and ``ready`` stays low.
 With the plan's parameters the merge passes one descriptor per clock while
 both streams offer, and also while only one stream offers.
 

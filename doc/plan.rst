@@ -82,8 +82,9 @@ free and not matching from the clock in which the free arrives at S8 until
 two clocks after it has been written, so a free is seen by every descriptor
 that passed the merge four or more clocks after the one that decided it. An
 insert into a way whose free still waits cancels that free. The merge pauses
-while the queue holds two or more entries, which leaves room for the six
-slots in flight.
+while the queue holds two or more entries, which leaves room for the slots
+in flight behind it. The testbench's storm of frees fills 7 of the 8
+entries.
 
 Units
 -----
@@ -366,3 +367,49 @@ Bad case                          Damage                                      Fa
 ``bad_clock_root.tcl``            ``clk`` root buffer made a hold buffer      ``clocks: FAIL slow reg_clk mean
                                                                               arrival -98.6 ps``
 ================================  ==========================================  ========================================
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. The synthesized netlist at
+``FORWARD_DEPTH`` 6 holds 6,305 um2 of cells, with its 10,123 flops counted at
+the size of their scan twins, and the 16 macros take 4,494 um2 (8.36 by
+33.6 um each). At the specified 53% starting utilisation the core needs
+20,376 um2, and a rectangle twice as wide as tall, rounded up to whole rows
+(0.27 um) and sites (0.054 um), gives the core below. Four rows of margin on
+every side hold the pins.
+
+=========  ======================  =========
+Outline    Size                    Area
+=========  ======================  =========
+Core       201.96 by 100.98 um     20,394 um2
+Die        204.12 by 103.14 um     21,053 um2
+=========  ======================  =========
+
+The macros stand in two rows of eight, flush with the north and south core
+edges, so the central band of 33.78 um between the rows carries the pipeline
+from west to east in the order in which the descriptors use the tables. Each
+row holds four pairs with a 12 um channel inside a pair and 6 um between
+pairs: the PSN pair, the R_Key pair and two exchange pairs. Every macro has
+its pins on one M4 edge, so each pair is mirrored to face its channel, the
+north row as MY and R0 and the south row as R180 and MX. The west band of
+34.54 um takes the input buffers and the merge beside the descriptor pins,
+and the east band of the same width takes the record builder and its FIFO
+beside the record pins. Each macro is moved by less than half an M5 pitch, so
+that its pins lie midway between two M5 tracks and on an M4 track, which the
+router needs to reach the 24 nm pins beside the macro's own supply bars.
+
+==========================================  =====  ======================================
+Pins                                        Edge   Placement
+==========================================  =====  ======================================
+``i2t_*``, ``t2i_*`` (388)                  west   in bit order, one bus after the other
+``rec_*`` (258)                             east   in bit order
+Register port, scan, test, clocks, resets   south  beside the west band, up to 35.6 um
+==========================================  =====  ======================================
+
+The power grid has M1 and M2 rails, M5 straps every 5.4 um that cross the
+macros' M4 supply pins, M8 straps every 7.2 um and M9 bundles every 40 um for
+each rail, fed at the bumps of a 40 um grid. M6 carries no straps, so that it
+stays free for the signals that crowd round the macros. On M7 the power
+grid's vias leave small pads only, and one track in three over the whole
+core is blocked for the chip's capture buses, clear of those pads.

@@ -139,6 +139,11 @@ patch = "tests/faults/merge_hold_from_head.patch"
 fails = "bench:run/test=latency"
 
 [[fault]]
+name = "merge_buffer_four"
+patch = "tests/faults/merge_buffer_four.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
 name = "psn_no_rewind_resync"
 patch = "tests/faults/psn_no_rewind_resync.patch"
 fails = "bench:run/test=psn"
