@@ -11,14 +11,14 @@ plan.
 Clocks and resets
 -----------------
 
-=============  ==========  ==================================================
-Port           Frequency   Use
-=============  ==========  ==================================================
-``clk``        1.0625 GHz  Descriptors, records, tables, memory test
-``reg_clk``    531.25 MHz  AXI4-Lite registers, ``mbist_done``, ``mbist_fail``
-``rst_n``      on ``clk``  Core reset, active low, synchronous
+=============  ==============  ====================================================
+Port           Frequency       Use
+=============  ==============  ====================================================
+``clk``        1.0625 GHz      Descriptors, records, tables, memory test
+``reg_clk``    531.25 MHz      AXI4-Lite registers, ``mbist_done``, ``mbist_fail``
+``rst_n``      on ``clk``      Core reset, active low, synchronous
 ``reg_rst_n``  on ``reg_clk``  Register reset, active low, synchronous
-=============  ==========  ==================================================
+=============  ==============  ====================================================
 
 ``reg_clk`` is ``clk`` divided by two, and each of its rising edges coincides
 with a rising edge of ``clk``. Both resets are sampled once by a register on
@@ -354,32 +354,32 @@ addresses return 0 with ``rresp`` SLVERR (2), and writes to read-only,
 unmapped or unaligned addresses are ignored and answered with SLVERR. Writes
 honour ``wstrb``.
 
-=======  ======================  ====  =============  ====================================================
-Offset   Name                    Type  Reset          Fields
-=======  ======================  ====  =============  ====================================================
-0x000    ``ID``                  RO    0x58434F52     Constant
-0x004    ``CTRL``                RW    0x00040201     [0] enable, [9:8] merge_hold, [18:16] pmtu
-0x008    ``AGE_LIMIT``           RW    0              Age limit in ticks, 0 stops the ager
-0x00C    ``PSN_REWIND``          RW    0x001000       [23:0] duplicate distance behind E
-0x010    ``BIST_CTRL``           WO    0              [0] start: write 1 to start a memory test
-0x014    ``BIST_STATUS``         RO    0              [0] done, [1] running, [2] fail
-0x018    ``BIST_FAIL``           RO    0              [15:0] one bit for each macro (table below)
-0x01C    ``BIST_CYCLES``         RO    0              Core clocks from start to done
-0x020    ``STATUS``              RO    -              [0] busy: core reset, init sweep or memory test
-0x040    ``DESC_I2T``            RO    0              Descriptors accepted on i2t
-0x044    ``DESC_T2I``            RO    0              Descriptors accepted on t2i
-0x048    ``PSN_DUPLICATE``       RO    0              Duplicates dropped
-0x04C    ``PSN_RESYNC``          RO    0              Entries resynchronised
-0x050    ``EXCH_OPENED``         RO    0              Exchanges opened in a free way
-0x054    ``EXCH_FULL``           RO    0              Commands dropped for a full set
-0x058    ``EXCH_REPLACED``       RO    0              Exchanges replaced by a command with their key
-0x05C    ``UNMATCHED_DATA``      RO    0              Data with no open exchange
-0x060    ``UNMATCHED_COMPLETION``  RO  0              Completions with no open exchange
-0x064    ``MAP_MISSING``         RO    0              Commands opened without a map entry
-0x068    ``RECORDS``             RO    0              Completion records emitted
-0x06C    ``AGED``                RO    0              Aged records emitted
-0x070    ``AGER_WAIT``           RO    0              Clocks in which the ager waited for a slot
-=======  ======================  ====  =============  ====================================================
+=======  ==========================  ====  =============  ====================================================
+Offset   Name                        Type  Reset          Fields
+=======  ==========================  ====  =============  ====================================================
+0x000    ``ID``                      RO    0x58434F52     Constant
+0x004    ``CTRL``                    RW    0x00040201     [0] enable, [9:8] merge_hold, [18:16] pmtu
+0x008    ``AGE_LIMIT``               RW    0              Age limit in ticks, 0 stops the ager
+0x00C    ``PSN_REWIND``              RW    0x001000       [23:0] duplicate distance behind E
+0x010    ``BIST_CTRL``               WO    0              [0] start: write 1 to start a memory test
+0x014    ``BIST_STATUS``             RO    0              [0] done, [1] running, [2] fail
+0x018    ``BIST_FAIL``               RO    0              [15:0] one bit for each macro (table below)
+0x01C    ``BIST_CYCLES``             RO    0              Core clocks from start to done
+0x020    ``STATUS``                  RO    -              [0] busy: core reset, init sweep or memory test
+0x040    ``DESC_I2T``                RO    0              Descriptors accepted on i2t
+0x044    ``DESC_T2I``                RO    0              Descriptors accepted on t2i
+0x048    ``PSN_DUPLICATE``           RO    0              Duplicates dropped
+0x04C    ``PSN_RESYNC``              RO    0              Entries resynchronised
+0x050    ``EXCH_OPENED``             RO    0              Exchanges opened in a free way
+0x054    ``EXCH_FULL``               RO    0              Commands dropped for a full set
+0x058    ``EXCH_REPLACED``           RO    0              Exchanges replaced by a command with their key
+0x05C    ``UNMATCHED_DATA``          RO    0              Data with no open exchange
+0x060    ``UNMATCHED_COMPLETION``    RO    0              Completions with no open exchange
+0x064    ``MAP_MISSING``             RO    0              Commands opened without a map entry
+0x068    ``RECORDS``                 RO    0              Completion records emitted
+0x06C    ``AGED``                    RO    0              Aged records emitted
+0x070    ``AGER_WAIT``               RO    0              Clocks in which the ager waited for a slot
+=======  ==========================  ====  =============  ====================================================
 
 ``CTRL.pmtu`` selects 256, 512, 1024, 2048 or 4096 bytes with the codes 0 to 4,
 and codes 5 to 7 also select 4096. The counters are 32 bits wide, wrap, and
