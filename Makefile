@@ -32,5 +32,5 @@ signoff: final-def gds views final-netlist pin-order scan-chain-file
 	$(SIGNOFF)
 	$(MAKE) check-floorplan check-utilisation check-clocks
 	$(MAKE) scan-sim reset-sim mbist-sim mbist-sim-faults
-	$(MAKE) route-usage path-classes
+	$(MAKE) route-usage path-classes PATH_SPEF=build/signoff/xcor/parasitics/SS.spef
 

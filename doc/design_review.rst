@@ -170,3 +170,57 @@ Second review
      - One operation a clock, and a row's read and write finish before the
        next row is read. Two groups take 2,560 clocks plus the drain.
      - run ``mbist``, ``mbist_fault``
+
+Changes after RTL freeze
+------------------------
+
+The forwarding window of 6 and the kept map entry changed the pipeline after
+the reviews. The cases below were worked through the pipeline model and the
+testbench's directed cases before the change landed. The tests of the
+serious findings of both reviews are also planted as sign-off faults: a patch
+in ``tests/faults/`` undoes each fix, and its covering run must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A completion lost before the tap, then the command ID reused with the
+       same R_Key: the new command found its old map entry live, opened with
+       ``no_map``, and its data went unmatched.
+     - high
+     - The command keeps an entry of its own command ID and takes it over from
+       the exchange that it replaces, which then frees nothing.
+     - run ``nvme``, ``xcor_pipeline.m``
+   * - 2
+     - The same command ID and R_Key within three clocks after a completion:
+       the kept entry has no owner left and its free is in flight.
+     - medium
+     - The command opens with ``no_map`` and the free goes ahead, as the
+       specification states.
+     - run ``nvme`` (1 to 5 and 40 clocks)
+   * - 3
+     - A command whose insert takes a way that a replaced exchange of its own
+       key still owns would have freed its new entry.
+     - high
+     - A replacement frees nothing when the new exchange owns the same
+       location, whether inserted or kept.
+     - run ``collisions``, ``xcor_pipeline.m``
+   * - 4
+     - At ``FORWARD_DEPTH`` 6 a free must hide its way from lookups until the
+       history no longer holds the insert.
+     - medium
+     - A freed way is free for descriptors four or more clocks behind, at
+       every depth from 3 to 6.
+     - ``xcor_pipeline.m`` at 6, run ``collisions``
+   * - 5
+     - A run of ager retirements of mapped exchanges keeps the release queue
+       at two or more entries, so the merge stays paused.
+     - low
+     - None. The specification states the pause, up to about 512 clocks.
+     - run ``collisions`` (release queue storm)

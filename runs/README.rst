@@ -12,7 +12,15 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 03 routing                GDS            +23.7 ps     0           +12.4 ps    0         0      6,219 um2
 04 first sign-off         sign-off       +30.1 ps     0           +10.4 ps    0         0      6,265 um2
 05 clean checkout         sign-off       +30.1 ps     0           +10.4 ps    0         0      6,265 um2
+06 depth 6 trial          global route   +33.1 ps     0           +10.3 ps    1         n/a    n/a
+07 final flow             GDS            +23.8 ps     0           +6.3 ps     0         0      6,935 um2
+08 closure by class       sign-off       +28.9 ps     0           +6.2 ps     0         0      6,935 um2
+09 path classes           report         +28.7 ps     0           n/a         n/a       n/a    n/a
+10 memory test, gates     simulation     n/a          n/a         n/a         n/a       n/a    n/a
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
+Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of
+the design at 6. WNS and hold are at the slow and fast corners, from the
+flow's own timing up to run 07 and from the sign-off command from run 08 on.
 ``signoff.csv`` holds the figures of the last full sign-off run, written by
 the sign-off command with ``--record``.
