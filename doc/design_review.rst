@@ -217,7 +217,7 @@ in ``tests/faults/`` undoes each fix, and its covering run must fail.
      - medium
      - A freed way is free for descriptors four or more clocks behind, at
        every depth from 3 to 6.
-     - ``xcor_pipeline.m`` at 6, run ``collisions``
+     - ``xcor_pipeline.m`` at 6, run ``collisions`` (freed insert sweep)
    * - 5
      - A run of ager retirements of mapped exchanges keeps the release queue
        at two or more entries, so the merge stays paused.

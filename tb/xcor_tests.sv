@@ -1397,6 +1397,9 @@ package xcor_tests_pkg;
       release_queue_storm();
       check_counters("after the shared R_Key cases");
 
+      for (int kind = 0; kind < 3; kind++) freed_insert_sweep(kind);
+      check_counters("after the freed-insert sweep");
+
       progress("collisions: the whole exchange table");
       for (int s = 0; s < 128; s++) begin
         for (int q = 0; q < 4; q++) begin
@@ -1787,6 +1790,132 @@ package xcor_tests_pkg;
       if (kind == 2) for (int i = 0; i < 4; i++) void'(send_completion(qp, drop_cid[i]));
       void'(send_completion(qp, base_cid + 16'd4));
       drain();
+    endtask
+
+    // Keys of the freed-insert sweep, one queue pair and one map set for each case
+    localparam bit [7:0] SWEEP_QP = 8'd208;
+    localparam int SWEEP_SPACING = 20;
+
+    function bit [31:0] sweep_key(int kind, int index);
+      return rkey_in_set(32'hA000_0000 + 32'(kind * 32 + index) * 32'h0001_0300, SWEEP_QP + 8'(index), 7'(8 + index));
+    endfunction
+
+    // Command ID whose exchange set is 8 + index for the first command, 48 + index for the second
+    function bit [15:0] sweep_cid(int kind, int index, bit second);
+      return {1'b1, 2'(kind), second, 5'(index), 7'(second ? 48 + index : 8 + index) ^ (SWEEP_QP[6:0] + 7'(index))};
+    endfunction
+
+    // A map insert stays among the in-flight updates for several clocks, while the
+    // free of its way is hidden for a fixed time only. Close exchange A with 0 to 3
+    // idle clocks behind its command, so that its insert is as young as it can be
+    // when its free is decided, and look the R_Key up again 1 to 8 clocks behind the
+    // completion: with a WRITE (kind 0), a command with another command ID (kind 1)
+    // or a command with A's command ID (kind 2). Each command has a WRITE one clock
+    // behind it.
+    task freed_insert_sweep(int kind);
+      string what;
+      what = (kind == 0) ? "a WRITE" : ((kind == 1) ? "a command with a new command ID" : "a command with the same command ID");
+
+      // check that the sweep's map sets are empty
+      for (int index = 0; index < 32; index++)
+        for (int w = 0; w < 4; w++)
+          check(!model.map[8 + index][w].valid && !model.map_recent(8 + index, w, cycle, model.loose_window),
+                $sformatf("map set %0d is not empty at the start of the sweep", 8 + index));
+      set_control(3'd4, 2'd0);
+      model.exact_free_timing = 1'b1;
+
+      for (int gap = 0; gap < 4; gap++) begin
+        int serials[8][5];
+        longint planned[8][5];
+        longint start;
+        progress($sformatf("collisions: %s 1 to 8 clocks behind a completion %0d idle clocks behind its command, queue pairs %0d to %0d",
+                           what, gap, SWEEP_QP + 8'(8 * gap), SWEEP_QP + 8'(8 * gap + 7)));
+        counter_snapshot();
+
+        // schedule the eight distances, one case every SWEEP_SPACING clocks
+        start = cycle + 8;
+        for (int distance = 1; distance <= 8; distance++) begin
+          int index;
+          int slot;
+          bit [7:0] qp;
+          bit [15:0] first_cid;
+          bit [15:0] second_cid;
+          bit [31:0] rkey;
+          longint base;
+          longint free_at;
+          index = 8 * gap + distance - 1;
+          slot = distance - 1;
+          qp = SWEEP_QP + 8'(index);
+          rkey = sweep_key(kind, index);
+          first_cid = sweep_cid(kind, index, 1'b0);
+          second_cid = (kind == 2) ? first_cid : sweep_cid(kind, index, 1'b1);
+          base = start + SWEEP_SPACING * slot;
+          free_at = base + 1 + gap;
+          for (int i = 0; i < 5; i++) planned[slot][i] = -1;
+
+          planned[slot][0] = base;
+          serials[slot][0] = send_command(qp, first_cid, rkey, 24'd4000, base);
+          if (gap > 0) begin
+            planned[slot][1] = base + 1;
+            serials[slot][1] = send_write(DIR_T2I, qp, rkey, 24'(300 + index), base + 1);
+          end
+          planned[slot][2] = free_at;
+          serials[slot][2] = send_completion(qp, first_cid, free_at);
+          planned[slot][3] = free_at + distance;
+          if (kind == 0) begin
+            serials[slot][3] = send_write(DIR_T2I, qp, rkey, 24'(1000 + index), free_at + distance);
+          end else begin
+            serials[slot][3] = send_command(qp, second_cid, rkey, 24'd2000, free_at + distance);
+            planned[slot][4] = free_at + distance + 1;
+            serials[slot][4] = send_write(DIR_T2I, qp, rkey, 24'(1000 + index), free_at + distance + 1);
+          end
+          expect_bytes[key_of(qp, first_cid)] = (gap > 0) ? 300 + index : 0;
+          expect_status[key_of(qp, first_cid)] = (gap > 0) ? 8'h02 : 8'h00;
+        end
+        wait_sent();
+
+        // check the accept clocks and the records of the first exchanges
+        for (int slot = 0; slot < 8; slot++)
+          for (int i = 0; i < 5; i++)
+            if (planned[slot][i] >= 0)
+              check(accept_cycle.exists(serials[slot][i]) && accept_cycle[serials[slot][i]] == planned[slot][i],
+                    $sformatf("stimulus: descriptor %0d of gap %0d distance %0d not accepted at its planned clock", i, gap, slot + 1));
+        drain();
+        for (int slot = 0; slot < 8; slot++)
+          check(!expect_status.exists(key_of(SWEEP_QP + 8'(8 * gap + slot), sweep_cid(kind, 8 * gap + slot, 1'b0))),
+                $sformatf("no record of the first exchange at gap %0d distance %0d", gap, slot + 1));
+
+        // close the second exchanges, mapped from distance 4 on
+        if (kind != 0) begin
+          for (int distance = 1; distance <= 8; distance++) begin
+            int index;
+            bit [7:0] qp;
+            bit [15:0] second_cid;
+            bit mapped;
+            index = 8 * gap + distance - 1;
+            qp = SWEEP_QP + 8'(index);
+            second_cid = (kind == 2) ? sweep_cid(kind, index, 1'b0) : sweep_cid(kind, index, 1'b1);
+            mapped = (distance >= 4);
+            void'(send_completion(qp, second_cid));
+            expect_bytes[key_of(qp, second_cid)] = mapped ? 1000 + index : 0;
+            expect_status[key_of(qp, second_cid)] = mapped ? 8'h02 : 8'h04;
+          end
+          drain();
+          for (int slot = 0; slot < 8; slot++)
+            check(!expect_status.exists(key_of(SWEEP_QP + 8'(8 * gap + slot), sweep_cid(kind, 8 * gap + slot, kind == 1))),
+                  $sformatf("no record of the second exchange at gap %0d distance %0d", gap, slot + 1));
+        end
+
+        if (kind == 0)
+          expect_steps($sformatf("after %s behind each completion, gap %0d", what, gap),
+                       .opened(8), .unmatched_data(8), .records(8));
+        else
+          expect_steps($sformatf("after %s behind each completion, gap %0d", what, gap),
+                       .opened(16), .unmatched_data(3), .map_missing(3), .records(16));
+      end
+
+      model.exact_free_timing = 1'b0;
+      set_control(3'd4, 2'd2);
     endtask
 
     // Move the newest timestamp with an acknowledgement
