@@ -27,9 +27,10 @@ ci: bench place check-floorplan early equiv
 	@echo "ci: all checks passed"
 
 # Full sign-off from a clean checkout, then the own checks of the final design
+# A release run adds SIGNOFF_FLAGS=--release, which holds the release bars with nothing pending.
 # The faults of the sign-off run plant their bad cases in the final netlist, views and layout, so these come first.
 signoff: final-def gds views final-netlist pin-order scan-chain-file
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-utilisation check-clocks
 	$(MAKE) scan-sim reset-sim mbist-sim mbist-sim-faults
 	$(MAKE) route-usage path-classes PATH_SPEF=build/signoff/xcor/parasitics/SS.spef

@@ -1,5 +1,5 @@
 name,figure,value
-xcor,bench_cycles,9659
+xcor,bench_cycles,10323
 xcor,bench_mbist_cycles,2574
 xcor,bench_record_latency,10
 xcor,bench_record_latency_max,13
