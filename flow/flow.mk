@@ -172,10 +172,11 @@ $(FINAL_DEF): $(FLOW_BUILD)/eco.done
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FLOW_BUILD)/eco.done
+$(FINAL_GDS): $(FLOW_BUILD)/eco.done scripts/gds_dates.py
 	@echo "stage gds"
 	$(ECO_RUN) do-gds > $(FLOW_BUILD)/6_gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/6_gds.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.gds $@
+	python3 scripts/gds_dates.py $@
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own, with constraints that name no driving cell.

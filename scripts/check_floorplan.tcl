@@ -1,12 +1,9 @@
 # Floorplan and scan check of a placed design
 
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+
 set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $::env(CHECK_DEF)
+read_layout $platform $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

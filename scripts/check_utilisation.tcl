@@ -1,5 +1,7 @@
 # Utilisation of the final design
 
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+
 set platform $::env(PLATFORM_DIR)
 set def $::env(CHECK_DEF)
 set limit $::env(UTILISATION_LIMIT)
@@ -12,12 +14,7 @@ proc fail {text} {
 # Read the technology, the cells and the macro
 if {![file exists $def]} { fail "no design $def" }
 puts "utilisation: reading $def"
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $def
+read_layout $platform $def
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "$def holds no design" }

@@ -1,9 +1,6 @@
 # Placement density picture
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    return $default
-}
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
 set def_file [setting PICTURE_DEF build/flow/xcor_final.def]
 set png_file [setting DENSITY_PNG doc/images/density.png]
@@ -17,13 +14,8 @@ if {![file readable $def_file]} {
 }
 
 # Read the technology, the cells, the macro and the layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
 puts "density_picture: reading $def_file"
-read_def $def_file
+read_layout $platform $def_file
 
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {

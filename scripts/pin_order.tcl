@@ -1,9 +1,6 @@
 # Pin order table
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    return $default
-}
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
 set def_file [setting PINS_DEF build/flow/xcor_final.def]
 set csv_file [setting PINS_CSV views/xcor_pins.csv]
@@ -16,13 +13,8 @@ if {![file readable $def_file]} {
 }
 
 # Read the technology, the cells, the macro and the layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
 puts "pin_order: reading $def_file"
-read_def $def_file
+read_layout $platform $def_file
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -1,9 +1,6 @@
 # Routing resources of the routed design
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    return $default
-}
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
 set def_file [setting ROUTE_DEF build/flow/xcor_final.def]
 set report_file [setting ROUTE_REPORT build/report/route_usage.txt]
@@ -31,13 +28,8 @@ if {$reserved_share eq ""} {
 }
 
 # Read the layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
 puts "route_usage: reading $def_file"
-read_def $def_file
+read_layout $platform $def_file
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

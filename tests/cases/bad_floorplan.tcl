@@ -3,13 +3,10 @@
 #   openroad -exit tests/cases/bad_floorplan.tcl
 #   make check-floorplan CHECK_DEF=build/flow/tests/bad_floorplan.def    (must fail)
 
+source [file join [file dirname [file normalize [info script]]] ../../scripts/read_layout.tcl]
+
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def build/flow/xcor_placed.def
+read_layout $platform build/flow/xcor_placed.def
 set block [ord::get_db_block]
 
 # Turn one memory by 90 degrees

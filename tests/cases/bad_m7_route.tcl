@@ -4,6 +4,8 @@
 #   make route-usage ROUTE_DEF=build/tests/bad_m7_route.def    (must fail)
 # BAD_ROUTE_SOURCE and BAD_ROUTE_DEF name other layouts.
 
+source [file join [file dirname [file normalize [info script]]] ../../scripts/read_layout.tcl]
+
 set source_def build/flow/xcor_final.def
 if {[info exists ::env(BAD_ROUTE_SOURCE)]} { set source_def $::env(BAD_ROUTE_SOURCE) }
 set bad_def build/tests/bad_m7_route.def
@@ -12,12 +14,7 @@ if {[info exists ::env(BAD_ROUTE_DEF)]} { set bad_def $::env(BAD_ROUTE_DEF) }
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} { set flow_home $::env(FLOW_HOME) }
 set platform $flow_home/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $source_def
+read_layout $platform $source_def
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set m7 [[ord::get_db_tech] findLayer M7]

@@ -4,6 +4,8 @@
 #   make pin-order PINS_DEF=build/tests/bad_pin_edge.def    (must fail)
 # BAD_PIN_SOURCE and BAD_PIN_DEF name other layouts.
 
+source [file join [file dirname [file normalize [info script]]] ../../scripts/read_layout.tcl]
+
 set source_def build/flow/xcor_final.def
 if {[info exists ::env(BAD_PIN_SOURCE)]} { set source_def $::env(BAD_PIN_SOURCE) }
 set bad_def build/tests/bad_pin_edge.def
@@ -12,12 +14,7 @@ if {[info exists ::env(BAD_PIN_DEF)]} { set bad_def $::env(BAD_PIN_DEF) }
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} { set flow_home $::env(FLOW_HOME) }
 set platform $flow_home/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $source_def
+read_layout $platform $source_def
 set block [ord::get_db_block]
 set die [$block getDieArea]
 

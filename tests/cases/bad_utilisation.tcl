@@ -3,16 +3,13 @@
 #   openroad -exit tests/cases/bad_utilisation.tcl
 #   make check-utilisation UTILISATION_DEF=build/flow/tests/bad_utilisation.def    (must fail)
 
+source [file join [file dirname [file normalize [info script]]] ../../scripts/read_layout.tcl]
+
 set source [expr {[info exists ::env(CASE_DEF)] ? $::env(CASE_DEF) : "build/flow/xcor_final.def"}]
 set target [expr {[info exists ::env(CASE_OUT)] ? $::env(CASE_OUT) : "build/flow/tests/bad_utilisation.def"}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $source
+read_layout $platform $source
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
