@@ -124,16 +124,16 @@ configuration lists them. The chip must feed the whole bundle at each point.
 ================================================  ================================  =====
 Figure                                            Result                            Limit
 ================================================  ================================  =====
-Power on the sustained workload, typical corner   83.6 mW, 62.6 mW in the macros
-Static IR drop, VDD                               1.41% (9.9 mV)                    3%
-Static IR drop, VSS                               1.38% (9.7 mV)                    3%
+Power on the sustained workload, typical corner   80.7 mW, 60.5 mW in the macros
+Static IR drop, VDD                               1.34% (9.4 mV)                    3%
+Static IR drop, VSS                               1.71% (12.0 mV)                   3%
 ================================================  ================================  =====
 
 Sign-off adds 1.5 mW to each macro beyond its Liberty power, and the macro
 power rests on that model alone, so both figures are estimates. The drop is
 computed with ideal supplies at the feed points. The chip's own drop up to
 those points adds to it, and the 3% limit is shared between the two levels,
-so 1.59% is left for the chip.
+so 1.29% is left for the chip on the worse rail (VSS).
 
 Routing over the block
 ----------------------

@@ -13,7 +13,7 @@ xcor,excepted_endpoints,0
 xcor,exceptions,9
 xcor,hold_slack_ns,0.006217
 xcor,period_ns,0.94118
-xcor,power_mw,83.5753
+xcor,power_mw,80.7163
 xcor,setup_slack_ns,0.0289
 xcor,synth_cells,36656
 xcor,timed_endpoints,57217

@@ -29,7 +29,7 @@ typical-only view and are estimates.
 | Throughput | 1,000 per 1,000 clocks | 1,000 at `FORWARD_DEPTH` 6 | bench workload run |
 | Completion to record | 13 clocks | 10 clocks, 13 at merge hold 3 behind a lone head | bench latency run |
 | Outline | 2:1, 53% start | core 201.96 x 100.98 um, die 204.12 x 103.14 um (21,053 um2), 53.0% at floorplan, 56.8% final | flow and `make check-utilisation`, record 07 |
-| Static IR drop | 3% per rail | 1.41% VDD, 1.38% VSS at 83.6 mW | sign-off ir, record 11 |
+| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | sign-off ir, record 11 |
 | SLVT share | at most 35% | 3.1% of the final cells (4.9% placed) | flow final report and floorplan check, record 07 |
 | Scan chains | 16, within 10 flops | 16 chains of 632 to 633 flops, 6 lockup latches | floorplan check, `make scan-chain-file`, record 08 |
 | MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 from the start write to `mbist_done` on the routed netlist | `make mbist-sim`, record 10 |
