@@ -1,0 +1,64 @@
+Piave-XCOR release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the block at ``FORWARD_DEPTH`` 6 with the kept map entry, its
+RTL frozen at commit 62b99b0 and signed off at commit 3c7bb36. ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit, with an
+empty build folder, rebuilt the block from the RTL to GDS and gave SIGNOFF
+PASS with the release bars, and every own check of the final design passed
+(run record 11). The block is 204.12 by 103.14 um, with 36,672 synthesized
+cells and 16 macros, and closes at 1.0625 GHz in the func, mbist and shift
+modes.
+
+Deliverables
+------------
+
+The text views are kept in the repository. Each sign-off run rebuilds them
+and compares them with these copies. The GDS, the netlist and the SPEF are
+not kept, since the repository holds no layout, netlist or parasitics. You
+rebuild them with ``make signoff`` followed by ``make handoff-views``, which
+prints the checksums below. A rebuild from the release commit on a clean
+checkout reproduced every checksum of this table (run record 11).
+
+================================  ================================  ============  ================================================================
+File                              Written by                        Bytes         SHA-256
+================================  ================================  ============  ================================================================
+``views/xcor.lef``                ``flow/views.tcl``                165,751       35f0e491e9d9215c3ead7e1ac32377319fd331b1cd5f1556e7c63cb24d946ee3
+``views/xcor_slow.lib``           ``flow/views.tcl``                1,799,611     828247b34ce8a9385ce22019d5ff006c0ffae055dd12c6874e1a0d0ead03429e
+``views/xcor_fast.lib``           ``flow/views.tcl``                1,815,401     eaaa8707b7d6c4bb5d1344fbdd51f734fb21a9eb0858ceaa2b747da39c7a43f7
+``views/xcor_func.sdc``           ``flow/views.tcl``                364,401       275c0e5711ca31dc4f236689490ea2b757aed04462a7977c81a6d3b854950968
+``views/xcor_mbist.sdc``          ``flow/views.tcl``                364,401       bc7a980002ff2dca864689c252307dc94afa1d673b9ecad4a7f5dde255502ade
+``views/xcor_shift.sdc``          ``flow/views.tcl``                362,838       a9f43351c0a1f358f0bfa56e101a45e08f5ad529697a404a663e955ab980db13
+``views/xcor_pins.csv``           ``scripts/pin_order.tcl``         36,578        589b13ce432d328f01f036c3fa4117f0b533d9653273e2e22dbf29a634e82ffe
+``views/xcor_scan_chains.txt``    ``scripts/scan_chain_file.py``    454,460       f8d104ebba4a1857ac7b3a01602c83d625652a46b3e1cb558e152021429687a8
+``build/views/xcor.gds``          the flow's GDS merge              64,591,554    b654e2758ab4fe53874be3774075b823a6d23cb67ee4d3dfa6a95d6361e5044d
+``build/views/xcor.v``            ``flow/views.tcl``                5,519,701     fb8a5c632e96013be3e6ebcb61f375058f4d30b64685f3214cf51da02cb0efd1
+``build/views/xcor_slow.spef``    ``flow/views.tcl``                54,335,877    641c8f208ab558f8b8251553b442e5eeb7555d7d6d22973ac16a122c386b4ab4
+``build/views/xcor_fast.spef``    ``flow/views.tcl``                54,335,920    20c036a5a7451480c05a34c253cc19611bfc129af6a947b330096943ac5b7106
+================================  ================================  ============  ================================================================
+
+The GDS has its library and cell dates cleared (``scripts/gds_dates.py``),
+so that a rebuild gives the same bytes. The macros' cells in it are empty,
+since the memory model has no layout. The SDC views are written against the
+extracted clock tree. The constraints that they come from are
+``constraints/xcor_func.sdc``, ``xcor_mbist.sdc`` and ``xcor_shift.sdc``.
+
+The rest of the hand-off is in the documents. The register map with the
+memory test registers is in the interface specification, section
+Registers. The memory test procedure, the per-macro fail bits, the pin
+order, the scan chains and the assumptions on clocks, power and routing are
+in the integration notes. The gate-level memory test of the routed netlist,
+with every macro passing in 2,564 core clocks and each fault found in its own
+macro, is run record 10.
+
+Open items
+----------
+
+Nothing is pending in the sign-off configuration. The README lists the known
+weaknesses of the release, among them the correlation limits of a passive
+tap, the protocol models' shared-entry rule that the RTL does not have, the
+pause of the inputs during a run of ager retirements, and the absence of an
+ATPG pattern set.

@@ -13,10 +13,11 @@ and shift modes. This is release 1.0.
 
 ## Targets and results
 
-Every figure comes from the release 1.0 commit named in
-[runs/11_release_signoff.rst](runs/11_release_signoff.rst), rebuilt from a
-clean checkout by `make signoff`, unless the source column names another
-run; those runs were made on the same RTL and flow. Macro figures rest on the macro's
+Every figure comes from commit 3c7bb36, release 1.0, rebuilt from a clean
+checkout by `make signoff` (record
+[runs/11_release_signoff.rst](runs/11_release_signoff.rst)), unless the
+source column names another run; those runs were made on the same RTL and
+flow. Later commits change only the documents and run records. Macro figures rest on the macro's
 typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -60,9 +61,9 @@ changes need a reason from a report, a review or a failing test.
 
 ## Status
 
-Release 1.0 is signed off: `make signoff` on a clean checkout of the release
-commit gave SIGNOFF PASS, and `signoff run signoff/xcor.toml --release`
-passed with nothing pending (record 11). The project's own checks of the final
+Release 1.0 is commit 3c7bb36, and it is signed off: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of it gave SIGNOFF PASS with
+the release bars and nothing pending (record 11). The project's own checks of the final
 design passed in the same run. `signoff/pending` is empty, so it is not kept.
 The block is flat, so its flat timing is its own timing.
 
