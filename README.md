@@ -73,12 +73,15 @@ pin order, scan chains). The GDS, the netlist and the SPEF are rebuilt by
 [doc/release_notes.rst](doc/release_notes.rst). The integration notes are
 [doc/integration.rst](doc/integration.rst).
 
+A completion accepted ahead of a gap in the target's PSNs closes its
+exchange before the late data. This is settled as a limit of a passive tap
+with a 13-clock record latency, and the interface specification (Limits of
+the correlation) says what the block would have to hold, and for how long, to
+do better. A command that reuses its own command ID and R_Key now keeps its
+map entry, so its data is matched.
+
 Known weaknesses, each open:
 
-- A completion accepted ahead of a gap in the target's PSNs closes its
-  exchange before the late data. This is a stated limit of a passive tap with
-  a 13-clock record latency (interface specification, Limits of the
-  correlation).
 - The protocol models mark a map entry shared when a second command ID
   meets it, and then set `no_map` on the owner for data that hits it. The RTL
   has no such mark and credits the owner, as the specification states. The
