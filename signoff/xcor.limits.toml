@@ -85,3 +85,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_throughput_milli"
 min = 1000
+
+# outline frozen with the RTL: 2:1 rectangle at 53% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 21053

@@ -70,11 +70,6 @@ built = "build/views/*.csv"
 committed = "views/*.txt"
 built = "build/views/*.txt"
 
-# Die area of the outline frozen with the RTL
-[[goal]]
-figure = "die_area_um2"
-max = 21053
-
 # Feed points on the 40 um M9 grid of each rail
 # Copied from build/flow/power_sources.toml, which the power grid stage (flow/grid.tcl) writes from the grid it builds.
 [power]
