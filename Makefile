@@ -6,6 +6,8 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
+-include eco/layout.mk
 -include tools/equiv.mk
 -include model/model.mk
 
