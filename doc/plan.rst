@@ -278,17 +278,21 @@ propagated. Both checks print every figure and fail where a bound is broken
 or a figure cannot be measured.
 
 =================================  ================  =========================
-Figure                             Bound             Previous design, SS / FF
+Figure                             Bound             Release 1.0, SS / FF
 =================================  ================  =========================
-Utilisation                        at most 60%       56.5%
-Insertion delay, largest           at most 300 ps    clk 265.0 / 161.3 ps,
-                                                     reg_clk 281.6 / 164.0 ps
-Skew over all sinks of a clock     at most 47 ps     clk 24.8 / 17.4 ps,
-                                                     reg_clk 5.5 / 4.8 ps
-Worst pair skew (setup)            at most 150 ps    clk 122.0 / 83.1 ps,
-                                                     reg_clk 104.2 / 73.7 ps
-``reg_clk`` minus ``clk`` mean     within 39 ps      +24.2 / +9.0 ps
+Utilisation                        at most 60%       56.8%
+Insertion delay, largest           at most 300 ps    clk 252.4 / 156.4 ps,
+                                                     reg_clk 279.7 / 161.1 ps
+Skew over all sinks of a clock     at most 47 ps     clk 15.4 / 15.6 ps,
+                                                     reg_clk 6.6 / 4.2 ps
+Worst pair skew (setup)            at most 150 ps    clk 127.9 / 88.2 ps,
+                                                     reg_clk 111.9 / 76.9 ps
+``reg_clk`` minus ``clk`` mean     within 39 ps      +31.0 / +9.7 ps
 =================================  ================  =========================
+
+The release 1.0 figures come from the clock and utilisation checks of the final
+release 1.0 layout (record 08). The release run of record 11 passed the same
+checks.
 
 The utilisation is the area of the logic cells, tap cells and macros over the
 core area. Fillers and decaps only close the rows and are left out. The
@@ -336,7 +340,8 @@ of paths into ``reg_clk``, and an early one from the other two. The bound of
 path between the clocks needs no more delay than a port path at the edge of
 what the sign-off command accepts. The clock tree stage delays ``reg_clk`` at
 its port until it is within 8 ps of ``clk`` with placement parasitics, and
-routing moved it to +24 ps at the slow corner.
+routing moved it to +31.0 ps at the slow corner on the release 1.0 layout
+(+9.7 ps at the fast corner).
 
 By default the checks read the final design (``build/flow/xcor_final.def``,
 the routed database of the last flow stage and ``build/views/xcor_slow.spef``
