@@ -53,15 +53,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=registers,latency",
       "+test=nvme",
       "+test=psn",
       "+test=collisions",
-      "+test=ageing",
+      "+test=ageing +ager_quiet",
       "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=mbist",
       "+test=mbist_fault +fault_macro=u_exch_mem3",
-      "+test=registers",
+      "+test=ager_storm",
       "+test=random +seed=3",
       "+test=mbist_fault +fault_macro=u_rkey_mem2 +fault_coupling"
     ]

@@ -194,6 +194,13 @@ package xcor_bench_pkg;
     bit           contended_at[longint];
     int           records_checked;
     int           aged_checked;
+    seen_record_t aged_taken[$];
+    bit           count_table_use;
+    longint       table_use_at[$];
+    bit           ager_quiet;
+    bit           age_watch;
+    bit [47:0]    age_watch_ts;
+    int           age_watch_count;
     bit [255:0]   sample_tdata;
     bit           previous_tvalid;
     bit           previous_tready;
@@ -286,6 +293,8 @@ package xcor_bench_pkg;
       void'($value$plusargs("test=%s", test_name));
       model = new();
       model.verbose = $test$plusargs("verbose");
+      // only the runs of release 1.1 name its ager rule
+      ager_quiet = $test$plusargs("ager_quiet");
       watchdog_limit = 200000;
 
       for (int d = 0; d < 2; d++) begin
@@ -324,6 +333,8 @@ package xcor_bench_pkg;
       last_accept_at[1] = -1000;
       records_checked = 0;
       aged_checked = 0;
+      count_table_use = 1'b0;
+      age_watch = 1'b0;
       previous_tvalid = 1'b0;
       previous_tready = 1'b0;
       previous_tdata = '0;
@@ -622,6 +633,11 @@ package xcor_bench_pkg;
         end
         arrival = arrivals[dir].pop_front();
         model.process(arrival.desc, arrival.dir, arrival.cycle);
+        if (count_table_use && model.last_table_use) table_use_at.push_back(arrival.cycle);
+        if (age_watch && model.newest_ts > age_watch_ts) begin
+          age_watch = 1'b0;
+          age_watch_count = model.age_all(arrival.cycle);
+        end
       end
     endfunction
 
@@ -656,6 +672,7 @@ package xcor_bench_pkg;
         seen_record_t item;
         item = seen_aged.pop_front();
         if (!model.take_aged(item.record, text)) fail(text);
+        else aged_taken.push_back(item);
         aged_checked++;
       end
       if (seen_aged.size() > 0 && model.age_limit == 0 && model.aged.size() == 0) begin
@@ -1323,6 +1340,21 @@ package xcor_bench_pkg;
       engine_noise = 0;
       engine_replace = 0;
       engine_duplicate = 0;
+    endfunction
+
+    // Load the workload run's mix of queue pairs and hot keys
+    function void engine_workload_mix(int job_percent);
+      engine_defaults();
+      engine_qps.push_back(8'd5);
+      engine_qps.push_back(8'd133);
+      engine_qps.push_back(8'd40);
+      engine_hot_exchange.push_back(9);
+      engine_hot_exchange.push_back(10);
+      engine_hot_map.push_back(20);
+      engine_hot_map.push_back(21);
+      engine_hot_percent = 50;
+      engine_max_jobs = 40;
+      engine_job_percent = job_percent;
     endfunction
 
     task engine_stop();

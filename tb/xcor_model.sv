@@ -235,6 +235,7 @@ package xcor_model_pkg;
     int         errors;
     bit         verbose;
     verdict_t   last_verdict;
+    bit         last_table_use;
 
     function new();
       exact_free_timing = 0;
@@ -568,6 +569,7 @@ package xcor_model_pkg;
       span = psn_span(kind, d.length, pmtu_code);
       newest_ts = d.ts;
       last_verdict = VERDICT_UNCHECKED;
+      last_table_use = 1'b0;
       if (span > 0) begin
         last_verdict = check_psn(dir, d.qp, d.psn, span);
         if (last_verdict == VERDICT_RESYNC) counter[COUNT_PSN_RESYNC]++;
@@ -577,6 +579,15 @@ package xcor_model_pkg;
         counter[COUNT_PSN_DUPLICATE]++;
         return;
       end
+      // mark a slot that reads the exchange table
+      case (kind)
+        KIND_COMMAND,
+        KIND_COMPLETION:    last_table_use = 1'b1;
+        KIND_WRITE,
+        KIND_READ_REQUEST,
+        KIND_READ_RESPONSE: last_table_use = map_find(d.qp, d.rkey) >= 0;
+        default:            ;
+      endcase
       case (kind)
         KIND_COMMAND:       command(d, cycle);
         KIND_COMPLETION:    completion(d, cycle);
@@ -611,6 +622,22 @@ package xcor_model_pkg;
       return count;
     endfunction
 
+    // Move an aged record to a later event time. A visit under traffic may come
+    // after newer descriptors have passed the merge, so any event time from the
+    // one at ageing up to the newest merged so far is taken, and the latencies
+    // are checked against it.
+    function record_t record_at(record_t expected, bit [47:0] event_time);
+      record_t moved;
+      bit [31:0] last_data;
+      moved = expected;
+      if (event_time <= expected.event_time || event_time > newest_ts) return moved;
+      last_data = expected.total - expected.last_to_event;
+      moved.event_time = event_time;
+      moved.total = event_time[31:0] - expected.command_time;
+      if (expected.status[1]) moved.last_to_event = moved.total - last_data;
+      return moved;
+    endfunction
+
     // Match an aged record against the walk of the ager pointer. The first record
     // of a batch sets the pointer, every later one must come from the next set on.
     function bit take_aged(record_t seen, output string text);
@@ -641,7 +668,7 @@ package xcor_model_pkg;
           text = $sformatf("aged record of set %0d way %0d left where the ager walk from set %0d gives set %0d way %0d",
                            aged[found].set, aged[found].way, ager_pointer, aged[walked].set, aged[walked].way);
       end
-      if (text == "") text = record_difference(aged[found].record, seen);
+      if (text == "") text = record_difference(record_at(aged[found].record, seen.event_time), seen);
       ager_pointer = aged[found].set;
       aged.delete(found);
       if (aged.size() == 0) ager_pointer = -1;
