@@ -62,3 +62,29 @@ mbist-sim-faults: $(MBIST_FAULTS:%=mbist-fault-%)
 
 $(MBIST_FAULTS:%=mbist-fault-%): mbist-fault-%: $(SIM_CELLS) $(filter $(FINAL_NETLIST),$(MBIST_NETLIST))
 	$(call run_bench,mbist,xcor_mbist_tb,$(MBIST_NETLIST),$(MBIST_FAULT_$*),mbist_fault_$*)
+
+# Ager storm on the release 1.0 RTL, for the record
+# The 1.0 ager takes every free slot whatever the release queue holds, so the
+# run is expected to miss the storm's bars. The target fails only when the run
+# stops before it prints its figures, and it reports a miss, never a pass.
+STORM_1V0_BUILD ?= $(SIM_BUILD)/storm_1v0
+STORM_1V0_BENCH := tb/xcor_model.sv tb/xcor_bench.sv tb/xcor_tests.sv tb/xcor_tb.sv
+
+.PHONY: storm-1v0
+
+$(STORM_1V0_BUILD)/obj/bench: $(SIM_CELLS) $(SIM_MACRO) $(RTL_SOURCES) $(STORM_1V0_BENCH)
+	@mkdir -p $(@D)
+	@echo "storm-1v0: building the bench on rtl/"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS) \
+		--Mdir $(@D) --top-module xcor_tb -o bench $(SIM_MACRO) $(SIM_CELLS) $(RTL_SOURCES) $(STORM_1V0_BENCH) \
+		> $(STORM_1V0_BUILD)/build.log 2>&1 || { tail -20 $(STORM_1V0_BUILD)/build.log; exit 1; }
+
+storm-1v0: $(STORM_1V0_BUILD)/obj/bench
+	@echo "storm-1v0: ager storm on the release 1.0 RTL"
+	@$< +verilator+seed+1 +test=ager_storm > $(STORM_1V0_BUILD)/sim.log 2>&1; status=$$?; \
+	grep -E "^FIGURE storm|^ERROR|ager storm, .*(accepted in|retired in|ready low)" $(STORM_1V0_BUILD)/sim.log; \
+	grep -q "^FIGURE storm_light_idle_permille" $(STORM_1V0_BUILD)/sim.log \
+		|| { echo "storm-1v0: FAIL, the run stopped before its figures, log in $(STORM_1V0_BUILD)/sim.log"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "storm-1v0: the 1.0 RTL met the storm's bars, which the specification does not expect"; \
+	else echo "storm-1v0: MISS, the 1.0 RTL fails the storm's bars as expected, log in $(STORM_1V0_BUILD)/sim.log"; fi
