@@ -242,7 +242,12 @@ Ager
 The ager walks the 128 sets in order with its own pointer. It may visit a set
 in a clock whose descriptor does not use the exchange table (a bubble, a
 duplicate, a SEND first or middle, an ``other`` opcode, or data that missed
-the map), and only while a record credit is free. In a visit, the lowest way
+the map), only while a record credit is free, and only while the map's
+release queue is empty and none of its earlier visits is still in flight. A
+visit is in flight for three clocks, and for a fourth if it retired an
+exchange, and the free of a retired map entry joins the release queue four
+clocks after the visit. The ager therefore never adds a free while the queue
+holds one, and its frees cannot keep the merge paused. In a visit, the lowest way
 whose exchange is older than ``AGE_LIMIT`` is retired: an aged record is
 emitted, the exchange is closed, its map entry is freed and ``AGED`` counts it.
 Age is measured as (N - command time) mod 2^32, where N is the low 32 bits of
@@ -250,7 +255,26 @@ the newest timestamp that the merge has passed, and an exchange is older when
 its age is greater than ``AGE_LIMIT``. At most one exchange is retired in each
 visit, and the pointer moves to the next set after every visit. ``AGE_LIMIT``
 of 0 stops the ager. ``AGER_WAIT`` counts the clocks in which the ager was
-enabled and found no slot.
+enabled and did not visit.
+
+These rules set the ager's rate. With every slot free of the exchange table,
+the ager visits once every three clocks while it retires nothing, every four
+clocks while it retires exchanges without a map entry, and every five while
+it retires mapped ones, since the queue writes the free in the clock after it
+arrives. Each stale exchange needs a visit of its own, so 512 stale mapped
+exchanges take 512 visits, or 2,560 clocks with every slot free. Under
+traffic, let p be the share of clocks whose slot leaves the table free while
+the release queue is empty. Each visit then waits about 1/p clocks for such a
+slot once its four clocks have passed, and 512 stale mapped exchanges take
+about 512 x (4 + 1/p) clocks. With the workload's mix and both streams
+offering in every clock, p is about 0.11, and the table takes about 6,600
+clocks and at most 8,000.
+
+Release 1.0 lets the ager visit in every free slot, whatever the release
+queue holds. While descriptors still in the pipeline add frees of their own,
+its retirements can then keep the queue at its pause threshold, about one
+clock per retirement, and hold ``ready`` low on both streams for up to about
+512 clocks.
 
 Records
 -------
@@ -310,12 +334,26 @@ one descriptor, and the heads are chosen as follows:
 The merge also pauses while the map's release queue holds two or more
 entries, and, with ``FORWARD_DEPTH`` below 3, for one clock in front of a
 descriptor that would otherwise meet an update outside the forwarding window.
-The ager uses the bubbles of such a pause, and each exchange that it retires
-with a map entry adds a free, so a run of stale mapped exchanges can hold the
-pause for about one clock per retirement, up to about 512 clocks when every
-way has aged. The input buffers then fill and ``ready`` stays low.
 With the plan's parameters the merge passes one descriptor per clock while
 both streams offer, and also while only one stream offers.
+
+The release queue holds eight frees and writes one a clock into the map. It
+grows only in a clock in which a free arrives while a command's insert into
+the same way holds its head back. Once it holds two, the merge stops, and
+only the five descriptors already between the merge and the map's insert can
+still hold the head, so the queue never holds more than seven. The eighth
+entry is never used. The seventh is filled only after the last insert that
+could cancel it, so a free is cancelled (see Limits of the correlation) only
+in the first six.
+
+The ager adds a free only to an empty queue (see Ager), so a run of
+retirements cannot hold the pause. A free of the ager's can still meet a
+completion's, a replacement's or a dropped command's free behind a held
+head, and each such meeting pauses the merge for one clock. While every way
+of the exchange table holds a stale mapped exchange and both streams offer
+the workload's mix in every clock, the merge passes at least 997 descriptors
+per 1,000 clocks, and ``ready`` is never low on both streams for more than
+two clocks in a row.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -337,6 +375,10 @@ Command and completion on one map set        A map entry freed by a completion, 
                                              sees the way as taken. Data can never match it.
 Ager against a descriptor                    The ager uses only clocks that the descriptor stream leaves
                                              free of the exchange table, so it never meets one.
+Ager against the release queue               The ager visits only while the queue is empty and none of
+                                             its own frees is in flight. Its free can still meet a
+                                             descriptor's free behind an insert that holds the queue's
+                                             head, which pauses the merge for one clock.
 Two streams at one timestamp                 i2t first
 Register write against a core update         Control values apply from the clock after the register
                                              write completes. Counters are never written.
