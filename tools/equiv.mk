@@ -1,10 +1,12 @@
-# Equivalence check of the placed netlist
+# Equivalence check of a netlist against the RTL, by default the placed netlist
 
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_BUDGET ?= 600
-EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-EQUIV_HINTS := $(FLOW_BUILD)/synth/hints
-EQUIV_WORK := build/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_DESIGN ?= design.json
+EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
+EQUIV_SYNTH ?= $(FLOW_BUILD)/synth
+EQUIV_HINTS := $(EQUIV_SYNTH)/hints
+EQUIV_WORK ?= build/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 
 # Slow corner libraries of the flow, and the memory
 # eqcheck refuses a path through a symbolic link, so every path is resolved.
@@ -19,7 +21,7 @@ EQUIV_LIBRARY_LIST := $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(EQUIV_LIB
 
 # Reference from the RTL
 # The RTL ties scan_out low and the chains are stitched after placement, so the port is left out of both designs.
-$(EQUIV_WORK)/inputs/reference.v: design.json $(EQUIV_RTL) tools/equiv.mk
+$(EQUIV_WORK)/inputs/reference.v: $(EQUIV_DESIGN) $(EQUIV_RTL) tools/equiv.mk
 	@test -n "$(EQUIV_LIBRARIES)" || { echo "equiv: no libraries in $(EQUIV_LIBRARY_DIR)"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "equiv: reference from $(words $(EQUIV_RTL)) RTL files"
@@ -35,7 +37,7 @@ $(EQUIV_WORK)/inputs/netlist.v: $(EQUIV_NETLIST) scripts/drop_ports.py
 	python3 scripts/drop_ports.py $< $@ scan_out
 
 # Stages and register hints of the synthesis run that made the netlist
-$(EQUIV_WORK)/inputs/hints/hints.lec: $(FLOW_BUILD)/synth/xcor.v
+$(EQUIV_WORK)/inputs/hints/hints.lec: $(EQUIV_SYNTH)/xcor.v
 	@test -f $(EQUIV_HINTS)/hints.lec || { echo "equiv: no hints in $(EQUIV_HINTS)"; exit 1; }
 	@rm -rf $(EQUIV_WORK)/inputs/hints
 	@mkdir -p $(EQUIV_WORK)/inputs
