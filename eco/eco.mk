@@ -34,3 +34,33 @@ $(ECO1_BUILD)/synth/xcor.v: $(ECO1_BUILD)/synth.md5
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 	echo "source $(abspath constraints/xcor_func.sdc)" > $(@D)/xcor.sdc
+
+# Hand-off tables of release 1.1
+.PHONY: eco1-handoff eco1-checks eco1-sims
+
+eco1-handoff: eco1-final-def eco1-final-netlist eco1-views
+	$(MAKE) pin-order PINS_DEF=$(ECO1_BUILD)/xcor_final.def PINS_CSV=$(ECO1_VIEWS)/xcor_pins.csv
+	$(MAKE) scan-chain-file CHAIN_NETLIST=$(ECO1_BUILD)/xcor_final.v CHAIN_REPORT=$(FLOW_BUILD)/scan_chains.txt \
+		CHAIN_FILE=$(ECO1_VIEWS)/xcor_scan_chains.txt
+
+# Own checks of the final design, on the ECO layout
+# The chains are those of release 1.0, since the ECO adds no flop.
+ECO1_CHECK_VARS := CHECK_ONLY=1 CHECK_LOG_DIR=$(ECO1_BUILD)/checks
+
+eco1-checks: eco1-final-def eco1-views
+	$(MAKE) check-floorplan CHECK_DEF=$(ECO1_BUILD)/xcor_final.def
+	$(MAKE) check-utilisation $(ECO1_CHECK_VARS) UTILISATION_DEF=$(ECO1_BUILD)/xcor_final.def
+	$(MAKE) check-clocks $(ECO1_CHECK_VARS) CLOCK_ODB=$(ECO1_RESULTS)/6_final.odb \
+		CLOCK_SPEF_SLOW=$(ECO1_VIEWS)/xcor_slow.spef CLOCK_SPEF_FAST=$(ECO1_VIEWS)/xcor_fast.spef
+
+ECO1_SIM_VARS := SIM_BUILD=$(ECO1_BUILD)/sim SCAN_NETLIST=$(ECO1_BUILD)/xcor_final.v \
+	RESET_NETLIST=$(ECO1_BUILD)/xcor_final.v MBIST_NETLIST=$(ECO1_BUILD)/xcor_final.v
+
+eco1-sims: eco1-final-netlist $(FLOW_BUILD)/scan_chains.txt
+	$(MAKE) scan-sim reset-sim mbist-sim mbist-sim-faults $(ECO1_SIM_VARS)
+
+# Equivalence of the ECO netlist with the patched RTL, the scan chains held in capture
+.PHONY: eco1-equiv
+eco1-equiv: eco1-final-netlist eco1-synth
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO1_BUILD)/xcor_final.v EQUIV_DESIGN=eco/design.json \
+		EQUIV_SYNTH=$(ECO1_BUILD)/synth EQUIV_WORK=$(ECO1_BUILD)/equiv

@@ -129,7 +129,7 @@ ECO_RESULTS := $(ORFS_WORK)/results/asap7/xcor/eco
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base
 
 $(FLOW_BUILD)/eco.md5: $(FLOW_BUILD)/6_report.md5 FORCE
-	$(call fingerprint,$@,$(FLOW_BUILD)/6_report.md5 flow/eco.tcl flow/checks.tcl flow/final_setup.tcl flow/final_report.tcl $(CONSTRAINTS),\
+	$(call fingerprint,$@,$(FLOW_BUILD)/6_report.md5 flow/eco.tcl flow/violations.tcl flow/checks.tcl flow/final_setup.tcl flow/final_report.tcl $(CONSTRAINTS),\
 		DETAILED_ROUTE_END_ITERATION PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS GDS_ALLOW_EMPTY)
 
 $(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/eco.md5 | $(FLOW_BUILD)/6_report.done
