@@ -18,3 +18,31 @@ xcor,setup_slack_ns,0.0289
 xcor,synth_cells,36656
 xcor,timed_endpoints,57217
 xcor,wire_length_um,330776
+xcor-eco1,bench_cycles,10323
+xcor-eco1,bench_mbist_cycles,2574
+xcor-eco1,bench_record_latency,10
+xcor-eco1,bench_record_latency_max,13
+xcor-eco1,bench_release_queue_max,7
+xcor-eco1,bench_storm_idle_permille,168
+xcor-eco1,bench_storm_light_idle_permille,793
+xcor-eco1,bench_storm_light_ready_low_max,1
+xcor-eco1,bench_storm_light_retire_clocks,2757
+xcor-eco1,bench_storm_light_throughput_milli,999
+xcor-eco1,bench_storm_ready_low_max,1
+xcor-eco1,bench_storm_retire_clocks,6630
+xcor-eco1,bench_storm_throughput_milli,999
+xcor-eco1,bench_throughput_milli,1000
+xcor-eco1,bench_workload_end_ns,8715
+xcor-eco1,bench_workload_start_ns,1187
+xcor-eco1,cell_area_um2,6948.52
+xcor-eco1,core_area_um2,20393.9
+xcor-eco1,die_area_um2,21052.9
+xcor-eco1,excepted_endpoints,0
+xcor-eco1,exceptions,9
+xcor-eco1,hold_slack_ns,0.006228
+xcor-eco1,period_ns,0.94118
+xcor-eco1,power_mw,80.7395
+xcor-eco1,setup_slack_ns,0.028871
+xcor-eco1,synth_cells,36614
+xcor-eco1,timed_endpoints,57217
+xcor-eco1,wire_length_um,332610
