@@ -181,6 +181,7 @@ package xcor_tests_pkg;
 
       hold_latency();
       hold_order();
+      place_races();
 
       progress("latency: data and completion right behind their command");
       base = cycle + 4;
@@ -256,7 +257,8 @@ package xcor_tests_pkg;
     // other stream, accepted `gap` clocks after the first and waiting in the buffer
     // behind it. On i2t the two are commands and the late one is data for the second.
     // On t2i the two are an acknowledgement and data, and the late one is the command
-    // that the data needs.
+    // that the data needs. With a gap of 0 the first is left out, so the racing
+    // descriptor is the lone head itself.
     task body_race(int hold, int gap, int late, bit on_t2i, inout bit [15:0] cid);
       bit [47:0] stamp;
       bit [31:0] key;
@@ -264,6 +266,7 @@ package xcor_tests_pkg;
       int serials[2];
       bit late_first;
       string outcome;
+      string place;
       late_first = (late <= hold);
       feed_hold = late_first;
       arrival_order = !late_first;
@@ -271,11 +274,13 @@ package xcor_tests_pkg;
       stamp = ts_floor + 48'd10;
       base = cycle + 4;
       if (!on_t2i) begin
-        void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid, key ^ 32'h0400_0000, 24'd80), stamp, base));
+        if (gap > 0)
+          void'(send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid, key ^ 32'h0400_0000, 24'd80), stamp, base));
         serials[0] = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid + 16'd1, key, 24'd80), stamp + 48'd2, base + gap);
         serials[1] = send_at_ts(DIR_T2I, make(OP_WRITE_ONLY, 8'd17, take_psn(DIR_T2I, 8'd17), 16'd0, key, 24'd80), stamp + 48'd1, base + gap + late);
       end else begin
-        void'(send_at_ts(DIR_T2I, make(OP_ACK, 8'd17, 24'd0, 16'd0, 32'd0, 24'd0), stamp, base));
+        if (gap > 0)
+          void'(send_at_ts(DIR_T2I, make(OP_ACK, 8'd17, 24'd0, 16'd0, 32'd0, 24'd0), stamp, base));
         serials[0] = send_at_ts(DIR_T2I, make(OP_WRITE_ONLY, 8'd17, take_psn(DIR_T2I, 8'd17), 16'd0, key, 24'd80), stamp + 48'd2, base + gap);
         serials[1] = send_at_ts(DIR_I2T, make(OP_SEND_ONLY, 8'd17, take_psn(DIR_I2T, 8'd17), cid + 16'd1, key, 24'd80), stamp + 48'd1, base + gap + late);
         void'(send_command(8'd17, cid, key ^ 32'h0400_0000, 24'd80, base + 8));
@@ -284,16 +289,25 @@ package xcor_tests_pkg;
       feed_hold = 1'b0;
       arrival_order = 1'b0;
       check(accept_cycle[serials[0]] == base + gap && accept_cycle[serials[1]] == base + gap + late, "stimulus: race not at the planned clocks");
-      void'(send_completion(8'd17, cid));
-      void'(send_completion(8'd17, cid + 16'd1));
-      expect_bytes[key_of(8'd17, cid)] = 0;
+
+      // Send the completions apart, once the other stream is empty. A completion
+      // that waits at the head would put the next one behind it, and each race
+      // must write exactly one entry behind the head of its stream.
+      tick(8);
+      if (gap > 0 || on_t2i) begin
+        void'(send_completion(8'd17, cid));
+        expect_bytes[key_of(8'd17, cid)] = 0;
+      end
+      void'(send_completion(8'd17, cid + 16'd1, cycle + 4));
       expect_bytes[key_of(8'd17, cid + 16'd1)] = (late_first == on_t2i) ? 80 : 0;
       drain(2000, 20);
       outcome = late_first ? "first" : "after it";
-      if (on_t2i) progress($sformatf("latency: merge hold %0d, an older command %0d clocks behind a WRITE buffered %0d behind the head passes %s",
-                                     hold, late, gap, outcome));
-      else progress($sformatf("latency: merge hold %0d, older data %0d clocks behind a command buffered %0d behind the head passes %s",
-                              hold, late, gap, outcome));
+      place = on_t2i ? "WRITE" : "command";
+      place = (gap == 0) ? {"lone ", place} : $sformatf("%s buffered %0d behind the head", place, gap);
+      if (on_t2i) progress($sformatf("latency: merge hold %0d, an older command %0d clocks behind a %s passes %s",
+                                     hold, late, place, outcome));
+      else progress($sformatf("latency: merge hold %0d, older data %0d clocks behind a %s passes %s",
+                              hold, late, place, outcome));
       cid += 16'd2;
     endtask
 
@@ -354,6 +368,28 @@ package xcor_tests_pkg;
         drain(2000, 20);
         cid += 16'd3;
         arrival_order = 1'b0;
+      end
+      strict_order = 1'b1;
+      set_control(3'd4, 2'd2);
+    endtask
+
+    // Run the hold race from every place of both input buffers at the longest hold:
+    // the head register, then each of the four entries behind it. Every buffered
+    // race writes one entry behind the head of its stream, so four in a row use all
+    // four entries whatever entry the stream starts at. The race with the older
+    // descriptor due as the hold ends catches an age that reads too high, and the
+    // race a clock later one that reads too low.
+    task place_races();
+      bit [15:0] cid;
+      progress("latency: the hold race from each place of both input buffers");
+      strict_order = 1'b0;
+      set_control(3'd4, 2'd3);
+      cid = 16'h0900;
+      for (int dir = 0; dir < 2; dir++) begin
+        body_race(3, 0, 3, 1'(dir), cid);
+        body_race(3, 0, 4, 1'(dir), cid);
+        for (int entry = 0; entry < 4; entry++) body_race(3, 3, 3, 1'(dir), cid);
+        for (int entry = 0; entry < 4; entry++) body_race(3, 1, 4, 1'(dir), cid);
       end
       strict_order = 1'b1;
       set_control(3'd4, 2'd2);
