@@ -37,10 +37,12 @@ close $file
 
 # Utilisation
 # Cells may grow by repair after the floorplan, so the placed design may lie up to 7 points above the plan.
+# Fillers and decaps of a routed design only close the rows and are left out.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     set cell_area [expr {$cell_area + $area}]
     if {[$master isBlock]} { lappend macros $inst }
@@ -157,11 +159,22 @@ foreach obstruction [$block getObstructions] {
     }
 }
 set share [expr {$tracks ? double($reserved) / $tracks : 0}]
-report [expr {$share >= [dict get $settings M7_RESERVED_SHARE] - 0.001}] "M7 reservation" \
-    [format "%d of %d tracks blocked over the core height (%.1f%%)" $reserved $tracks [expr {100 * $share}]]
+
+# A routed design no longer holds the blockages, so there the routing report measures the free M7 tracks instead.
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed && $reserved == 0} {
+    puts "check: n/a M7 reservation: routed design without blockages, make route-usage measures the free M7 tracks"
+} else {
+    report [expr {$share >= [dict get $settings M7_RESERVED_SHARE] - 0.001}] "M7 reservation" \
+        [format "%d of %d tracks blocked over the core height (%.1f%%)" $reserved $tracks [expr {100 * $share}]]
+}
 
 # Scan chains
 # Each chain runs from scan_in through the SI pins, with a lockup latch where the clock changes, to an AND gate with test_mode.
+# Repair after routing may swap the gate for another AND gate under a new name, so the end is found by its cell.
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -169,13 +182,20 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D") || [string match scan_out_gate* [$inst getName]]} {
+        if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D") || [is_chain_end $inst $pin]} {
             lappend found $iterm
         } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
         }
     }
     return $found
+}
+
+# An AND gate whose other input comes from test_mode
+proc is_chain_end {inst pin} {
+    if {![string match AND2* [[$inst getMaster] getName]] || $pin ni {A B}} { return 0 }
+    set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+    return [expr {$other ne "NULL" && [source_port $other] eq "test_mode"}]
 }
 
 # Output ports that a net reaches directly or through buffers
@@ -230,10 +250,8 @@ for {set index 0} {$index < [dict get $settings SCAN_CHAINS]} {incr index} {
     while {[llength $loads] == 1} {
         set inst [[lindex $loads 0] getInst]
         set master [[$inst getMaster] getName]
-        if {[string match scan_out_gate* [$inst getName]]} {
-            set other [[$inst findITerm B] getNet]
+        if {[string match AND2* $master]} {
             set out [[$inst findITerm Y] getNet]
-            if {[source_port $other] ne "test_mode"} { lappend faults "chain $index is not gated by test_mode" }
             if {$out eq "NULL" || [lsearch -exact [driven_ports $out] "scan_out\[$index\]"] < 0} {
                 lappend faults "chain $index ends away from scan_out\[$index\]"
             }
