@@ -50,5 +50,5 @@ ECO1_SIGNOFF_FLAGS ?= --release
 
 signoff-1.1: final-def eco1-final-def eco1-gds eco1-handoff
 	$(ECO1_SIGNOFF) $(ECO1_SIGNOFF_FLAGS)
-	$(MAKE) eco1-checks eco1-sims
+	$(MAKE) eco1-checks eco1-sims eco1-equiv
 

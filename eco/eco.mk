@@ -44,11 +44,13 @@ eco1-handoff: eco1-final-def eco1-final-netlist eco1-views
 		CHAIN_FILE=$(ECO1_VIEWS)/xcor_scan_chains.txt
 
 # Own checks of the final design, on the ECO layout
-# The chains are those of release 1.0, since the ECO adds no flop.
+# The chains are those of release 1.0, since the ECO adds no flop. The routed layout holds no M7 blockages, so the
+# routing report measures the reservation there.
 ECO1_CHECK_VARS := CHECK_ONLY=1 CHECK_LOG_DIR=$(ECO1_BUILD)/checks
 
 eco1-checks: eco1-final-def eco1-views
 	$(MAKE) check-floorplan CHECK_DEF=$(ECO1_BUILD)/xcor_final.def
+	$(MAKE) route-usage ROUTE_DEF=$(ECO1_BUILD)/xcor_final.def ROUTE_REPORT=$(ECO1_BUILD)/route_usage.txt
 	$(MAKE) check-utilisation $(ECO1_CHECK_VARS) UTILISATION_DEF=$(ECO1_BUILD)/xcor_final.def
 	$(MAKE) check-clocks $(ECO1_CHECK_VARS) CLOCK_ODB=$(ECO1_RESULTS)/6_final.odb \
 		CLOCK_SPEF_SLOW=$(ECO1_VIEWS)/xcor_slow.spef CLOCK_SPEF_FAST=$(ECO1_VIEWS)/xcor_fast.spef

@@ -79,15 +79,11 @@ built = "build/eco1/views/*.csv"
 committed = "views/1.1/*.txt"
 built = "build/eco1/views/*.txt"
 
-# Targets of the ECO
-# The storm's figure is the specification's (Merge), the workload's the block's target
+# Target of the ECO, the storm throughput of the interface specification (Merge)
+# The locked limits hold the workload throughput of 1,000 per 1,000 clocks and the die area.
 [[goal]]
 figure = "bench_storm_throughput_milli"
 min = 997
-
-[[goal]]
-figure = "bench_throughput_milli"
-min = 1000
 
 # Feed points of the release 1.0 grid, which the ECO keeps
 [power]
