@@ -6,11 +6,15 @@ MODEL_THREADS := 4
 # message model settings, with one thread where a finding must show the same trace every run
 ONE_THREAD := --threads 1
 LOSSY_LINK := -e 's/^  QP_COUNT : 2;/  QP_COUNT : 1;/' -e 's/^  LOSSY_QP_COUNT : 0;/  LOSSY_QP_COUNT : 1;/'
+SHARED_RKEYS := -e 's/^  DISTINCT_RKEYS : true;/  DISTINCT_RKEYS : false;/'
 
 # pipeline model settings
 DEPTH_2 := -e 's/^  FORWARD_DEPTH : 3;/  FORWARD_DEPTH : 2;/'
 DEPTH_6 := -e 's/^  FORWARD_DEPTH : 3;/  FORWARD_DEPTH : 6;/'
 MERGE_HOLD := -e 's/^  HAZARD_HOLD : false;/  HAZARD_HOLD : true;/'
+RELEASE_1_0 := -e 's/^  AGER_QUIET : true;/  AGER_QUIET : false;/'
+AGER_PAIR := -e 's/^  AGER_BUDGET : 1;/  AGER_BUDGET : 2;/'
+NO_DEADLOCK := --deadlock-detection off
 
 # build and check a setting that must pass: name, model, edits, checker options
 define model_pass
@@ -58,24 +62,39 @@ model:
 # message model with the decided rules
 	$(call model_pass,messages_lossy,xcor_messages,$(LOSSY_LINK),)
 	$(call model_pass,messages_shared,xcor_messages,,)
+	$(call model_pass,messages_shared_rkey,xcor_messages,$(SHARED_RKEYS),)
 
 # message model findings
 	$(call model_fail,messages_completion_ahead,xcor_messages,$(LOSSY_LINK) -e 's/^  COMPLETION_IN_ORDER : true;/  COMPLETION_IN_ORDER : false;/',$(ONE_THREAD),record left before all of its bytes passed the tap)
 	$(call model_fail,messages_own_entry,xcor_messages,-e 's/^  KEEP_OWN_ENTRY : true;/  KEEP_OWN_ENTRY : false;/',$(ONE_THREAD),record misses bytes that the tap saw)
-	$(call model_fail,messages_stale_owner,xcor_messages,-e 's/^  MARK_SHARED_ENTRY : true;/  MARK_SHARED_ENTRY : false;/',$(ONE_THREAD),data credited to another)
-	$(call model_fail,messages_shared_rkey,xcor_messages,-e 's/^  DISTINCT_RKEYS : true;/  DISTINCT_RKEYS : false;/',$(ONE_THREAD),data credited to another)
 	$(call model_fail,messages_reconnect_psn,xcor_messages,$(LOSSY_LINK) -e 's/^  RECONNECT_OUTSIDE_WINDOW : true;/  RECONNECT_OUTSIDE_WINDOW : false;/',$(ONE_THREAD),packet reached its receiver but the tap never accepted it)
 	$(call model_fail,messages_first_packet,xcor_messages,$(LOSSY_LINK) -e 's/^  FIRST_PACKET_SEEN : true;/  FIRST_PACKET_SEEN : false;/',$(ONE_THREAD),packet reached its receiver but the tap never accepted it)
 	$(call model_fail,messages_in_flight,xcor_messages,$(LOSSY_LINK) -e 's/^  IN_FLIGHT : 2;/  IN_FLIGHT : 3;/',$(ONE_THREAD),tap accepted one packet twice)
 
-# pipeline model with the decided rules
-	$(call model_pass,pipeline_depth_3,xcor_pipeline,,--deadlock-detection off)
-	$(call model_pass,pipeline_depth_2_hold,xcor_pipeline,$(DEPTH_2) $(MERGE_HOLD),--deadlock-detection off)
-	$(call model_pass,pipeline_depth_6,xcor_pipeline,$(DEPTH_6),--deadlock-detection off)
+# a map tag without the R_Key must trip the data check
+	$(call model_fail,messages_tag_without_rkey,xcor_messages,-e 's/^      if map_table\[w\].qp = q & map_table\[w\].rkey = rkey then/      if map_table[w].qp = q then/',$(ONE_THREAD),data credited to another)
+
+# pipeline model with the ager of release 1.1
+	$(call model_pass,pipeline_depth_3,xcor_pipeline,,$(NO_DEADLOCK))
+	$(call model_pass,pipeline_depth_2_hold,xcor_pipeline,$(DEPTH_2) $(MERGE_HOLD),$(NO_DEADLOCK))
+	$(call model_pass,pipeline_depth_6,xcor_pipeline,$(DEPTH_6),$(NO_DEADLOCK))
+	$(call model_pass,pipeline_depth_6_ager_pair,xcor_pipeline,$(DEPTH_6) $(AGER_PAIR),$(NO_DEADLOCK))
+
+# pipeline model with the ager of release 1.0
+	$(call model_pass,pipeline_release_1_0_depth_3,xcor_pipeline,$(RELEASE_1_0),$(NO_DEADLOCK))
+	$(call model_pass,pipeline_release_1_0_depth_2_hold,xcor_pipeline,$(RELEASE_1_0) $(DEPTH_2) $(MERGE_HOLD),$(NO_DEADLOCK))
+	$(call model_pass,pipeline_release_1_0_depth_6,xcor_pipeline,$(RELEASE_1_0) $(DEPTH_6),$(NO_DEADLOCK))
+	$(call model_fail,pipeline_release_1_0_ager_pair,xcor_pipeline,$(RELEASE_1_0) $(AGER_PAIR),$(NO_DEADLOCK),the release queue never holds two frees of the ager)
 
 # pipeline model findings
-	$(call model_fail,pipeline_depth_2,xcor_pipeline,$(DEPTH_2),--deadlock-detection off,differs from the reference)
-	$(call model_fail,pipeline_depth_2_ager,xcor_pipeline,$(DEPTH_2) $(MERGE_HOLD) -e 's/^  AGER_GUARD : true;/  AGER_GUARD : false;/',--deadlock-detection off,differs from the reference)
-	$(call model_fail,pipeline_superseded_free,xcor_pipeline,-e 's/^  DROP_SUPERSEDED_FREE : true;/  DROP_SUPERSEDED_FREE : false;/',--deadlock-detection off,differs from the reference)
-	$(call model_fail,pipeline_depth_6_span,xcor_pipeline,$(DEPTH_6) -e 's/^  RELEASE_SPAN_FOLLOWS_DEPTH : true;/  RELEASE_SPAN_FOLLOWS_DEPTH : false;/',--deadlock-detection off,differs from the reference)
-	$(call model_fail,pipeline_kept_entry,xcor_pipeline,-e 's/^  KEPT_ENTRY_NEEDS_OWNER : true;/  KEPT_ENTRY_NEEDS_OWNER : false;/',--deadlock-detection off,differs from the reference)
+	$(call model_fail,pipeline_depth_2,xcor_pipeline,$(DEPTH_2),$(NO_DEADLOCK),differs from the reference)
+	$(call model_fail,pipeline_depth_2_ager,xcor_pipeline,$(DEPTH_2) $(MERGE_HOLD) -e 's/^  AGER_GUARD : true;/  AGER_GUARD : false;/',$(NO_DEADLOCK),differs from the reference)
+	$(call model_fail,pipeline_superseded_free,xcor_pipeline,-e 's/^  DROP_SUPERSEDED_FREE : true;/  DROP_SUPERSEDED_FREE : false;/',$(NO_DEADLOCK),differs from the reference)
+	$(call model_fail,pipeline_kept_entry,xcor_pipeline,-e 's/^  KEPT_ENTRY_NEEDS_OWNER : true;/  KEPT_ENTRY_NEEDS_OWNER : false;/',$(NO_DEADLOCK),every open exchange keeps the map entry that it owns)
+	$(call model_fail,pipeline_release_span,xcor_pipeline,-e 's/^  RELEASE_SPAN : 2;/  RELEASE_SPAN : 1;/',$(NO_DEADLOCK),differs from the reference)
+
+# broken edits that each map and queue property must catch
+	$(call model_fail,pipeline_free_kept,xcor_pipeline,-e 's/^    result.free := true;/    result.free := false;/',$(NO_DEADLOCK),no map entry stays valid after its exchange closed)
+	$(call model_fail,pipeline_free_dropped,xcor_pipeline,-e 's/^    queue_pop := !(release_queue\[0\].live & blocked);/    queue_pop := true;/',$(NO_DEADLOCK),every decided free waits in the release queue until it reaches the map)
+	$(call model_fail,pipeline_ager_back_to_back,xcor_pipeline,$(AGER_PAIR) -e 's/^    if release_count > 0 | stage\[6\].kind = Ager | stage\[7\].kind = Ager then/    if release_count > 0 | stage[7].kind = Ager then/',$(NO_DEADLOCK),the release queue never holds two frees of the ager)
+	$(call model_fail,pipeline_pause_at_one,xcor_pipeline,-e 's/^  paused := release_count >= 2;/  paused := release_count >= 1;/',$(NO_DEADLOCK),merge paused longer than PAUSE_LIMIT clocks)

@@ -3,8 +3,9 @@
 -- One set of two ways stands for each table, and PSNs modulo 8 with a window of
 -- 1 and a rewind of 2 stand for 2^24, 32 and 4,096. Times, counters and the
 -- merge are left out, the ager retires only exchanges whose command is gone, and
--- lossy links and a second queue pair are checked in separate runs, because
--- together they take too long.
+-- lossy links, a second queue pair and hosts that give one R_Key to several
+-- outstanding commands are checked in separate runs, because together they
+-- take too long.
 
 const
   QP_COUNT : 2;
@@ -28,7 +29,6 @@ const
   -- rules the specification leaves open, each false reproduces its finding
   COMPLETION_IN_ORDER : true;
   KEEP_OWN_ENTRY : true;
-  MARK_SHARED_ENTRY : true;
   RECONNECT_OUTSIDE_WINDOW : true;
   FIRST_PACKET_SEEN : true;
   DISTINCT_RKEYS : true;
@@ -65,7 +65,6 @@ type
     qp : qp_t;
     rkey : rkey_t;
     cid : cid_t;
-    shared : boolean;
   end;
 
   -- live is a ghost: the exchange belongs to its key's current command
@@ -98,7 +97,7 @@ type
     fresh : boolean;
   end;
 
-  -- seen_bytes, opened, recorded and contested are ghosts
+  -- seen_bytes, opened, recorded, contested and foreign_data are ghosts
   command_t : record
     phase : phase_t;
     op : op_t;
@@ -111,6 +110,7 @@ type
     opened : boolean;
     recorded : boolean;
     contested : boolean;
+    foreign_data : boolean;
   end;
 
 var
@@ -289,9 +289,6 @@ begin
         owned := true;
         location := match;
         cover "command kept its own map entry" true;
-        if map_table[match].shared then
-          command[q][c].contested := true;
-        endif;
       else
         no_map := true;
         if map_table[match].cid != c then
@@ -301,9 +298,6 @@ begin
             if exchange_table[owner].live then
               command[q][exchange_table[owner].cid].contested := true;
             endif;
-          endif;
-          if MARK_SHARED_ENTRY then
-            map_table[match].shared := true;
           endif;
           cover "R_Key of an open exchange reused" true;
         endif;
@@ -323,7 +317,6 @@ begin
         map_table[location].qp := q;
         map_table[location].rkey := rkey;
         map_table[location].cid := c;
-        map_table[location].shared := false;
       else
         no_map := true;
         command[q][c].contested := true;
@@ -404,10 +397,10 @@ begin
     if slot.recorded then
       error "second record for one command";
     endif;
-    if x.bytes > slot.seen_bytes then
+    if !slot.foreign_data & x.bytes > slot.seen_bytes then
       error "record holds bytes that the tap did not see once for this command";
     endif;
-    if !slot.contested & x.bytes != slot.seen_bytes then
+    if !slot.contested & x.bytes < slot.seen_bytes then
       error "record misses bytes that the tap saw";
     endif;
     slot.recorded := true;
@@ -442,19 +435,26 @@ begin
       error "map entry and its owner disagree on the key";
     endif;
 
-    -- mark the owner when the key is shared
-    if map_table[match].shared then
-      x.no_map := true;
-      cover "data hit a shared map entry" true;
-      return;
+    -- The owner takes all data of its key. Data of another command reaches
+    -- it only after a reconnect, or where hosts give one R_Key to several
+    -- outstanding commands.
+    cover "data of a shared R_Key credited to its owner" DISTINCT_RKEYS | (x.live & x.cid != owner);
+    if !x.live then
+      cover "data of a reused R_Key credited to an exchange left by a reconnect" true;
+    elsif x.cid != owner then
+      if DISTINCT_RKEYS | command[q][x.cid].rkey != rkey then
+        error "data credited to another command's exchange";
+      endif;
+      command[q][x.cid].foreign_data := true;
     endif;
 
-    if !x.live | x.cid != owner then
-      error "data credited to another command's exchange";
-    endif;
     x.data_seen := true;
     if class = WriteClass | class = ReadRequestClass then
-      x.bytes := x.bytes + length;
+      if x.bytes + length <= 2 * LENGTH_MAX then
+        x.bytes := x.bytes + length;
+      else
+        x.bytes := 2 * LENGTH_MAX;
+      endif;
     endif;
   end;
 end;
@@ -747,6 +747,7 @@ ruleset q : qp_t; c : cid_t; op : op_t; rkey : rkey_t; length : length_t do
       slot.opened := false;
       slot.recorded := false;
       slot.contested := false;
+      slot.foreign_data := false;
     end;
     append(q, I2T, CommandPacket, c);
     flush(q, I2T);

@@ -2,9 +2,11 @@
 
 -- One queue pair with two command IDs and two R_Keys drives a PSN table of two
 -- entries, an R_Key map of two sets of two ways and an exchange table of one
--- set of two ways, with at most DESCRIPTOR_BUDGET descriptors and one ager
--- visit in a run. READ requests, PSNs ahead of a gap, full exchange sets, the
--- record FIFO and its credits are left out.
+-- set of two ways, with at most DESCRIPTOR_BUDGET descriptors and AGER_BUDGET
+-- ager visits in a run. The release queue has four entries instead of eight.
+-- READ requests, PSNs ahead of a gap, full exchange sets, the record FIFO and
+-- its credits, and the age test are left out, so a visit to an open way always
+-- retires it.
 
 const
   FORWARD_DEPTH : 3;
@@ -16,19 +18,22 @@ const
   -- rules the plan leaves open, each false reproduces its finding
   AGER_GUARD : true;
   DROP_SUPERSEDED_FREE : true;
-  RELEASE_SPAN_FOLLOWS_DEPTH : true;
   KEPT_ENTRY_NEEDS_OWNER : true;
 
+  -- ager of release 1.1, false gives the rule of release 1.0
+  AGER_QUIET : true;
+
   -- clocks after its write that a free still hides its way from lookups
-  RELEASE_SPAN : (RELEASE_SPAN_FOLLOWS_DEPTH & FORWARD_DEPTH > 3) ? FORWARD_DEPTH - 1 : 2;
+  RELEASE_SPAN : 2;
 
   -- descriptor stream
   DESCRIPTOR_BUDGET : 4;
   AGER_BUDGET : 1;
   LONGEST_GAP : 6;
 
-  -- clocks that a held descriptor or the last drain may take
+  -- clocks that a held descriptor, a pause or the last drain may take
   HOLD_LIMIT : 8;
+  PAUSE_LIMIT : 1;
   DRAIN_LIMIT : 16;
 
   -- table sizes
@@ -70,7 +75,6 @@ type
     valid : boolean;
     rkey : rkey_t;
     cid : cid_t;
-    shared : boolean;
   end;
 
   location_t : record
@@ -101,7 +105,6 @@ type
     location : way_t;
     no_map : boolean;
     hit : boolean;
-    shared : boolean;
   end;
 
   -- S7 exchange decision
@@ -158,6 +161,19 @@ type
     location : location_t;
   end;
 
+  -- ager is a ghost: the free comes from an ager retirement
+  arrival_t : record
+    valid : boolean;
+    location : location_t;
+    ager : boolean;
+  end;
+
+  queued_t : record
+    location : location_t;
+    live : boolean;
+    ager : boolean;
+  end;
+
 var
   stage : array [stage_t] of slot_t;
   head : slot_t;
@@ -171,9 +187,14 @@ var
   map_history : array [depth_t] of map_write_t;
   exchange_history : array [depth_t] of exchange_write_t;
 
-  release_queue : array [queue_index_t] of location_t;
+  -- frees arrive at S8 and join the queue on the next edge
+  arriving : arrival_t;
+  release_queue : array [queue_index_t] of queued_t;
   release_count : queue_count_t;
   released : array [span_t] of free_t;
+
+  -- ghost: a decided free that has not yet reached the map
+  pending : array [rkey_t] of array [way_t] of boolean;
 
   reference_psn : array [dir_t] of psn_entry_t;
   reference_map : array [rkey_t] of map_ways_t;
@@ -185,6 +206,7 @@ var
   ager_budget : 0..AGER_BUDGET;
   gap : 0..LONGEST_GAP;
   held_clocks : 0..HOLD_LIMIT;
+  paused_clocks : 0..PAUSE_LIMIT;
   drain_clocks : 0..DRAIN_LIMIT;
 
 -- slot helpers
@@ -332,22 +354,17 @@ begin
     if found then
       result.hit := true;
       result.location := match;
-      result.shared := ways[match].shared;
     endif;
     return;
   endif;
 
-  -- keep an own entry, mark another command's entry shared
+  -- keep an own entry, leave another command's entry to its owner
   if found then
     if ways[match].cid = cid then
       result.owned := true;
       result.location := match;
     else
       result.no_map := true;
-      result.write := true;
-      result.way := match;
-      result.value := ways[match];
-      result.value.shared := true;
     endif;
     return;
   endif;
@@ -365,7 +382,6 @@ begin
       result.value.valid := true;
       result.value.rkey := rkey;
       result.value.cid := cid;
-      result.value.shared := false;
     endif;
   end;
   if !placed then
@@ -381,7 +397,7 @@ begin
   if !a.valid then
     return true;
   endif;
-  return a.rkey = b.rkey & a.cid = b.cid & a.shared = b.shared;
+  return a.rkey = b.rkey & a.cid = b.cid;
 end;
 
 function same_map_result(a : map_result_t; b : map_result_t) : boolean;
@@ -397,11 +413,6 @@ begin
   endif;
   if a.owned | a.hit then
     if a.location != b.location then
-      return false;
-    endif;
-  endif;
-  if a.hit then
-    if a.shared != b.shared then
       return false;
     endif;
   endif;
@@ -528,13 +539,9 @@ begin
     result.write := true;
     result.way := match;
     result.value := ways[match];
-    if s.map.shared then
-      result.value.no_map := true;
-    else
-      result.value.data_seen := true;
-      if result.value.bytes < BYTES_MAX then
-        result.value.bytes := result.value.bytes + 1;
-      endif;
+    result.value.data_seen := true;
+    if result.value.bytes < BYTES_MAX then
+      result.value.bytes := result.value.bytes + 1;
     endif;
 
   case Completion:
@@ -634,9 +641,14 @@ var
   named : boolean;
 begin
   named := false;
+  if arriving.valid then
+    if same_location(arriving.location, location) then
+      named := true;
+    endif;
+  endif;
   for i : queue_index_t do
     if i < release_count then
-      if same_location(release_queue[i], location) then
+      if release_queue[i].live & same_location(release_queue[i].location, location) then
         named := true;
       endif;
     endif;
@@ -744,7 +756,40 @@ begin
       return false;
     endif;
   end;
-  return head.kind = Bubble & release_count = 0;
+  return head.kind = Bubble & !arriving.valid & release_count = 0;
+end;
+
+function queued_ager_frees() : queue_count_t;
+var
+  count : queue_count_t;
+begin
+  count := 0;
+  for i : queue_index_t do
+    if i < release_count then
+      if release_queue[i].ager then
+        count := count + 1;
+      endif;
+    endif;
+  end;
+  return count;
+end;
+
+function free_waits(set : rkey_t; way : way_t) : boolean;
+begin
+  if arriving.valid then
+    if arriving.location.set = set & arriving.location.way = way then
+      return true;
+    endif;
+  endif;
+  for i : queue_index_t do
+    if i < release_count then
+      if release_queue[i].live
+         & release_queue[i].location.set = set & release_queue[i].location.way = way then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
 end;
 
 -- one clock of the pipeline
@@ -759,9 +804,10 @@ var
   expected_map : map_result_t;
   expected_exchange : exchange_result_t;
   new_free : free_t;
-  queue_write : boolean;
+  blocked : boolean;
+  head_write : boolean;
+  queue_pop : boolean;
   written : free_t;
-  keep : queue_count_t;
   held : boolean;
   paused : boolean;
   k : 0..FORWARD_DEPTH;
@@ -870,19 +916,22 @@ begin
     endif;
   end;
 
-  -- release queue head, unless the S5 write uses its way
-  queue_write := false;
+  -- release queue head, unless the S5 insert uses its way
+  head_write := false;
+  queue_pop := false;
   if release_count > 0 then
-    queue_write := true;
+    blocked := false;
     if map_now.valid then
-      if map_now.location.way = release_queue[0].way then
-        queue_write := false;
+      if map_now.location.way = release_queue[0].location.way then
+        blocked := true;
       endif;
     endif;
+    head_write := release_queue[0].live & !blocked;
+    queue_pop := !(release_queue[0].live & blocked);
   endif;
 
   -- the hold spaces the slots too far apart for these
-  cover "release queue head waited for an S5 write" HOLDING | (release_count > 0 & !queue_write);
+  cover "release queue head waited for an S5 write" HOLDING | (release_count > 0 & !queue_pop);
   cover "merge paused on the release queue" HOLDING | paused;
 
   -- read the tables before the edge, so a same-edge write returns old data
@@ -904,14 +953,20 @@ begin
   endif;
   if map_now.valid then
     map_memory[map_now.location.set][map_now.location.way] := map_now.value;
+    if map_now.insert then
+      pending[map_now.location.set][map_now.location.way] := false;
+    endif;
   endif;
   undefine written;
   written.valid := false;
-  if queue_write then
+  if head_write then
     written.valid := true;
-    written.location := release_queue[0];
+    written.location := release_queue[0].location;
     undefine map_memory[written.location.set][written.location.way];
     map_memory[written.location.set][written.location.way].valid := false;
+    pending[written.location.set][written.location.way] := false;
+  endif;
+  if queue_pop then
     for i : queue_index_t do
       if i + 1 < release_count then
         release_queue[i] := release_queue[i + 1];
@@ -932,7 +987,7 @@ begin
   end;
   released[1] := written;
 
-  -- drop frees that an insert has superseded
+  -- cancel frees that an insert has superseded
   if DROP_SUPERSEDED_FREE & map_now.valid then
     if map_now.insert then
       for age : span_t do
@@ -943,31 +998,39 @@ begin
           endif;
         endif;
       end;
-      keep := 0;
       for i : queue_index_t do
         if i < release_count then
-          if !same_location(release_queue[i], map_now.location) then
-            release_queue[keep] := release_queue[i];
-            keep := keep + 1;
+          if same_location(release_queue[i].location, map_now.location) then
+            release_queue[i].live := false;
           endif;
         endif;
       end;
-      for i : queue_index_t do
-        if i >= keep then
-          undefine release_queue[i];
-        endif;
-      end;
-      release_count := keep;
     endif;
   endif;
 
-  -- queue the new free
-  if new_free.valid then
+  -- queue the free that arrived at S8
+  if arriving.valid then
     if release_count = QUEUE_SIZE then
       error "release queue overflow";
     endif;
-    release_queue[release_count] := new_free.location;
+    release_queue[release_count].location := arriving.location;
+    release_queue[release_count].ager := arriving.ager;
+    release_queue[release_count].live := true;
+    if DROP_SUPERSEDED_FREE & map_now.valid then
+      if map_now.insert & same_location(map_now.location, arriving.location) then
+        release_queue[release_count].live := false;
+      endif;
+    endif;
     release_count := release_count + 1;
+  endif;
+
+  -- register the new free at S8
+  undefine arriving;
+  arriving.valid := new_free.valid;
+  if new_free.valid then
+    arriving.location := new_free.location;
+    arriving.ager := stage[7].kind = Ager;
+    pending[new_free.location.set][new_free.location.way] := true;
   endif;
 
   -- shift the write histories
@@ -1017,7 +1080,15 @@ begin
     empty_slot(head);
   endif;
 
-  -- bound the wait of a held descriptor and the final drain
+  -- bound the wait of a held descriptor, a pause and the final drain
+  if paused then
+    if paused_clocks = PAUSE_LIMIT then
+      error "merge paused longer than PAUSE_LIMIT clocks";
+    endif;
+    paused_clocks := paused_clocks + 1;
+  else
+    paused_clocks := 0;
+  endif;
   if head.kind != Bubble then
     if held_clocks = HOLD_LIMIT then
       error "merge holds a descriptor without end";
@@ -1073,8 +1144,15 @@ begin
     undefine exchange_history[k];
     exchange_history[k].valid := false;
   end;
+  undefine arriving;
+  arriving.valid := false;
   undefine release_queue;
   release_count := 0;
+  for s : rkey_t do
+    for w : way_t do
+      pending[s][w] := false;
+    end;
+  end;
   for age : span_t do
     undefine released[age];
     released[age].valid := false;
@@ -1085,6 +1163,7 @@ begin
   ager_budget := AGER_BUDGET;
   gap := LONGEST_GAP;
   held_clocks := 0;
+  paused_clocks := 0;
   drain_clocks := 0;
 end;
 
@@ -1097,6 +1176,18 @@ begin
   endif;
   if ager_budget = 0 | stage[5].kind = Ager | uses_exchange(stage[5]) then
     return false;
+  endif;
+
+  -- visit only while the release queue is empty and no earlier visit is in flight
+  if AGER_QUIET then
+    if release_count > 0 | stage[6].kind = Ager | stage[7].kind = Ager then
+      return false;
+    endif;
+    if stage[8].kind = Ager then
+      if stage[8].exchange.emit then
+        return false;
+      endif;
+    endif;
   endif;
 
   -- a visit three slots from a table user would meet it outside a window of 2
@@ -1198,3 +1289,39 @@ invariant "no table differs from the reference once the pipeline is empty"
         forall w : way_t do same_map_entry(map_memory[s][w], reference_map[s][w]) endforall
       endforall)
    & (forall w : way_t do same_exchange(exchange_memory[w], reference_exchange[w]) endforall));
+
+invariant "no map entry stays valid after its exchange closed"
+  drained()
+  ->
+  forall s : rkey_t do
+    forall w : way_t do
+      map_memory[s][w].valid
+      ->
+      exists x : way_t do
+        exchange_memory[x].valid & exchange_memory[x].owns
+        & exchange_memory[x].location.set = s & exchange_memory[x].location.way = w
+        & exchange_memory[x].cid = map_memory[s][w].cid
+      endexists
+    endforall
+  endforall;
+
+invariant "every open exchange keeps the map entry that it owns"
+  drained()
+  ->
+  forall x : way_t do
+    (exchange_memory[x].valid & exchange_memory[x].owns)
+    ->
+    (map_memory[exchange_memory[x].location.set][exchange_memory[x].location.way].valid
+     & map_memory[exchange_memory[x].location.set][exchange_memory[x].location.way].cid
+       = exchange_memory[x].cid)
+  endforall;
+
+invariant "every decided free waits in the release queue until it reaches the map"
+  forall s : rkey_t do
+    forall w : way_t do
+      pending[s][w] -> free_waits(s, w)
+    endforall
+  endforall;
+
+invariant "the release queue never holds two frees of the ager"
+  queued_ager_frees() < 2;
