@@ -175,8 +175,9 @@ Changes after RTL freeze
 ------------------------
 
 The forwarding window of 6 and the kept map entry changed the pipeline after
-the reviews. The cases below were worked through the pipeline model and the
-testbench's directed cases before the change landed. The tests of the
+the reviews, and release 1.1 changed the ager's rule by a functional ECO. The
+cases below were worked through the pipeline model and the testbench's
+directed cases before each change landed. The tests of the
 serious findings of both reviews are also planted as sign-off faults: a patch
 in ``tests/faults/`` undoes each fix, and its covering run must fail.
 
@@ -213,14 +214,21 @@ in ``tests/faults/`` undoes each fix, and its covering run must fail.
      - run ``collisions``, ``xcor_pipeline.m``
    * - 4
      - At ``FORWARD_DEPTH`` 6 a free must hide its way from lookups until the
-       history no longer holds the insert.
+       history no longer holds the insert. The case arose from the models'
+       shared mark, whose map write stood in the history. The RTL has no such
+       mark, and the models now credit the owner as the RTL does.
      - medium
      - A freed way is free for descriptors four or more clocks behind, at
-       every depth from 3 to 6.
-     - ``xcor_pipeline.m`` at 6, run ``collisions`` (freed insert sweep)
+       every depth from 3 to 6. A hide of two clocks after the write holds at
+       every depth.
+     - ``xcor_pipeline.m`` at 6, which fails with a hide of one clock; run
+       ``collisions`` (freed insert sweep)
    * - 5
      - A run of ager retirements of mapped exchanges keeps the release queue
        at two or more entries, so the merge stays paused.
      - low
-     - None. The specification states the pause, up to about 512 clocks.
-     - run ``collisions`` (release queue storm)
+     - Release 1.1: the ager visits only while the release queue is empty and
+       none of its own visits is in flight (interface specification, Ager).
+     - run ``ager_storm`` on the patched RTL, with the 1.0 rule as a sign-off
+       fault; ``xcor_pipeline.m`` with two ager visits at 6, which fails
+       under the 1.0 rule; run ``collisions`` (release queue storm and depth)

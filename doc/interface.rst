@@ -474,9 +474,11 @@ below, and the block's outcome for each is fixed here.
 
 * The queue pairs' hosts must give their outstanding commands distinct
   R_Keys, as per-command memory registration does. With one R_Key shared by
-  several outstanding commands on a queue pair, the first command owns the
-  map entry, the later ones open with ``no_map``, and data is credited to
-  the owner.
+  several outstanding commands on a queue pair, the command whose insert
+  holds the map entry owns it, the others open with ``no_map``, and data is
+  credited to the owner. The owner is not always the first command: a first
+  command that is dropped for a full exchange set frees its insert, and a
+  later command with the same R_Key then takes the entry.
 * At most 33 PSNs of one direction of a queue pair may be unacknowledged at
   once, a READ request counting all its PSNs, and a retry must go back no
   further than ``PSN_REWIND``. Beyond these bounds a packet can be counted
