@@ -3,6 +3,7 @@ xcor,bench_cycles,10323
 xcor,bench_mbist_cycles,2574
 xcor,bench_record_latency,10
 xcor,bench_record_latency_max,13
+xcor,bench_release_queue_max,7
 xcor,bench_throughput_milli,1000
 xcor,bench_workload_end_ns,8715
 xcor,bench_workload_start_ns,1187
