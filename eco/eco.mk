@@ -66,3 +66,10 @@ eco1-sims: eco1-final-netlist $(FLOW_BUILD)/scan_chains.txt
 eco1-equiv: eco1-final-netlist eco1-synth
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO1_BUILD)/xcor_final.v EQUIV_DESIGN=eco/design.json \
 		EQUIV_SYNTH=$(ECO1_BUILD)/synth EQUIV_WORK=$(ECO1_BUILD)/equiv
+
+# Committed hand-off views of release 1.1, beside those of release 1.0
+.PHONY: eco1-handoff-views
+eco1-handoff-views: eco1-handoff eco1-gds
+	@mkdir -p views/1.1
+	cp $(HANDOFF_VIEWS:%=$(ECO1_VIEWS)/%) views/1.1/
+	@cd $(ECO1_VIEWS) && sha256sum xcor.gds xcor.v xcor_slow.spef xcor_fast.spef $(HANDOFF_VIEWS)
