@@ -2,10 +2,37 @@ Piave-XCOR integration notes
 ============================
 
 Piave-XCOR is a flat ASAP7 hard block of 204.12 by 103.14 um. It holds
-43,792 logic cells and the 16 SRAM macros of its tables, runs its core at
-1.0625 GHz and has 792 signal pins on its west, east and south edges. The
+about 44,000 logic cells and the 16 SRAM macros of its tables, runs its core
+at 1.0625 GHz and has 792 signal pins on its west, east and south edges. The
 ports and registers are defined in the interface specification (Piave-XCOR
 interface), and the pipeline, test logic and floorplan in the design plan.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of release 1.0 that changes only when the
+ager may visit the exchange table (interface specification, Ager). For
+integration it changes the following:
+
+* The inputs no longer pause for a run of ager retirements. Under a storm of
+  stale exchanges the block accepts at least 997 descriptors per 1,000 clocks,
+  and ``ready`` is never low on both streams for more than two clocks in a
+  row. Release 1.0 could hold ``ready`` low for up to about 512 clocks.
+* The ager retires at most one exchange every five clocks, so 512 stale
+  mapped exchanges take about 512 x (4 + 1/p) clocks with a share p of free
+  slots, at most 8,000 clocks with the workload's mix. Aged records leave at
+  least five clocks apart.
+* ``AGER_WAIT`` now also counts the clocks in which the ager waits for the
+  release queue or for its own visits in flight, so it counts more than in
+  release 1.0 for the same traffic.
+* The ports, pins, pin order, outline, macro places, scan chains, memory
+  test and register map are unchanged. The LEF abstract and the scan chain
+  file are equal to those of release 1.0, and the pin order table too.
+* The Liberty models and SDC files of release 1.1 are in ``views/1.1``, and
+  they replace those of release 1.0 for timing the top. The block's worst
+  setup and hold slacks are those of release 1.0 within 0.1 ps.
+* The GDS, netlist and SPEF of release 1.1 have their own checksums in the
+  release notes.
 
 Views
 -----
@@ -288,6 +315,9 @@ View list
 Each target writes into ``build/views``. ``make handoff-views`` runs all
 three, copies the committed views to ``views/`` and prints the sha256 of
 every view. The sign-off run compares each committed view with a rebuild.
+The views of release 1.1 are written into ``build/eco1/views`` by the
+``eco1-`` targets of the same names, and ``make eco1-handoff-views`` copies
+them to ``views/1.1``.
 
 ======================  ================================  ==========================  =========
 View                    Files                             Written by                  Committed

@@ -1,6 +1,48 @@
 Piave-XCOR release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0, signed
+off at commit 9b63945. The ager now visits only while the map's release
+queue is empty and none of its own visits is in flight, so a run of
+retirements can no longer hold the inputs paused (interface specification,
+Ager and Merge). The RTL of release 1.0 stays as released, and the change is
+the patch ``eco/ager_quiet.patch``. The layout ECO adds 221 cells and removes
+55, moves and resizes none, reroutes 476 nets and keeps the pins, pin order,
+outline, placement and scan chains. ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of that commit, with an empty build folder, rebuilt
+release 1.0 and the ECO and gave SIGNOFF PASS for both configurations, and
+every own check of both final designs passed (run record 12).
+
+The text views of release 1.1 are kept under ``views/1.1`` and compared with
+a rebuild by the release 1.1 configuration. The LEF, the pin order table and
+the scan chain file equal those of release 1.0. ``make
+eco1-handoff-views`` prints the checksums below.
+
+=====================================  ============  ================================================================
+File                                   Bytes         SHA-256
+=====================================  ============  ================================================================
+``views/1.1/xcor.lef``                 165,751       35f0e491e9d9215c3ead7e1ac32377319fd331b1cd5f1556e7c63cb24d946ee3
+``views/1.1/xcor_slow.lib``            1,799,892     df963713270f46c4a1c753ca443ddd0b1ae4f991dd7893298c5630f8d37a2b5e
+``views/1.1/xcor_fast.lib``            1,815,651     ceab9ab7667af52b6511b6c2aa8386cb03875c179a190b17c88fa058c6fe931f
+``views/1.1/xcor_func.sdc``            366,471       1c79671257e0cdf9bb36d308aea2516ca9ce107eb764289f3b18081ff3a9f7b7
+``views/1.1/xcor_mbist.sdc``           366,471       7795b788d29c258dd27c6a00395afb38c6a8d6aca8bdab166ec67bb48ade1ea5
+``views/1.1/xcor_shift.sdc``           364,908       98f25549b999097d40580c487a71bd59a32e113d2c511d7482c8ecb9a77c8973
+``views/1.1/xcor_pins.csv``            36,578        589b13ce432d328f01f036c3fa4117f0b533d9653273e2e22dbf29a634e82ffe
+``views/1.1/xcor_scan_chains.txt``     454,460       f8d104ebba4a1857ac7b3a01602c83d625652a46b3e1cb558e152021429687a8
+``build/eco1/views/xcor.gds``          64,882,074    bdad9a68617c5c4e5fd16c4a1141ed41e210733a5c3f5cd70d136319f66287b2
+``build/eco1/views/xcor.v``            5,541,902     1da06f57cc87988448c74b55975dc6b75a9d1400bb048912214b85c4f5e9e50d
+``build/eco1/views/xcor_slow.spef``    54,544,995    f2c285575f770b4d68632586dee87056649f2575ae13b22da9b99bd123cef817
+``build/eco1/views/xcor_fast.spef``    54,545,036    bd8992795912829f30552ed6f38042939c2360a7adea863a9fc24f502a124bc6
+=====================================  ============  ================================================================
+
+Open items of release 1.1: an ager free can still meet a descriptor's free
+behind a held queue head, which costs up to 3 descriptors per 1,000 clocks
+under a storm of stale exchanges; the ECO copies its cones whole; and no
+bench run drives ``test_mode`` high. The README lists every known weakness.
+
 Release 1.0
 -----------
 
@@ -57,8 +99,9 @@ macro, is run record 10.
 Open items
 ----------
 
-Nothing is pending in the sign-off configuration. The README lists the known
-weaknesses of the release, among them the correlation limits of a passive
-tap, the protocol models' shared-entry rule that the RTL does not have, the
-pause of the inputs during a run of ager retirements, and the absence of an
-ATPG pattern set.
+Nothing is pending in the sign-off configuration. The known weaknesses of
+release 1.0 were, among others, the correlation limits of a passive tap, the
+protocol models' shared-entry rule that the RTL does not have, the pause of
+the inputs during a run of ager retirements, and the absence of an ATPG
+pattern set. Release 1.1 mends the pause, and the models now credit the
+owner as the RTL does.
