@@ -126,10 +126,11 @@ Known weaknesses, each open:
 - The slow-corner slew of one net is 318.3 ps against the 320 ps limit, and
   the shift hold margin at FF is 6.2 ps.
 - The release 1.0 layout holds 1,277 cells of the low-drive kinds that the
-  flow's don't-use list names (1,008 of them `INVxp33`). They first appear
-  in the floorplan stage, whose timing repair resizes about 6,000 cells; why
-  the list does not hold there was not investigated. The ECO bars them for
-  its own cells.
+  flow's don't-use list names (1,008 of them `INVxp33`). They come from the
+  floorplan stage's timing repair, which runs before the stock scripts apply
+  the list (global placement, resizing, the clock tree and global routing
+  do). Mending it would change the released layout, so it is left for a new
+  implementation. The ECO bars them for its own cells.
 
 ## Using the repository
 
