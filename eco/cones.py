@@ -364,6 +364,15 @@ def cone_gates(netlist, cells, nets):
     return gates
 
 
+def endpoint_words(key, side, quote):
+    """Kind and names of an endpoint, a clock gate by its name on the old side"""
+    if key[0] == "gate":
+        return ["gate", quote(side.gates[key[1]]), key[2]]
+    if key[0] == "port":
+        return ["port", quote(key[1])]
+    return [key[0], quote(key[1]), quote(key[2])]
+
+
 def tcl_word(text):
     return "{" + text + "}" if re.search(r"[\s\[\]$\\{}\";]", text) else text
 
@@ -491,12 +500,7 @@ def main():
         handle.write("}\n\nset eco1_endpoints {\n")
         for key, net in zip(ordered, roots):
             source = net_reference(net)
-            if key[0] == "gate":
-                target = f"gate {tcl_word(before.gates[key[1]])} {key[2]}"
-            elif key[0] == "port":
-                target = f"port {tcl_word(key[1])}"
-            else:
-                target = f"{key[0]} {tcl_word(key[1])} {tcl_word(key[2])}"
+            target = " ".join(endpoint_words(key, before, tcl_word))
             handle.write(f"    {{{{{target}}} {{{source}}}}}\n")
         handle.write("}\n")
 
@@ -506,12 +510,9 @@ def main():
         handle.write("# endpoint, cone gates in the new netlist\n")
         for key, net in zip(ordered, roots):
             size = len(cone_gates(new, cells, [net])) if net is not None else 0
+            label = " ".join(endpoint_words(key, before, str))
             if key[0] == "gate":
-                label = f"clock gate {before.gates[key[1]]} {key[2]}"
-            elif key[0] == "port":
-                label = f"port {key[1]}"
-            else:
-                label = f"{key[0]} {key[1]} {key[2]}"
+                label = "clock " + label
             kinds[key[0]] = kinds.get(key[0], 0) + 1
             handle.write(f"{label} {size}\n")
             note(f"changed endpoint {label}, cone of {size} gates")
