@@ -754,10 +754,10 @@ package xcor_bench_pkg;
       for (int d = 0; d < 2; d++) if (!presenting[d]) not_offered[d]++;
 
       if (core_checks_armed) begin
-        if ($isunknown({i2t_ready, t2i_ready, rec_tvalid, scan_out}))
-          fail($sformatf("unknown control output: i2t_ready %b t2i_ready %b rec_tvalid %b scan_out %h", i2t_ready, t2i_ready, rec_tvalid, scan_out));
+        if ($isunknown({i2t_ready, t2i_ready, rec_tvalid}))
+          fail($sformatf("unknown control output: i2t_ready %b t2i_ready %b rec_tvalid %b", i2t_ready, t2i_ready, rec_tvalid));
         if (rec_tvalid === 1'b1 && $isunknown(rec_tdata)) fail("rec_tdata unknown while rec_tvalid is high");
-        if (scan_out !== 16'd0) fail($sformatf("scan_out %h while test_mode is 0", scan_out));
+        if (test_mode === 1'b0 && scan_out !== 16'd0) fail($sformatf("scan_out %h while test_mode is 0", scan_out));
         if (next >= core_low_from + 2 && next <= core_low_until + SWEEP_CLOCKS && (i2t_ready === 1'b1 || t2i_ready === 1'b1))
           fail($sformatf("ready high %0d clocks after the core reset was first seen low", next - core_low_from));
         if (next >= core_low_from + 2 && next <= core_low_until + 1 && rec_tvalid !== 1'b0)

@@ -3419,6 +3419,72 @@ package xcor_tests_pkg;
       expect_register(REG_STATUS, 32'd0, 32'h1, "idle");
     endtask
 
+    // Capture mode with the macros bypassed
+    // In test mode a macro read returns the macro's write data of the clock
+    // before, whatever the address. The case leaves the exchange table with no
+    // write and no lookup between a command and its completion, so the
+    // completion reads back the entry that its command wrote and the record
+    // equals the functional one. The ager is stopped, so it takes no slot.
+    task test_capture();
+      int records_before;
+      int serial;
+      descriptor_t command;
+      descriptor_t completion;
+
+      progress("capture: start from a core reset with the ager stopped");
+      set_age_limit(32'd0);
+      drain();
+      core_reset();
+      wait_open();
+
+      // Close one exchange in function mode
+      // The table then holds no open entry, so a lookup that returns the last
+      // written entry finds every way free.
+      progress("capture: open and close an exchange in function mode");
+      command = make(OP_SEND_ONLY, 8'h42, 24'h10_0000, 16'h0777, 32'h5EED_0042, 24'd0);
+      serial = send(DIR_I2T, command, 0);
+      wait_accepted(serial);
+      tick(12);
+      completion = make(OP_SEND_ONLY, 8'h42, 24'h30_0000, 16'h0777, 32'h0, 24'd16);
+      void'(send(DIR_T2I, completion, 0));
+      drain();
+
+      progress("capture: test_mode high, scan_en low");
+      scan_en = 1'b0;
+      test_mode = 1'b1;
+      tick(4);
+
+      // Send a command and its completion alone
+      // Zero length keeps the R_Key map out of the exchange. Each PSN lies
+      // 2^21 or more from every PSN of the run, so no window that a bypassed
+      // read can return marks it a duplicate.
+      records_before = records_checked;
+      command = make(OP_SEND_ONLY, 8'h21, 24'h50_0000, 16'h1234, 32'h5EED_0021, 24'd0);
+      serial = send(DIR_I2T, command, 0);
+      wait_accepted(serial);
+      tick(12);
+      completion = make(OP_SEND_ONLY, 8'h21, 24'h70_0000, 16'h1234, 32'h0, 24'd16);
+      void'(send(DIR_T2I, completion, 5));
+      expect_status[{8'h21, 16'h1234}] = 8'h00;
+      expect_bytes[{8'h21, 16'h1234}] = 24'd0;
+      expect_first_data[{8'h21, 16'h1234}] = 21'd0;
+      expect_last_to_event[{8'h21, 16'h1234}] = 21'd0;
+      drain();
+      check(records_checked == records_before + 1,
+            $sformatf("capture: %0d records in test mode, expected 1", records_checked - records_before));
+      check(!expect_status.exists({8'h21, 16'h1234}), "capture: the record of qp 0x21 cid 0x1234 was not seen");
+      progress($sformatf("capture: %0d record in test mode compared with the functional one", records_checked - records_before));
+
+      // Leave test mode
+      // The PSN windows and counters of test mode do not follow the
+      // functional rules, so a core reset clears them for the rest of the run.
+      progress("capture: test_mode low and a core reset");
+      test_mode = 1'b0;
+      tick(2);
+      core_reset();
+      wait_open();
+    endtask
+
     // Run one test by name
     task run_test(string name);
       case (name)
@@ -3431,7 +3497,10 @@ package xcor_tests_pkg;
         "resets":      test_resets();
         "mbist":       test_mbist();
         "mbist_fault": test_mbist_fault();
-        "registers":   test_registers();
+        "registers":   begin
+                         test_registers();
+                         test_capture();
+                       end
         "random":      test_random();
         "ager_storm":  test_ager_storm();
         default:       fail($sformatf("unknown test %s", name));
