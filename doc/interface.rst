@@ -461,9 +461,14 @@ Scan
 With ``test_mode`` high the block is a set of 16 scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, shifted while ``scan_en`` is high, on both
 clocks at 250 MHz. The chain lengths differ by at most 10 flops. Each macro's
-inputs are compacted into observe flops on the chains, and its read data is
-replaced by the write data of the previous clock. ``scan_out`` is low while
-``test_mode`` is 0.
+inputs are compacted into observe flops on the chains. A bypass register
+beside each macro takes the word on the macro's write port in every clock of
+test mode, whether the macro is written or not, and while ``test_mode`` is
+high the macro's read data is replaced by that register. In the first clock
+after ``test_mode`` rises the register still holds the word of the last
+clock of the previous test-mode period. The design plan (Scan and test)
+gives the word on each table's write port in a clock without a write.
+``scan_out`` is low while ``test_mode`` is 0.
 
 Limits of the correlation
 -------------------------

@@ -227,6 +227,14 @@ addresses are compacted in pairs by XOR into 8 observe flops, so every macro
 input is observed (the write mask is tied high). ``scan_out`` is driven
 through an AND with ``test_mode``.
 
+In a clock without a write, the write ports carry these words, which the
+bypass registers take in test mode. The eight exchange macros share one
+write word, the last entry built by a slot that read the table (a command,
+a completion, data that hit the map or an ager visit, written or not). The
+PSN table's write word is computed anew in every clock, bubbles included. A
+way of the R_Key map carries 0 except in a clock in which it takes an
+insert, and a free writes 0.
+
 Clocking
 --------
 
