@@ -5,7 +5,7 @@ Release 1.1
 -----------
 
 Release 1.1 is a functional ECO on the routed layout of release 1.0, signed
-off at commit 9b63945. The ager now visits only while the map's release
+off at commit e2f2e63. The ager now visits only while the map's release
 queue is empty and none of its own visits is in flight, so a run of
 retirements can no longer hold the inputs paused (interface specification,
 Ager and Merge). The RTL of release 1.0 stays as released, and the change is
@@ -40,8 +40,9 @@ File                                   Bytes         SHA-256
 
 Open items of release 1.1: an ager free can still meet a descriptor's free
 behind a held queue head, which costs up to 3 descriptors per 1,000 clocks
-under a storm of stale exchanges; the ECO copies its cones whole; and no
-bench run drives ``test_mode`` high. The README lists every known weakness.
+under a storm of stale exchanges; the ECO copies its cones whole; and two
+mutants that change the bypass word only in the first clock of test mode
+survive. The README lists every known weakness.
 
 Release 1.0
 -----------

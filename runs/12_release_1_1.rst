@@ -90,11 +90,13 @@ default  29 of 30    19 of 20
 1        27 of 30    20 of 20
 2        27 of 30    18 of 20
 3        27 of 30    18 of 20
-4        27 of 30    18 of 20
+4        28 of 30    18 of 20
 =======  ==========  ===============
 
-Lines 99.4% (796 of 801) and branches 99.1% (340 of 343); the misses are
-the collars' scan-mode code. Seed 4 first kept a mutant that freezes the age
+Seeds 1 to 3 ran before the capture-mode case below was added, and seed 4
+after it (27 of 30 before). With the capture-mode case, lines and branches
+are covered in full (801 of 801 and 343 of 343; before it 99.4% and 99.1%,
+the misses being the collars' scan-mode code). Seed 4 first kept a mutant that freezes the age
 of the t2i buffer's third entry. The hold races had never placed a head
 there, so the latency run now races once in every entry of both buffers, and
 the mutant is caught. The survivors of every draw were read in the RTL and
@@ -103,8 +105,17 @@ equalled the trace without the mutant. They touch fields of empty slots,
 extra memory-test writes of equal data, clock-gate scan pins, forwarding
 positions that the macro read already covers at depth 6, the reset of a PSN
 history bit that two reset clocks clear, and the release queue's eighth
-entry. Three touch the collar bypass, which acts only while ``test_mode`` is
-high, and no run drives it high. They are a listed weakness.
+entry. Three touched the collar bypass, which acts only while ``test_mode``
+is high. The registers run now raises ``test_mode`` with ``scan_en`` low and
+checks that a completion, read back through the bypass, gives the
+functional record; this catches the inverted bypass bit of seed 4. The other
+two (seeds 2 and 4) change the bypass word only in the first clock after
+``test_mode`` rises, and a lookup at exactly that clock is not fixed by the
+port timing, so they survive and are a listed weakness. Writing the case
+showed that the specification gave the bypass word as the previous clock's
+write data, where the register keeps the word of the previous test-mode
+period in that first clock. The specification now says so, and the plan
+gives each table's write word in a clock without a write.
 
 Models
 ------
@@ -170,7 +181,7 @@ Before and after
 ----------------
 
 Both columns are from the release run below, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit 9b63945: release 1.0
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit e2f2e63: release 1.0
 (``build/signoff/xcor``) and release 1.1 (``build/signoff/xcor-eco1``). Runs
 of the working tree before it gave the same figures.
 
@@ -231,12 +242,14 @@ and 3, working tree) were clean.
 Release run
 -----------
 
-Commit 9b63945 was cloned into an empty folder, with an empty build folder
+Commit e2f2e63 was cloned into an empty folder, with an empty build folder
 and an empty home folder, and ``.ci/run`` and then ``make signoff
-SIGNOFF_FLAGS=--release`` ran there on 8 threads. CI passed in 311 s. The
+SIGNOFF_FLAGS=--release`` ran there on 8 threads. CI passed in 333 s. The
 sign-off target rebuilt release 1.0 from the RTL to GDS and its views, signed
 it off and ran its own checks, then built the ECO from the release 1.0
-database, signed it off and ran its own checks, in 2,302 s.
+database, signed it off and ran its own checks, in 1,866 s. A first release
+run of commit 9b63945, before the capture-mode case and the bypass wording,
+gave the same verdicts, checksums and figures, coverage apart, in 2,302 s.
 
 ::
 

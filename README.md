@@ -33,7 +33,7 @@ outline and scan chains (record
 
 ## Targets and results
 
-Every figure comes from commit 9b63945, rebuilt from a clean checkout by
+Every figure comes from commit e2f2e63, rebuilt from a clean checkout by
 `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.0 and then
 release 1.1 (record 12), unless the source column names another run. Later
 commits change only the documents and run records. Macro figures rest on the
@@ -58,7 +58,7 @@ macro's typical-only view and are estimates.
 | Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps | not rerun | `make path-classes`, record 09 |
 | M7 reservation | a third of the tracks | 56.8% free, 41.6% in the worst region | 56.7% free, 42.0% in the worst region | `make route-usage`, record 12 |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | sign-off drc and lvs, record 12 |
-| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 99.4%, 99.1%, 29 of 30, 19 of 20 | 99.4%, 99.1%, 29 of 30, 19 of 20; seeds 1 to 4 27 of 30 | sign-off coverage and mutants, record 12 |
+| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | 100%, 100%, 29 of 30, 19 of 20; seeds 1 to 4 27 or 28 of 30 | sign-off coverage and mutants, record 12 |
 
 Slack by mode and corner in the release 1.1 sign-off run (ns):
 
@@ -80,8 +80,8 @@ changes the RTL only by its patch.
 
 ## Status
 
-Release 1.0 is commit 3c7bb36 and release 1.1 is commit 9b63945. `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of 9b63945 gave SIGNOFF
+Release 1.0 is commit 3c7bb36 and release 1.1 is commit e2f2e63. `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of e2f2e63 gave SIGNOFF
 PASS for both configurations, `signoff/xcor.toml` (release 1.0) and
 `signoff/xcor_eco1.toml` (release 1.1), with the release bars and nothing
 pending, and every own check of both final designs passed (record 12).
@@ -108,9 +108,10 @@ Known weaknesses, each open:
 - The ECO copies the new cones whole instead of reusing nets that compute the
   same function, so it adds 221 cells where a smaller patch might do.
 - Survivors of the mutant draws change no output at the ports in functional
-  and memory-test operation, by reading of the RTL and traces. Three touch
-  the collar bypass, which acts only with `test_mode` high, and no bench run
-  drives `test_mode` high.
+  and memory-test operation, by reading of the RTL and traces. Two change
+  the collar bypass word only in the first clock after `test_mode` rises;
+  the capture-mode case of the registers run cannot time a lookup to that
+  clock from the ports, so they survive.
 - The pipeline model is small (one exchange set of two ways, a four-entry
   queue, four descriptors) and cannot show the long pause of release 1.0.
 - `reg_clk` reaches its registers 31 ps after `clk` at SS on the routed
