@@ -7,6 +7,11 @@
 -- outstanding commands are checked in separate runs, because together they
 -- take too long.
 
+-- For release 1.1 the shared mark is gone and data is credited to the map
+-- entry's owner, as the specification states. With shared R_Keys the owner
+-- may take another command's data, and a reused R_Key may reach an exchange
+-- left by a reconnect; covers record both as the specification's limits.
+
 const
   QP_COUNT : 2;
 

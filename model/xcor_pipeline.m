@@ -8,6 +8,12 @@
 -- its credits, and the age test are left out, so a visit to an open way always
 -- retires it.
 
+-- For release 1.1, AGER_QUIET gives the ager's new visit rule (false gives
+-- release 1.0), a free waits a clock in its S8 register before it joins the
+-- release queue, and a cancelled entry stays queued until it is popped, as in
+-- the RTL. The shared mark is gone: a command that meets another command ID's
+-- entry writes nothing and opens with no_map, and data goes to the owner.
+
 const
   FORWARD_DEPTH : 3;
 
