@@ -36,7 +36,7 @@ outline and scan chains (record
 Every figure comes from commit e2f2e63, rebuilt from a clean checkout by
 `make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.0 and then
 release 1.1 (record 12), unless the source column names another run. Later
-commits change only the documents and run records. Macro figures rest on the
+commits change only documents, run records and comments. Macro figures rest on the
 macro's typical-only view and are estimates.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Source |
