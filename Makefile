@@ -36,11 +36,12 @@ ci: bench bench-1.1 place check-floorplan early equiv
 # Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout
 # Each run is followed by the own checks of its final design. SIGNOFF_FLAGS=--release holds the release bars on
 # release 1.0 too; release 1.1 is always run with them.
-# The faults of the sign-off run plant their bad cases in the final netlist, views and layout, so these come first.
+# The faults of the sign-off run plant their bad cases in the placed and final layouts, the final netlist, the stitch
+# report and the views, so every one of these is built first, also from an empty build folder.
 .PHONY: signoff-1.0 signoff-1.1
 signoff: signoff-1.0 signoff-1.1
 
-signoff-1.0: final-def gds views final-netlist pin-order scan-chain-file
+signoff-1.0: early-def final-def gds views final-netlist pin-order scan-chain-file $(FLOW_BUILD)/scan_chains.txt
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-utilisation check-clocks
 	$(MAKE) scan-sim reset-sim mbist-sim mbist-sim-faults

@@ -209,6 +209,10 @@ $(VIEW_MODES:%=$(VIEW_DIR)/xcor_%.sdc): $(VIEW_DIR)/xcor_%.sdc: $(VIEW_DIR)/xcor
 		|| { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
 	@grep -h "^views:" $(VIEW_DIR)/views_$*.log
 
+# Scan chains as stitched, written by the stitch step of the first global placement
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/3_1_place_gp_skip_io.done
+	@test -f $@ || { echo "no stitch report $@"; exit 1; }
+
 # Placed design for the early sign-off run
 early-def: $(PLACED_DEF)
 
