@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/checks.tcl
 # The loader reads from the results folder of this variant, so the main flow's results are named relative to it.
 set routed ../$::env(ECO_SOURCE_VARIANT)
 load_design $routed/6_final.odb $routed/6_final.sdc
+
+# Bar the cells that the flow bars
+# The loader reads the libraries without the flow's don't-use list, which the repairs below must keep to.
+set_dont_use $::env(DONT_USE_CELLS)
 add_test_modes
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $::env(RESULTS_DIR)/$routed/6_final.spef

@@ -6,7 +6,7 @@ FLOW_BUILD := build/flow
 ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/xcor/base
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
-CONSTRAINTS := $(sort $(wildcard constraints/*))
+CONSTRAINTS := $(filter-out constraints/xcor_1g2_%,$(sort $(wildcard constraints/*.tcl constraints/*.sdc)))
 PLACED_DEF := $(FLOW_BUILD)/xcor_placed.def
 
 # Flop and latch kinds without a scan twin stay out, as do the platform's slow and crowded cells.
@@ -23,20 +23,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Settings that only the stages from the clock tree on read
 LATE_SETTINGS := PRE_CTS_TCL CTS_ARGS CLOCK_WIRE_LAYER CLOCK_DELAY_CELL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN \
 	PRE_GLOBAL_ROUTE_TCL M6_ROUTING_ADJUSTMENT POST_GLOBAL_ROUTE_TCL GRT_WNS_LIMIT POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION \
-	POST_FILLCELL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS GDS_ALLOW_EMPTY
+	POST_FILLCELL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS GDS_ALLOW_EMPTY BALANCE_TARGET
 empty :=
 space := $(empty) $(empty)
 settings_pattern = ^export ($(subst $(space),|,$(strip $(1)))) 
 
 # Write a digest of the named files and of the stage's settings, and touch it only when it changes
 # Without a list of settings a stage reads every setting but the late ones.
-define fingerprint
+# Arguments: digest, files, settings, settings files, flow command.
+define fingerprint_of
 @mkdir -p $(dir $(1))
-@{ echo '$(2)'; cat $(2); echo '$(ORFS)'; \
-	$(if $(3),grep -E '$(call settings_pattern,$(3))' flow/config.mk,grep -v -E '$(call settings_pattern,$(LATE_SETTINGS))' flow/config.mk); \
+@{ echo '$(2)'; cat $(2); echo '$(5)'; \
+	$(if $(3),grep -h -E '$(call settings_pattern,$(3))' $(4),grep -h -v -E '$(call settings_pattern,$(LATE_SETTINGS))' $(4)); \
 	} | md5sum > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
+
+FLOW_ORFS = $(ORFS)
+FLOW_SETTINGS_FILES := flow/config.mk
+fingerprint = $(call fingerprint_of,$(1),$(2),$(3),$(FLOW_SETTINGS_FILES),$(ORFS))
 
 .PHONY: synth floorplan place cts route eco final gds final-def views early-def check-floorplan FORCE
 FORCE:
@@ -56,18 +61,21 @@ $(FLOW_BUILD)/synth/xcor.v: $(FLOW_BUILD)/synth.md5
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 	echo "source $(abspath constraints/xcor_func.sdc)" > $(@D)/xcor.sdc
 
-# Layout stages: name, stage before, files that the stage reads, further targets, settings that it reads
+# Layout stages: flow, name, stage before, files that the stage reads, further targets, settings that it reads
 # Each stage runs again when the content of its own files or settings, or of an earlier stage's, changes.
-define stage
-$(FLOW_BUILD)/$(1).md5: $(FLOW_BUILD)/$(2).md5 FORCE
-	$$(call fingerprint,$$@,$(FLOW_BUILD)/$(2).md5 $(3) flow/checks.tcl,$(5))
+# A flow is named by the prefix of its build folder, command and settings files (FLOW_BUILD, FLOW_ORFS, FLOW_SETTINGS_FILES).
+define layout_stage
+$($(1)_BUILD)/$(2).md5: $($(1)_BUILD)/$(3).md5 FORCE
+	$$(call fingerprint_of,$$@,$($(1)_BUILD)/$(3).md5 $(4) flow/checks.tcl,$(6),$$($(1)_SETTINGS_FILES),$$($(1)_ORFS))
 
-$(FLOW_BUILD)/$(1).done: $(FLOW_BUILD)/$(1).md5 | $(FLOW_BUILD)/$(2).done
-	@echo "stage $(1)"
-	$$(ORFS) do-$(1) $(4) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; exit 1; }
-	@grep -h "^xcor:" $(FLOW_BUILD)/$(1).log || true
+$($(1)_BUILD)/$(2).done: $($(1)_BUILD)/$(2).md5 | $($(1)_BUILD)/$(3).done
+	@echo "stage $(2)"
+	$$($(1)_ORFS) do-$(2) $(5) > $($(1)_BUILD)/$(2).log 2>&1 || { tail -30 $($(1)_BUILD)/$(2).log; exit 1; }
+	@grep -h "^xcor:" $($(1)_BUILD)/$(2).log || true
 	@touch $$@
 endef
+
+stage = $(call layout_stage,FLOW,$(1),$(2),$(3),$(4),$(5))
 
 $(FLOW_BUILD)/1_synth.md5: $(FLOW_BUILD)/synth/xcor.v FORCE
 	$(call fingerprint,$@,$(FLOW_BUILD)/synth/xcor.v $(FLOW_BUILD)/synth/xcor.sdc $(CONSTRAINTS) flow/netlist.tcl flow/outline.tcl flow/checks.tcl)

@@ -1,0 +1,32 @@
+# Piave-XCOR 1.2 GHz grade, functional mode
+# Times in ps, capacitances in fF.
+
+set clk_period 833.33
+set reg_clk_divide 2
+source [file join [file dirname [info script]] xcor_clocks.tcl]
+source [file join [file dirname [info script]] xcor_1g2_window.tcl]
+
+# Test controls
+# Scan and the collars' test paths are idle in function, so test_mode and scan_en are held low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Collar select
+# The BIST controller's select register keeps every collar on the functional path; BIST paths are timed in mbist.
+# The flop stores the select and drives its complement on QN.
+set_case_analysis 1 [get_pins {u_mbist.bist_select$*/QN}]
+
+# Scan data pins
+# With scan_en held low no scan flop captures SI, so the SI setup and hold checks are left out.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+
+set descriptor_budget 330
+set record_budget 470
+set register_budget 1000
+source [file join [file dirname [info script]] xcor_ports.tcl]
+
+# BIST status pins
+# mbist_done and mbist_fail hold each level for at least two reg_clk cycles, and the tester samples them on the second
+# reg_clk edge after they change, so their 1.6 ns budget counts from that edge. The MBIST testbench asserts the two cycles.
+set_multicycle_path -setup 2 -to [get_ports {mbist_done mbist_fail}]
+set_multicycle_path -hold 1 -to [get_ports {mbist_done mbist_fail}]
