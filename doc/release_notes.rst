@@ -12,7 +12,7 @@ Ager and Merge). The RTL of release 1.0 stays as released, and the change is
 the patch ``eco/ager_quiet.patch``. The layout ECO adds 221 cells and removes
 55, moves and resizes none, reroutes 476 nets and keeps the pins, pin order,
 outline, placement and scan chains. ``make signoff SIGNOFF_FLAGS=--release``
-on a clean checkout of that commit, with an empty build folder, rebuilt
+on a clean checkout of that commit, after CI in the same build folder, rebuilt
 release 1.0 and the ECO and gave SIGNOFF PASS for both configurations, and
 every own check of both final designs passed (run record 12).
 
@@ -49,8 +49,8 @@ Release 1.0
 
 Release 1.0 is the block at ``FORWARD_DEPTH`` 6 with the kept map entry, its
 RTL frozen at commit 62b99b0 and signed off at commit 3c7bb36. ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit, with an
-empty build folder, rebuilt the block from the RTL to GDS and gave SIGNOFF
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit, after CI
+in the same build folder, rebuilt the block from the RTL to GDS and gave SIGNOFF
 PASS with the release bars, and every own check of the final design passed
 (run record 11). The block is 204.12 by 103.14 um, with 36,672 synthesized
 cells and 16 macros, and closes at 1.0625 GHz in the func, mbist and shift

@@ -8,6 +8,16 @@ signoff SIGNOFF_FLAGS=--release`` ran there on 8 threads. CI passed in
 views, ran the sign-off command with the release bars, and then every own
 check of the final design, in 1,063 s.
 
+The build folder was therefore not empty when the sign-off target started.
+CI had left in it the bench and mutant runs, the flow through detailed
+placement with the placed DEF (``build/flow/xcor_placed.def``), the floorplan
+check and the equivalence work. The floorplan fault of the sign-off run reads
+that placed DEF, which no prerequisite of ``make signoff`` built at this
+commit, so the run depended on CI having run first in the same folder. A
+later run from a build folder that CI had not touched stopped at that fault,
+and the sign-off target now builds the placed DEF and the stitch report
+itself (record 13).
+
 ::
 
     ci: all checks passed

@@ -181,7 +181,8 @@ Before and after
 ----------------
 
 Both columns are from the release run below, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit e2f2e63: release 1.0
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit e2f2e63, after CI in
+the same build folder: release 1.0
 (``build/signoff/xcor``) and release 1.1 (``build/signoff/xcor-eco1``). Runs
 of the working tree before it gave the same figures.
 
@@ -247,7 +248,11 @@ and an empty home folder, and ``.ci/run`` and then ``make signoff
 SIGNOFF_FLAGS=--release`` ran there on 8 threads. CI passed in 333 s. The
 sign-off target rebuilt release 1.0 from the RTL to GDS and its views, signed
 it off and ran its own checks, then built the ECO from the release 1.0
-database, signed it off and ran its own checks, in 1,866 s. A first release
+database, signed it off and ran its own checks, in 1,866 s. The build folder
+held what CI had left, among it the placed DEF that the release 1.0
+configuration's floorplan fault reads and that no prerequisite of the
+sign-off target built at this commit. A run from a build folder that CI had
+not touched stopped at that fault (record 13). A first release
 run of commit 9b63945, before the capture-mode case and the bypass wording,
 gave the same verdicts, checksums and figures, coverage apart, in 2,302 s.
 
@@ -281,6 +286,8 @@ Both reports have no open item, and ``release`` is true with no check left
 out. The GDS, netlist and SPEF of both releases equal those of the working
 build byte for byte (release notes).
 
-Not run or not checked: an ATPG pattern set, a bench case with ``test_mode``
-high, the path classes of the ECO layout, and the Murphi models in the
-release run (they ran on the working tree, above).
+Not run or not checked: an ATPG pattern set, a bench case in scan shift
+(the registers run raises ``test_mode`` with ``scan_en`` low, in capture
+mode, and shift is covered by the gate-level scan simulation alone), the path
+classes of the ECO layout, and the Murphi models in the release run (they ran
+on the working tree, above).

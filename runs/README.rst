@@ -19,6 +19,7 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 10 memory test, gates     simulation     n/a          n/a         n/a         n/a       n/a    n/a
 11 release 1.0            sign-off       +28.9 ps     0           +6.2 ps     0         0      6,935 um2
 12 release 1.1 ECO        sign-off       +28.9 ps     0           +6.2 ps     0         0      6,949 um2
+13 empty build folder     sign-off       +28.9 ps     0           +6.2 ps     0         0      6,949 um2
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
 Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of

@@ -81,7 +81,8 @@ changes the RTL only by its patch.
 ## Status
 
 Release 1.0 is commit 3c7bb36 and release 1.1 is commit e2f2e63. `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of e2f2e63 gave SIGNOFF
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of e2f2e63, run after CI
+in the same build folder, gave SIGNOFF
 PASS for both configurations, `signoff/xcor.toml` (release 1.0) and
 `signoff/xcor_eco1.toml` (release 1.1), with the release bars and nothing
 pending, and every own check of both final designs passed (record 12).
