@@ -8,6 +8,7 @@ SIM_MACRO := tb/models/fakeregfile_128x64.v
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 RESET_NETLIST ?= $(FINAL_NETLIST)
 MBIST_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAIN_REPORT ?= $(FLOW_BUILD)/scan_chains.txt
 
 # Four states from all X, without timing
 SIMULATE := poppy sim -nospecify --threads $(THREADS) --seed $(SIM_SEED)
@@ -19,7 +20,7 @@ $(SIM_CELLS): scripts/sim_cells.py
 	python3 scripts/sim_cells.py $(SIM_CELL_DIR) $@
 
 # Chain lengths as stitched
-$(SIM_BUILD)/scan_lengths.txt: $(FLOW_BUILD)/scan_chains.txt
+$(SIM_BUILD)/scan_lengths.txt: $(SCAN_CHAIN_REPORT)
 	@mkdir -p $(@D)
 	awk '$$1 == "chain" && $$3 != "lockup" { count[$$2]++ } END { for (chain in count) print chain, count[chain] }' $< \
 		| sort -n > $@
