@@ -8,38 +8,49 @@ include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/layout.mk
+include flow/1g2/flow.mk
+include flow/1g2/handoff.mk
 -include tools/equiv.mk
 -include model/model.mk
 
 CONFIG := signoff/xcor.toml
 SIGNOFF := signoff run $(CONFIG)
 ECO1_SIGNOFF := signoff run signoff/xcor_eco1.toml
+G2_SIGNOFF := signoff run signoff/xcor_1g2.toml
 
 .PHONY: ci bench early signoff
 
 # Testbench, mutants and the lock, from the sources alone, for the RTL of each release
-.PHONY: bench-1.1
+# The 1.2 GHz grade implements the RTL of release 1.1, so its own configuration needs the bench checks alone.
+.PHONY: bench-1.1 bench-2.0
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 bench-1.1: eco1-rtl
 	$(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench_1.1
 
+bench-2.0: eco1-rtl
+	$(G2_SIGNOFF) --only lock,design,bench --out build/signoff/bench_1g2
+
 # Constraints and taps on the placed design
+.PHONY: early-2.0
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
+early-2.0: $(G2_PLACED_DEF)
+	$(G2_SIGNOFF) --early $(G2_PLACED_DEF) --out build/signoff/early_1g2
+
 # Checks of every landing
-ci: bench bench-1.1 place check-floorplan early equiv
+ci: bench bench-1.1 bench-2.0 place check-floorplan early equiv g2-place g2-check-placed early-2.0 g2-equiv-placed
 	@echo "ci: all checks passed"
 
-# Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout
+# Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout, then the 1.2 GHz grade
 # Each run is followed by the own checks of its final design. SIGNOFF_FLAGS=--release holds the release bars on
-# release 1.0 too; release 1.1 is always run with them.
+# release 1.0 too, and release 1.1 always runs with them.
 # The faults of the sign-off run plant their bad cases in the placed and final layouts, the final netlist, the stitch
 # report and the views, so every one of these is built first, also from an empty build folder.
-.PHONY: signoff-1.0 signoff-1.1
-signoff: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0
+signoff: signoff-1.0 signoff-1.1 signoff-2.0
 
 signoff-1.0: early-def final-def gds views final-netlist pin-order scan-chain-file $(FLOW_BUILD)/scan_chains.txt
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
@@ -52,4 +63,13 @@ ECO1_SIGNOFF_FLAGS ?= --release
 signoff-1.1: final-def eco1-final-def eco1-gds eco1-handoff
 	$(ECO1_SIGNOFF) $(ECO1_SIGNOFF_FLAGS)
 	$(MAKE) eco1-checks eco1-sims eco1-equiv
+
+# The grade misses the budget of the BIST status pins, which stays on the pending list, so it runs without the
+# release bars until that closes.
+G2_SIGNOFF_FLAGS ?=
+
+# The frozen start of the grade is the final layout of release 1.1.
+signoff-2.0: eco1-final-def g2-early-def g2-final-def g2-gds g2-handoff g2-final-netlist $(G2_BUILD)/scan_chains.txt
+	$(G2_SIGNOFF) $(G2_SIGNOFF_FLAGS)
+	$(MAKE) g2-checks g2-sims g2-equiv
 

@@ -25,8 +25,3 @@ set record_budget 470
 set register_budget 1000
 source [file join [file dirname [info script]] xcor_ports.tcl]
 
-# BIST status pins
-# mbist_done and mbist_fail hold each level for at least two reg_clk cycles, and the tester samples them on the second
-# reg_clk edge after they change, so their 1.6 ns budget counts from that edge. The MBIST testbench asserts the two cycles.
-set_multicycle_path -setup 2 -to [get_ports {mbist_done mbist_fail}]
-set_multicycle_path -hold 1 -to [get_ports {mbist_done mbist_fail}]

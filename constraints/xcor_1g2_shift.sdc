@@ -15,3 +15,4 @@ set descriptor_budget 470
 set record_budget 470
 set register_budget 470
 source [file join [file dirname [info script]] xcor_ports.tcl]
+

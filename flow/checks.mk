@@ -10,6 +10,8 @@ CLOCK_INSERTION_LIMIT := 300
 CLOCK_SKEW_LIMIT := 47
 CLOCK_PAIR_SKEW_LIMIT := 150
 CLOCK_MEAN_LIMIT := 39
+CLOCK_EARLY_SINKS ?=
+CLOCK_EARLY_LIMIT ?=
 
 # Checked files, the final design by default
 # The routed database is the one that the views are written from, after the ECO stage where the flow has one.
@@ -51,6 +53,7 @@ check-clocks: $(CLOCK_NEEDS)
 		CHECK_CORNER=$$corner CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$${run#*:} CHECK_SDC=$(CLOCK_SDC) \
 		CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 		CLOCK_PAIR_SKEW_LIMIT=$(CLOCK_PAIR_SKEW_LIMIT) CLOCK_MEAN_LIMIT=$(CLOCK_MEAN_LIMIT) PLATFORM_DIR=$(CHECK_PLATFORM) \
+		CLOCK_EARLY_SINKS='$(CLOCK_EARLY_SINKS)' CLOCK_EARLY_LIMIT=$(CLOCK_EARLY_LIMIT) \
 		$(LAYOUT) scripts/check_clocks.tcl 2>&1 | tee $(CHECK_LOG_DIR)/clocks_$$corner.log \
 			| grep --line-buffered -E "^(clocks:|Error|\[ERROR)" || status=1; \
 	done; \

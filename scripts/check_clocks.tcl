@@ -31,6 +31,10 @@ set skew_limit [limit CLOCK_SKEW_LIMIT]
 set pair_limit [limit CLOCK_PAIR_SKEW_LIMIT]
 set mean_limit [limit CLOCK_MEAN_LIMIT]
 
+# Registers clocked early on purpose (useful skew), held to the port register allowance instead of the skew bound
+set early_sinks [expr {[info exists ::env(CLOCK_EARLY_SINKS)] ? $::env(CLOCK_EARLY_SINKS) : ""}]
+if {[llength $early_sinks]} { set early_limit [limit CLOCK_EARLY_LIMIT] }
+
 # Check the inputs
 if {![dict exists {slow SS fast FF} $corner]} { fail "unknown corner, give slow or fast" }
 foreach name {CHECK_ODB CHECK_SPEF CHECK_SDC} {
@@ -121,12 +125,31 @@ proc spread {times} {
 }
 
 # Measure insertion delay and skew
+proc is_early {pin} {
+    set name [get_name [get_cells -of_objects $pin]]
+    foreach pattern $::early_sinks {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+set early_found 0
 foreach clock $clocks {
     set registers [lmap pin $register_pins($clock) { arrival $pin }]
+    set early_pins {}
+    set tree_pins {}
+    foreach pin $register_pins($clock) {
+        if {[is_early $pin]} { lappend early_pins $pin } else { lappend tree_pins $pin }
+    }
     set macro_times [lmap pin $macro_pins($clock) { arrival $pin }]
     if {![llength $registers]} { fail "$clock reaches no register" }
-    lassign [spread [concat $registers $macro_times]] low high mean
+    lassign [spread [concat [lmap pin $tree_pins { arrival $pin }] $macro_times]] low high mean
     lassign [spread $registers] - - register_mean($clock)
+    foreach pin $early_pins {
+        incr early_found
+        set offset [expr {[arrival $pin] - $register_mean($clock)}]
+        judge [expr {abs($offset) <= $early_limit}] [format "%s early register %s: %+.1f ps from the register mean (at most %s)" \
+            $clock [get_name [get_cells -of_objects $pin]] $offset $early_limit]
+    }
     puts [format "clocks: %s %s: %d register and %d macro clock pins" $corner $clock [llength $registers] [llength $macro_times]]
     puts [format "clocks: %s %s: insertion min %.1f, max %.1f, mean %.1f ps; registers alone mean %.1f ps" \
         $corner $clock $low $high $mean $register_mean($clock)]
@@ -135,13 +158,17 @@ foreach clock $clocks {
         puts [format "clocks: %s %s: macro clock pins min %.1f, max %.1f, mean %.1f ps" $corner $clock $macro_low $macro_high $macro_mean]
     }
     judge [expr {$high <= $insertion_limit}] [format "%s insertion delay: max %.1f ps (at most %s)" $clock $high $insertion_limit]
-    judge [expr {$high - $low <= $skew_limit}] [format "%s skew: %.1f ps over all sinks (at most %s)" $clock [expr {$high - $low}] $skew_limit]
+    judge [expr {$high - $low <= $skew_limit}] [format "%s skew: %.1f ps over all sinks%s (at most %s)" $clock [expr {$high - $low}] \
+        [expr {[llength $early_pins] ? " but [llength $early_pins] early registers" : ""}] $skew_limit]
 
     # Take the worst launch and capture pair from the timer
     with_output_to_variable text [list report_clock_skew -setup -clock $clock -digits 1]
     if {![regexp {(-?[\d.]+) setup skew} $text -> pair]} { fail "no setup skew of $clock in the timer's report:\n$text" }
     judge [expr {abs($pair) <= $pair_limit}] [format "%s pair skew: %.1f ps setup, with uncertainty and CRPR (at most %s)" $clock $pair $pair_limit]
 }
+
+# A named early register that is not found fails, since the name would then check nothing
+if {[llength $early_sinks] && !$early_found} { fail "no register matches the early registers $early_sinks" }
 
 # Compare the mean register arrival of the two clocks
 set difference [expr {$register_mean(reg_clk) - $register_mean(clk)}]

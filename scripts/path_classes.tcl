@@ -13,7 +13,9 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(PATH_ODB)
 read_spef $::env(PATH_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/xcor_$mode.sdc
+set sdc constraints/xcor_$mode.sdc
+if {[info exists ::env(PATH_SDC)] && $::env(PATH_SDC) ne ""} { set sdc $::env(PATH_SDC) }
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "paths: $mode mode at the slow corner"
 

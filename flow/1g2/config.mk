@@ -24,12 +24,17 @@ export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/floorplan_setup.tcl
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
-# Test mode tree repaired after the placement's own repair
-export POST_RESIZE_TCL = $(GRADE_DIR)/resize.tcl
-
 # Pins of release 1.1
 export PRE_IO_PLACEMENT_TCL = $(GRADE_DIR)/pins.tcl
 export GRADE_PIN_LEF = $(abspath $(GRADE_DIR)/../../views/1.1/xcor.lef)
+
+# Useful skew of the BIST status registers, in ps before the reg_clk mean arrival
+export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
+export STATUS_CLOCK_EARLY = 50
+export STATUS_REGISTER_CELL = SDFHx4_ASAP7_75t_SL
+
+# Test mode tree repaired after the global route's own repairs
+export POST_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/global_route.tcl
 
 # Register clock balance after routing
 # The clock check allows 10 ps between the two clocks' mean register arrivals, and the stage aims at half of it.

@@ -57,12 +57,13 @@ $(eval $(call layout_stage,G2,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.t
 $(eval $(call layout_stage,G2,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,G2,3_2_place_iop,3_1_place_gp_skip_io,flow/1g2/pins.tcl flow/pins_check.tcl views/1.1/xcor.lef))
 $(eval $(call layout_stage,G2,3_3_place_gp,3_2_place_iop,flow/global_place.tcl flow/scan_enable.tcl))
-$(eval $(call layout_stage,G2,3_4_place_resized,3_3_place_gp,flow/1g2/resize.tcl flow/checks.tcl))
+$(eval $(call layout_stage,G2,3_4_place_resized,3_3_place_gp,flow/resize.tcl))
 $(eval $(call layout_stage,G2,3_5_place_dp,3_4_place_resized,flow/detail_place.tcl,do-3_place do-3_place.sdc))
 
-$(eval $(call layout_stage,G2,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/post_cts.tcl $(G2_TIMING_FILES),do-4_cts,\
-	PRE_CTS_TCL CTS_ARGS CLOCK_WIRE_LAYER CLOCK_DELAY_CELL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
-$(eval $(call layout_stage,G2,5_1_grt,4_1_cts,flow/route_setup.tcl flow/global_route.tcl $(G2_TIMING_FILES),,\
+$(eval $(call layout_stage,G2,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/post_cts.tcl flow/1g2/post_cts.tcl $(G2_TIMING_FILES),do-4_cts,\
+	PRE_CTS_TCL CTS_ARGS CLOCK_WIRE_LAYER CLOCK_DELAY_CELL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+	STATUS_CLOCK_EARLY STATUS_REGISTER_CELL))
+$(eval $(call layout_stage,G2,5_1_grt,4_1_cts,flow/route_setup.tcl flow/1g2/global_route.tcl flow/global_route.tcl $(G2_TIMING_FILES),,\
 	PRE_GLOBAL_ROUTE_TCL M6_ROUTING_ADJUSTMENT POST_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
 $(eval $(call layout_stage,G2,5_2_route,5_1_grt,flow/detail_route.tcl,,POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION))
 $(eval $(call layout_stage,G2,5_3_fillcell,5_2_route,flow/fill.tcl,do-5_route do-5_route.sdc,POST_FILLCELL_TCL))
