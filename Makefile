@@ -46,7 +46,7 @@ ci: bench bench-1.1 bench-2.0 place check-floorplan early equiv g2-place g2-chec
 
 # Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout, then the 1.2 GHz grade
 # Each run is followed by the own checks of its final design. SIGNOFF_FLAGS=--release holds the release bars on
-# release 1.0 too, and release 1.1 always runs with them.
+# release 1.0 too, and releases 1.1 and 2.0 always run with them.
 # The faults of the sign-off run plant their bad cases in the placed and final layouts, the final netlist, the stitch
 # report and the views, so every one of these is built first, also from an empty build folder.
 .PHONY: signoff-1.0 signoff-1.1 signoff-2.0
@@ -64,9 +64,7 @@ signoff-1.1: final-def eco1-final-def eco1-gds eco1-handoff
 	$(ECO1_SIGNOFF) $(ECO1_SIGNOFF_FLAGS)
 	$(MAKE) eco1-checks eco1-sims eco1-equiv
 
-# The grade misses the budget of the BIST status pins, which stays on the pending list, so it runs without the
-# release bars until that closes.
-G2_SIGNOFF_FLAGS ?=
+G2_SIGNOFF_FLAGS ?= --release
 
 # The frozen start of the grade is the final layout of release 1.1.
 signoff-2.0: eco1-final-def g2-early-def g2-final-def g2-gds g2-handoff g2-final-netlist $(G2_BUILD)/scan_chains.txt

@@ -19,6 +19,34 @@ xcor,setup_slack_ns,0.0289
 xcor,synth_cells,36656
 xcor,timed_endpoints,57217
 xcor,wire_length_um,330776
+xcor-1g2,bench_cycles,10323
+xcor-1g2,bench_mbist_cycles,2574
+xcor-1g2,bench_record_latency,10
+xcor-1g2,bench_record_latency_max,13
+xcor-1g2,bench_release_queue_max,7
+xcor-1g2,bench_storm_idle_permille,168
+xcor-1g2,bench_storm_light_idle_permille,793
+xcor-1g2,bench_storm_light_ready_low_max,1
+xcor-1g2,bench_storm_light_retire_clocks,2757
+xcor-1g2,bench_storm_light_throughput_milli,999
+xcor-1g2,bench_storm_ready_low_max,1
+xcor-1g2,bench_storm_retire_clocks,6630
+xcor-1g2,bench_storm_throughput_milli,999
+xcor-1g2,bench_throughput_milli,1000
+xcor-1g2,bench_workload_end_ns,7714
+xcor-1g2,bench_workload_start_ns,1050
+xcor-1g2,cell_area_um2,7044.92
+xcor-1g2,core_area_um2,20393.9
+xcor-1g2,die_area_um2,21052.9
+xcor-1g2,excepted_endpoints,0
+xcor-1g2,exceptions,9
+xcor-1g2,hold_slack_ns,0.005586
+xcor-1g2,period_ns,0.83333
+xcor-1g2,power_mw,91.4173
+xcor-1g2,setup_slack_ns,0.013051
+xcor-1g2,synth_cells,37898
+xcor-1g2,timed_endpoints,57223
+xcor-1g2,wire_length_um,338517
 xcor-eco1,bench_cycles,10323
 xcor-eco1,bench_mbist_cycles,2574
 xcor-eco1,bench_record_latency,10
