@@ -14,7 +14,7 @@ First review
    :header-rows: 1
    :widths: 4 40 8 30 18
 
-   * - #
+   * - \#
      - Failing case
      - Severity
      - Fix
@@ -122,7 +122,7 @@ Second review
    :header-rows: 1
    :widths: 4 40 8 30 18
 
-   * - #
+   * - \#
      - Failing case
      - Severity
      - Fix
@@ -185,7 +185,7 @@ in ``tests/faults/`` undoes each fix, and its covering run must fail.
    :header-rows: 1
    :widths: 4 40 8 30 18
 
-   * - #
+   * - \#
      - Failing case
      - Severity
      - Fix
@@ -232,3 +232,117 @@ in ``tests/faults/`` undoes each fix, and its covering run must fail.
      - run ``ager_storm`` on the patched RTL, with the 1.0 rule as a sign-off
        fault; ``xcor_pipeline.m`` with two ager visits at 6, which fails
        under the 1.0 rule; run ``collisions`` (release queue storm and depth)
+
+1.2 GHz grade
+-------------
+
+Release 2.0 changes the clocks and the timing budgets of the block, so the
+grade's sections of the plan and the specification were reviewed after its
+first layout runs. The reviewer had no part in the grade and got only the
+requirements, the specification, the plan and the grade's limits. Each row
+gives the failing case and the fix now in the plan, the specification or the
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - \#
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The BIST status pins were timed as two-cycle paths, on the premise that
+       each pin holds every level for two ``reg_clk`` cycles. A core reset
+       that aborts a run in its last clock, a register reset during a run, or
+       a core reset right after a register reset leaves a level for one cycle
+       only, and a reader on the second edge could then read done 1 with fail
+       0 for a failing macro.
+     - high
+     - The rule, its exception and the order of starts and resets that it
+       asked of readers are dropped. The pins are single-cycle outputs with
+       the 1.6 ns budget, as in release 1.1, met by an early clock branch of
+       the two status registers.
+     - the grade's sign-off run (setup at SS, output hold at FF), the clock
+       check on the grade's final layout
+   * - 2
+     - The plan said that a chip can take either grade. A chip that keeps for
+       itself the share of the 3% static drop that release 1.1 leaves goes
+       over the limit with the grade, whose own drop is larger, and the
+       clocks, the pin window and the power differ too.
+     - medium
+     - The plan and the integration notes list what differs for the chip: the
+       clocks and the power, the 20 ps pin window that the grade tolerates,
+       the smaller share of the drop and the scan flop order.
+     - the grade's sign-off run (outline, pins and pin order of release 1.1),
+       the grade's floorplan check, the sign-off ir check
+   * - 3
+     - The path-class budget had no row for the core to register paths, the
+       counters and the BIST status read into ``reg_clk`` registers. They
+       lose the window and the 31 ps by which ``reg_clk`` arrived late in
+       release 1.0 as well, 149 to 169 ps in all, not 108 ps.
+     - medium
+     - A row in the path-class budget, with the time of a path between the
+       clocks derived for both directions.
+     - the grade's sign-off run (setup in func and mbist at the slow corner)
+   * - 4
+     - The plan asked 20 ps more hold between the clocks. At the fast corner a
+       path from ``reg_clk`` to ``clk`` gained from ``reg_clk`` arriving late
+       in release 1.1, and in the grade ``reg_clk`` may arrive 10 ps early,
+       so it needs up to 40 ps more.
+     - medium
+     - The plan gives the hold of each direction, and the hold repair works
+       against the raised uncertainty between the clocks.
+     - the grade's sign-off run (hold at the fast corner)
+   * - 5
+     - The own clock check bounds the skew over all sinks of a clock by the
+       port register allowance. The two status registers are clocked 50 ps or
+       more ahead of the ``reg_clk`` mean on purpose, so the check would fail
+       on the tree as planned, or a bound widened for them would let every
+       register drift.
+     - medium
+     - The bound stays at 5% of the ``clk`` period over the other sinks, and
+       the status registers are held to the 83 ps port register allowance of
+       ``reg_clk``.
+     - the clock check on the grade's final layout
+   * - 6
+     - The plan said that every port is timed against its own clock, so the
+       pin window leaves the port budgets alone. In shift ``scan_en`` and
+       ``scan_in`` also feed ``reg_clk`` flops and a ``scan_out`` can come
+       from one, so these port paths cross the clocks and take the window.
+     - medium
+     - The plan gives those port paths 2,352 ps for setup and 20 ps more
+       hold, in the text and in the port budget table.
+     - the grade's sign-off run (shift at both corners)
+   * - 7
+     - The power and drop estimates did not say which power the drop rests
+       on. The ir check draws the cells' power from the workload activity
+       with the limits' 1.7 mW added for each macro, and a drop scaled with a
+       power of another basis is wrong by the difference.
+     - low
+     - The plan states the basis, scales each part of the same power, and
+       marks every 1.2 GHz power and drop figure as an estimate until the
+       grade's sign-off figures replace it.
+     - the sign-off ir check
+   * - 8
+     - The plan let a script correct the ``reg_clk`` port delay after routing
+       without saying how. A buffer added or removed on the routed design
+       needs new routing, which moves the offset again, as routing moved
+       release 1.0 from within 8 ps to 31 ps.
+     - medium
+     - A stage after routing swaps the threshold voltage of the delay buffers
+       at the ``reg_clk`` port, which keeps their footprint and the routing,
+       until both corners are within 5 ps or no swap helps. On the first routed layout five
+       swaps took the offset from +26.1 and +7.4 ps to +5.5 and +2.1 ps.
+     - the clock check on the grade's final layout
+   * - 9
+     - Every mode holds ``test_mode`` by case analysis, so no timing repair
+       sees the slew of its tree, while sign-off reads slew on held nets. The
+       first routed layout had an inverter on that tree at 368 ps against the
+       320 ps limit.
+     - high
+     - The ``test_mode`` tree is repaired with ``test_mode`` free after the
+       global route's own repairs, and the repairs keep a 10% margin on slew
+       and capacitance.
+     - the grade's sign-off run (slew at the slow corner)

@@ -3,9 +3,104 @@ Piave-XCOR integration notes
 
 Piave-XCOR is a flat ASAP7 hard block of 204.12 by 103.14 um. It holds
 about 44,000 logic cells and the 16 SRAM macros of its tables, runs its core
-at 1.0625 GHz and has 792 signal pins on its west, east and south edges. The
-ports and registers are defined in the interface specification (Piave-XCOR
-interface), and the pipeline, test logic and floorplan in the design plan.
+at 1.0625 GHz (1.2 GHz in release 2.0) and has 792 signal pins on its west,
+east and south edges. The ports and registers are defined in the interface
+specification (Piave-XCOR interface), and the pipeline, test logic and
+floorplan in the design plan.
+
+Release 2.0
+-----------
+
+Release 2.0 is a 1.2 GHz grade of release 1.1, a new layout of the same RTL.
+The function, the register map, the memory test, the scan structure, the
+resets and every figure counted in clocks are unchanged. The block still
+takes one descriptor per clock, now 1.2 G descriptors per second, and shows
+a record 10 clocks after its completion. What changes for you is given
+below. Releases 1.0 and 1.1 stay as released, and the other sections of
+these notes describe them.
+
+Pin compatibility
+~~~~~~~~~~~~~~~~~
+
+The outline, the pins with their layers and positions, and the pin order are
+those of release 1.1, so release 2.0 fits the place of release 1.1 on a chip.
+The macro places, the power grid with its M9 feed points and the M7 tracks
+kept for the capture buses come from the same scripts in the same outline.
+The ports, the register map and the BIST status pins behave as in release
+1.1. The chip must still allow for the following differences:
+
+* the clocks, with a window of 20 ps between the two clock pins that release
+  2.0 tolerates and release 1.1 does not
+* the power, and a smaller share of the static IR drop for the chip
+* the order of the flops on the 16 scan chains, which are stitched on the new
+  placement, so take it from the grade's own chain file
+* the timing views
+
+Clocks and pin window
+~~~~~~~~~~~~~~~~~~~~~
+
+============================  ===========================  ===========================
+Clock                         Release 1.1                  Release 2.0
+============================  ===========================  ===========================
+``clk``                       1.0625 GHz (941.18 ps)       1.2 GHz (833.33 ps)
+``reg_clk``                   531.25 MHz (1,882.35 ps)     600 MHz (1,666.67 ps)
+Both clock ports in shift     250 MHz (4 ns)               250 MHz (4 ns)
+============================  ===========================  ===========================
+
+You must deliver each rising edge of ``reg_clk`` to its pin within 20 ps of
+the matching rising edge of ``clk`` at its pin, early or late, at the slow
+and the fast corner and in all three modes. Release 2.0 is timed for any
+offset inside this window, for setup and hold and in both directions, which
+its SDC views express as a raised uncertainty between the two clocks. An
+offset beyond 20 ps is not covered. Releases 1.0 and 1.1 need the two edges
+exactly aligned (section Clocks), which a chip can only approach, and this
+stays a known weakness of those releases.
+
+Inside the block the mean arrival of the ``reg_clk`` registers is held
+within 10 ps of that of the ``clk`` registers at the slow and the fast corner
+on the final layout.
+
+The port budgets are unchanged in ps (section Ports and pins), so the
+parser, the trigger block and the register master keep the same external
+delays at the faster clock. The time left inside the block shrinks with the
+period, as the design plan derives (section 1.2 GHz grade).
+
+BIST status pins
+~~~~~~~~~~~~~~~~
+
+``mbist_done`` and ``mbist_fail`` are single-cycle outputs of ``reg_clk``
+registers, as in release 1.1, with a budget of 1.6 ns in every mode. At
+1,667 ps that leaves a registered output little of the cycle, so release 2.0
+clocks the two status registers about 46 ps before the other ``reg_clk``
+registers (design plan, section BIST status pins). The pins can then change
+up to that much earlier after a ``reg_clk`` edge than the other
+``reg_clk`` outputs, still within the budget's 0 ps minimum delay, which the
+grade meets by 5.6 ps at the fast corner.
+
+The memory test takes the same 2,564 clocks as in release 1.1 (2.14 us at
+1.2 GHz) and runs at most 8 macros at once. Each macro draws about 13% more
+power at the faster clock (an estimate scaled with the clock), which the
+chip's test power budget must allow for.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 draws more power than release 1.1, and its own static drop is
+larger. The 3% limit per rail is shared with the chip as before (section
+Power), so less of it is left for the chip: about 1.07% on VSS by the
+estimate of the design plan (section 1.2 GHz grade, Power and IR drop),
+against 1.29% for release 1.1. The power and drop figures of release 2.0 are
+estimates until the grade's sign-off run measures them on the sustained
+workload.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The text views of release 2.0 are kept under ``views/2.0``, the same set as
+for release 1.1: the LEF abstract, the Liberty models at the slow and the fast
+corner, an SDC file for each mode, the pin order table and the scan chain
+file. They replace those of release 1.1 for timing the top. The GDS, the
+netlist and the SPEF are rebuilt and not kept, as for the earlier releases.
 
 Release 1.1
 -----------
@@ -51,15 +146,16 @@ figures are estimates.
 Clocks
 ------
 
-The SDC views define ``clk`` on its port with a period of 941.18 ps in the
-``func`` and ``mbist`` modes and 4 ns in ``shift``. ``reg_clk`` is a clock
-generated from the ``clk`` port on its own port, divided by 2 (by 1 in
-``shift``). You must drive ``reg_clk`` at half the rate of ``clk`` from the
-same source, with each rising edge of ``reg_clk`` on a rising edge of
-``clk``. The block times every path between the two clocks as synchronous,
-and its sign-off assumes that the edges at the two ports coincide, so the
-chip must deliver both ports aligned. An offset between them is not covered
-by the block's timing. In the ``shift`` mode both ports carry the same
+The SDC views of releases 1.0 and 1.1 define ``clk`` on its port with a period
+of 941.18 ps in the ``func`` and ``mbist`` modes and 4 ns in ``shift``.
+``reg_clk`` is a clock generated from the ``clk`` port on its own port,
+divided by 2 (by 1 in ``shift``). You must drive ``reg_clk`` at half the rate
+of ``clk`` from the same source, with each rising edge of ``reg_clk`` on a
+rising edge of ``clk``. The block times every path between the two clocks as
+synchronous, and its sign-off assumes that the edges at the two ports
+coincide, so the chip must deliver both ports aligned. An offset between them
+is not covered by the block's timing. Release 2.0 accepts an offset of up to
+20 ps (section Release 2.0). In the ``shift`` mode both ports carry the same
 250 MHz clock. Every mode has 28 ps of setup and 8 ps of hold uncertainty and
 5% derates on cells and nets. ``make check-clocks`` measures the trees of the
 routed design, whose sinks include the 32 clock pins of the macros.
@@ -147,6 +243,9 @@ strap of a bundle at each point of a 40 um grid centred on the core (rows at
 y = 11.57, 51.57 and 91.57 um). The power grid stage writes them to
 ``build/flow/power_sources.toml``, and the ``[power]`` table of the sign-off
 configuration lists them. The chip must feed the whole bundle at each point.
+
+The figures below are those of release 1.0, and section Release 2.0 says how
+the 1.2 GHz grade differs.
 
 ================================================  ================================  =====
 Figure                                            Result                            Limit

@@ -20,10 +20,13 @@ Port           Frequency       Use
 ``reg_rst_n``  on ``reg_clk``  Register reset, active low, synchronous
 =============  ==============  ====================================================
 
-``reg_clk`` is ``clk`` divided by two, and each of its rising edges coincides
-with a rising edge of ``clk``. Both resets are sampled once by a register on
-their own clock before they reach any logic, so a reset acts one clock after
-it is first seen low and ends one clock after it is first seen high.
+The frequencies are those of releases 1.0 and 1.1, and section 1.2 GHz grade
+gives those of release 2.0 and the window that it allows between the two
+edges. ``reg_clk`` is ``clk`` divided by two, and each of its rising edges
+coincides with a rising edge of ``clk``. Both resets are sampled once by a
+register on their own clock before they reach any logic, so a reset acts one
+clock after it is first seen low and ends one clock after it is first seen
+high.
 
 Minimum reset lengths:
 
@@ -64,6 +67,25 @@ What a register reset alone does
   core's BIST status again on the second ``reg_clk`` cycle after it ends.
 * The core is not disturbed: descriptors, records, tables, counters and a
   memory test in progress continue. A register reset never starts a test.
+
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+Release 2.0 is the same block at 1.2 GHz. Apart from the clocks in the table
+and the window below, everything in this specification holds for both
+grades, and every figure counted in clocks is the same in both.
+
+=================================  ===========================  =====================
+Clock                              Releases 1.0 and 1.1         Release 2.0
+=================================  ===========================  =====================
+``clk``                            1.0625 GHz (941.18 ps)       1.2 GHz (833.33 ps)
+``reg_clk``                        531.25 MHz (1,882.35 ps)     600 MHz (1,666.67 ps)
+Both clock ports in scan shift     250 MHz (4 ns)               250 MHz (4 ns)
+=================================  ===========================  =====================
+
+In release 2.0 a rising edge of ``reg_clk`` may reach its pin up to 20 ps
+before or after the rising edge of ``clk`` that it belongs to, in every mode.
+The block is timed for any offset inside this window.
 
 Ports
 -----
@@ -454,6 +476,13 @@ Bits      Macros
 11:8      PSN windows, banks 0 to 3
 15:12     R_Key map, ways 0 to 3
 ========  ==========================================
+
+Status pins
+~~~~~~~~~~~
+
+``mbist_done`` and ``mbist_fail`` are registered on ``reg_clk``. Each shows
+its ``BIST_STATUS`` bit from the first ``reg_clk`` edge after the ``clk``
+edge at which the bit changes in the core.
 
 Scan
 ----

@@ -4,9 +4,11 @@ Piave-XCOR design plan
 Piave-XCOR is the exchange correlator of one 400GbE tap in the storage
 protocol analyzer. It is a flat ASAP7 block of about 50,000 cells and sixteen
 1R1W 128x64 SRAM macros, closed at 1.0625 GHz at the slow corner (SS, 0.63 V,
-100 C, 5% OCV). What you see at the ports and registers is specified in the
-interface document. This plan gives the pipeline, the memories, the test
-logic, the clocking and the floorplan behind it.
+100 C, 5% OCV). Release 2.0 is a grade of the same design for 1.2 GHz, and
+section 1.2 GHz grade gives what changes for it. What you see at the ports
+and registers is specified in the interface document. This plan gives the
+pipeline, the memories, the test logic, the clocking and the floorplan behind
+it.
 
 Pipeline
 --------
@@ -426,3 +428,324 @@ each rail, fed at the bumps of a 40 um grid. M6 carries no straps, so that it
 stays free for the signals that crowd round the macros. On M7 the power
 grid's vias leave small pads only, and one track in three over the whole
 core is blocked for the chip's capture buses, clear of those pads.
+
+1.2 GHz grade
+-------------
+
+Release 2.0 is a new implementation of the release 1.1 RTL (``rtl/`` with
+``eco/ager_quiet.patch``), to be closed at 1.2 GHz (833.33 ps) at the slow
+corner (SS, 0.63 V, 100 C, 5% OCV) in the func, mbist and shift modes. The
+function and every figure counted in clocks are those of release 1.1. The
+block takes one descriptor per clock, or 1.2 G descriptors per second, and a
+completion shows as a record 10 clocks after it is accepted (the limit is 13).
+Releases 1.0 and 1.1 stay as released. The rest of this plan holds for the
+grade except where this section says otherwise.
+
+The outline (die 204.12 by 103.14 um, core 201.96 by 100.98 um), the pins and
+the pin order are those of release 1.1, and the ports, the register map and
+the BIST status pins behave as in release 1.1. The grade therefore fits the
+place of release 1.1 on a chip, but the chip still sees these differences:
+
+* the clocks and the power
+* the window of 20 ps between the two clock pins, which the grade tolerates
+  where release 1.1 needs exact alignment (section Pin window)
+* a smaller share of the static IR drop for the chip, because the grade's
+  own drop is larger (section Power and IR drop gives the estimate, and the
+  grade's sign-off run the figure)
+* the order of the flops on the scan chains, which are stitched anew
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================  ===========================
+Figure                      Releases 1.0 and 1.1         Release 2.0
+==========================  ===========================  ===========================
+``clk``                     1.0625 GHz (941.18 ps)       1.2 GHz (833.33 ps)
+``reg_clk``                 531.25 MHz (1,882.35 ps)     600 MHz (1,666.67 ps)
+Both clock ports in shift   250 MHz (4 ns)               250 MHz (4 ns)
+Uncertainty in one clock    28 ps setup, 8 ps hold       28 ps setup, 8 ps hold
+Uncertainty between clocks  28 ps setup, 8 ps hold       48 ps setup, 28 ps hold
+Derates                     5% on cells and nets, 10%    5% on cells and nets, 10%
+                            on the macro                 on the macro
+==========================  ===========================  ===========================
+
+At the slow corner the period of 833 ps loses 28 ps to uncertainty and about
+40 ps to the derates on an 800 ps path, which leaves about 765 ps of flop to
+flop logic and wire, or about 14 levels of ASAP7 LVT logic instead of 16. A
+path inside one clock has 107.85 ps less than in release 1.0.
+
+A path between the clocks has one ``clk`` period, from a ``clk`` edge to the
+next ``reg_clk`` edge or back. It also pays the 20 ps of the pin window in
+its uncertainty, and the offset between the two trees changes from the
+31.0 ps by which ``reg_clk`` arrived late in release 1.0 to at most 10 ps
+either way. A path from the core to a register (a counter or the BIST status
+read into a ``reg_clk`` register) therefore has 833.33 - 48 - 10 = 775.3 ps
+at worst, against 941.18 - 28 + 31.0 = 944.2 ps in release 1.0, which is
+149 to 169 ps less. A path from a register to the core has the same 775.3 ps
+at worst, against 941.18 - 28 - 31.0 = 882.2 ps, which is 87 to 107 ps less.
+
+The table gives the worst setup slack of each class on the routed release
+1.0 design at the slow corner, and what the same delays would leave at
+833 ps. Each class whose slack was smaller than its loss needs faster logic.
+The table read figures rest on the macro's typical-only view and are
+estimates.
+
+==============================  ===============  ============  =====================
+Path class                      Release 1.0      Loss          Same delays at 833 ps
+==============================  ===============  ============  =====================
+PSN read data                   +431.6 ps        107.85 ps     about +324 ps
+R_Key read data                 +189.9 ps        107.85 ps     about +82 ps
+Exchange read data              +206.2 ps        107.85 ps     about +98 ps
+Macro inputs (collar)           +194.1 ps        107.85 ps     about +86 ps
+Record FIFO (S8 to S9)          +52.4 ps         107.85 ps     about -55 ps
+``rec_tready`` into FIFO head   +55.9 ps         107.85 ps     about -52 ps
+Record outputs                  +163.4 ps        107.85 ps     about +56 ps
+Register to core                +28.7 ps         87 to 107 ps  about -78 ps
+Core to register                +137.2 ps or     149 to        -32 ps or more
+                                more             169 ps
+==============================  ===============  ============  =====================
+
+The release 1.0 report gives the core to register paths only together with
+the paths inside the register block and its ports, whose worst was the
+``mbist_fail`` port, so their own slack is known only to be no smaller. By
+this estimate the known risk, the table read data, keeps a margin at 833 ps
+without a change to the pipeline.
+
+Port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay as they are in ps, and the limits lock them. They count
+from the mean clock arrival at the registers, so a port leaves the block its
+period less the budget and the 28 ps setup uncertainty. An input path must
+also cover the setup time of its first register, and an output path starts at
+the clock pin of its last one. For example, a descriptor input has
+833 - 330 - 28 = 475 ps to its first register, less setup, and a record
+output has 833 - 470 - 28 = 335 ps from the clock.
+
+==================================  =============  ========  =================  ====================
+Ports                               Clock          Budget    Left in 1.0, 1.1   Left in 2.0
+==================================  =============  ========  =================  ====================
+Descriptors and their ``ready``     ``clk``        330 ps    583 ps             475 ps
+Records and ``rec_tready``          ``clk``        470 ps    443 ps             335 ps
+AXI4-Lite                           ``reg_clk``    1,000 ps  854 ps             639 ps
+``mbist_done``, ``mbist_fail``      ``reg_clk``    1.6 ns    254 ps             39 ps and the lead
+``rst_n``                           ``clk``        470 ps    443 ps             335 ps
+``reg_rst_n``                       ``reg_clk``    470 ps    1,384 ps           1,169 ps
+Scan pins in shift                  ``clk``, 4 ns  1.6 ns    2,372 ps           2,372 ps, or
+                                                                                2,352 ps to or from
+                                                                                ``reg_clk`` flops
+BIST status pins in shift           ``reg_clk``,   1.6 ns    2,372 ps           2,372 ps
+                                    4 ns
+==================================  =============  ========  =================  ====================
+
+A port budget counts from the clock that the port is timed against, and the
+pin window leaves it alone where the port's registers are on that clock. The
+scan ports are timed against ``clk``, but in shift ``scan_en`` and
+``scan_in`` also feed ``reg_clk`` flops, and a ``scan_out`` can come from a
+``reg_clk`` flop. Those port paths cross the clocks and take the window too,
+which leaves 4,000 - 1,600 - 48 = 2,352 ps for setup and asks 20 ps more hold
+than a port path inside one clock.
+
+The scan pins have 1.6 ns in every mode, more than the ``clk`` period, but in
+func and mbist ``test_mode`` and ``scan_en`` are held low, ``scan_out`` is
+gated low and no scan flop captures its scan input, so only the shift mode
+times them.
+
+Pin window
+~~~~~~~~~~
+
+The chip makes ``reg_clk`` by dividing ``clk`` and balances the two pins to
+within 20 ps, not exactly. The grade is timed with ``reg_clk`` up to 20 ps
+early or late against ``clk`` at the pins, for setup and hold, in both
+directions, at both corners and in all three modes. The constraints add the
+window to the uncertainty between ``clk`` and ``reg_clk`` in both directions
+(section Clocks and margins). Paths inside one clock share its pin and keep
+the plain uncertainty.
+
+Hold between the clocks needs more delay than in release 1.1. At the fast
+corner release 1.1 left ``reg_clk`` 9.7 ps late, which a path from
+``reg_clk`` to ``clk`` gains, so its hold needed 8 - 9.7 ps. The grade allows
+``reg_clk`` 10 ps early, so the same path needs 28 + 10 ps, up to 40 ps more
+than in release 1.1. A path from ``clk`` to ``reg_clk`` needs 28 + 10 against
+8 + 9.7 ps, about 20 ps more. The hold repair adds the delay.
+
+Releases 1.0 and 1.1 assume that the two edges coincide at the pins, and
+their integration notes ask the chip for exact alignment. That stays a known
+weakness of those releases.
+
+BIST status pins
+~~~~~~~~~~~~~~~~
+
+``mbist_done`` and ``mbist_fail`` are single-cycle outputs of two ``reg_clk``
+registers in ``u_regs``, as in release 1.1, with the 1.6 ns budget of the
+scan and BIST pins in every mode. At 1,667 ps the budget leaves
+1,667 - 1,600 = 67 ps of the cycle. Less the 28 ps setup and 8 ps hold
+uncertainty, each pin must change between 8 ps and 39 ps after the mean
+``reg_clk`` arrival at the registers. The limits fix the minimum output delay
+at 0 ps or less, so none of the hold can be given to the chip. With the 5%
+derates, the clock branch, the register and the port buffer spread by most of
+this window between their late delays, which set the setup check, and their
+early delays, which set the hold check.
+
+==========================================  ==================================================
+Attempt                                     Result
+==========================================  ==================================================
+Plain flow, status registers on the tree    Setup -63.7 ps at SS at global route
+Two-cycle exception on both pins            Withdrawn after the design review, because a pin
+                                            can hold a level for one ``reg_clk`` cycle only
+Useful skew and the strongest flop          Met in sign-off: setup +13.4 ps at SS, output
+                                            hold +5.6 ps at FF
+==========================================  ==================================================
+
+The two status registers take the strongest SLVT scan flop (``SDFHx4`` in
+SLVT) and a clock branch of their own from the ``reg_clk`` tree, which
+arrives ``STATUS_CLOCK_EARLY`` (50 ps in the flow settings) before the mean
+arrival of the ``reg_clk`` registers at the slow corner. The branch the tree
+offers is 46 ps early. A port register may lie 5% of its period (83 ps) from
+that mean. A later branch trades setup for hold one for one at SS, and the
+branch's lead shrinks at FF to about 0.6 of its SS value, so the lead is
+chosen between the setup at SS and the hold at FF. At the clock tree stage a
+lead of 73 ps gave setup +22.4 ps and hold -19.4 ps at SS, and the lead of
+46 ps setup -2.2 ps at SS and hold -1.2 ps at FF on placement parasitics. On
+the routed layout the flow's own timing read -1.1 ps and -2.5 ps, and the
+sign-off extraction gives the figures of the table. The class keeps the
+smallest margin of the grade, so any change near the register block must be
+judged on it.
+The requirements give the scan and BIST pins 40% of the shift period, and the
+limits apply the same 1.6 ns in func and mbist. A budget against the shift
+clock alone, or a smaller budget in func and mbist, would close it. Either is
+a change to the specification's limits, for the keeper of the limits to
+decide, and the grade does not assume it.
+
+Floorplan kept
+~~~~~~~~~~~~~~
+
+The grade keeps the floorplan of release 1.0: the outline, the macro places
+and orientations, the pins, the power grid and the M7 reservation. A first
+trial ran the release 1.1 flow with only the clocks changed, in the outline
+and with the pins of release 1.1. Its netlist filled 53.4% of the core at the
+size of the scan flops, and the layout reached 56.2% at global route, inside
+the 60% bound.
+
+======================  =====================================================
+Stage                   Failing endpoints at the slow corner
+======================  =====================================================
+Placement               9: the two BIST status pins, and 7 record FIFO head
+                        bits from ``rec_tready`` (-11.8 ps)
+Clock tree              2: the BIST status pins (-53.9 ps)
+Global route            2: the BIST status pins, no overflow
+======================  =====================================================
+
+Every other path met its timing at global route with the release floorplan.
+The BIST status pins are not a matter of placement (section BIST status
+pins). The trial ran without the pin window, which the later runs carry. The
+floorplan stays that of release 1.0 unless a later run shows otherwise.
+
+Clock tree and ``reg_clk`` balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in release 1.0, with the 30 ps skew target. The tree
+stage delays ``reg_clk`` at its port until the two means meet with placement
+parasitics (+2.4 ps at the slow corner in the first trial). Routing moves
+them apart again, as it moved release 1.0 from within 8 ps to +31.0 ps.
+
+A stage after routing therefore swaps the threshold voltage of the delay
+buffers at the ``reg_clk`` port, one at a time, while a swap brings both
+corners closer, until both are within 5 ps or no swap helps. Every Vt of a
+buffer has the same footprint and pins, so nothing is routed again. On the
+first routed layout five swaps took the offset from +26.1 and +7.4 ps (SS
+and FF) to +5.5 and +2.1 ps.
+
+The clock check of the final layout holds the figures below at SS and FF.
+The bound on the offset is tight because the paths between the clocks
+already carry the 20 ps of the pin window.
+
+==========================================  =======================================
+Figure                                      Bound in release 2.0
+==========================================  =======================================
+``reg_clk`` minus ``clk`` mean arrival      within 10 ps
+Skew over all sinks of a clock              at most 41.7 ps, 5% of the ``clk``
+                                            period, without the status registers
+Status registers from the ``reg_clk`` mean  at most 83 ps, 5% of the ``reg_clk``
+                                            period
+Insertion delay, largest                    at most 300 ps
+Worst pair skew (setup)                     at most 150 ps
+==========================================  =======================================
+
+The sign-off command accepts a port register within 5% of its clock's period
+of that clock's mean. With the other sinks of each clock within 41.7 ps of
+each other, every port register lies inside its clock's allowance wherever
+the port logic is placed. The two status registers are clocked early on
+purpose, so they are held to the allowance of ``reg_clk`` alone.
+
+Cells and Vt
+~~~~~~~~~~~~
+
+The flow's don't-use list bars the low-drive cells (``*xp*`` and ``*x1p*``).
+The grade applies it before the floorplan's first timing repair and again in
+the ECO stage, so its layout holds none. The release 1.0 layout holds 1,277,
+which the floorplan's repair placed before the stock scripts applied the
+list.
+
+SLVT cells may make up at most 35% of all cells. The repairs of the first
+trial raised the SLVT share from 5.4% at placement to 9.3% after the clock
+tree and 12.2% at global route, against 3.1% in the final release 1.0 layout.
+The floorplan check holds the final share.
+
+Electrical margins
+~~~~~~~~~~~~~~~~~~
+
+The repairs keep every slew and every load at least 5% inside its limit at the
+slow corner, so the worst slew may reach 304 ps of the 320 ps limit, and the
+load of each driver 95% of its maximum capacitance. The flow repairs with a
+10% margin on both, because the sign-off extraction reads some nets a few
+percent above the flow's own. Release 1.0 ended with one net at 318.3 ps.
+
+Every mode holds ``test_mode`` by case analysis, so no timing repair sees the
+slew of its tree, while the sign-off check reads the slew of held nets too.
+The first routed layout had an inverter on that tree at 368 ps against the
+320 ps limit at sign-off. The grade therefore repairs the ``test_mode`` tree
+once more with ``test_mode`` free, after the global route's own repairs.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power check gives the whole block's power at the typical corner on the
+sustained workload. It takes the power of every cell, the macros' Liberty
+power included, from the workload's activity, and adds the limits' charge for
+each macro on top. The ir check draws that same power. The charge is 1.5 mW a
+macro in release 1.0 and 1.7 mW in the grade, the 1.5 mW of the requirements
+scaled with the clock. The release 1.0 figure of 80.7 mW thus holds 24 mW of
+charge and 2.1 mW of leakage.
+
+The estimate for the grade scales the rest of that power by
+1.2 / 1.0625 = 1.129, at the same activity per clock, keeps the leakage and
+takes the charge at 1.7 mW. The grid and the feed points are those of release
+1.0, so the drop is scaled with this total, which has the same basis as the
+drop. The estimate misses the leakage of the grade's added SLVT cells and any
+change in where the current is drawn. Every release 2.0 figure below is an
+estimate, to be replaced by the figure of the grade's sign-off run.
+
+======================================  ==================  ==================  =====
+Figure                                  Release 1.0         Release 2.0,        Limit
+                                                            estimate
+======================================  ==================  ==================  =====
+Power on the sustained workload, TT     80.7 mW             about 91 mW
+In the macros, with the charge          60.5 mW             about 68 mW
+Static IR drop, VDD                     1.34% (9.4 mV)      about 1.51%         3%
+                                                            (10.6 mV)
+Static IR drop, VSS                     1.71% (12.0 mV)     about 1.93%         3%
+                                                            (13.5 mV)
+======================================  ==================  ==================  =====
+
+What stays as in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, ``FORWARD_DEPTH`` 6, the pipeline, the memories and the register map
+are those of release 1.1. The memory test still takes 2,564 clocks
+(``BIST_CYCLES`` with an idle pipeline, below the 3,000 limit), or 2.14 us at
+1.2 GHz, and runs at most 8 macros at once. Scan keeps 16 chains whose
+lengths differ by at most 10 flops, stitched anew on the new placement. The
+reset lengths, the init sweep and the ager's rate are counted in clocks and
+do not change. Signals still route on M1 to M7 with a third of the M7 tracks
+kept for the chip's capture buses.
