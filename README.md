@@ -5,11 +5,31 @@ storage protocol analyzer. It merges the parsed descriptors of both link
 directions by timestamp, checks each against its queue pair's PSN window,
 ties RDMA transfers to their NVMe command through an R_Key map, and emits one
 256-bit AXI4-Stream record per exchange with its latencies and bytes moved. It
-is a flat ASAP7 block of about 36,600 synthesized cells and sixteen 1R1W
-128x64 SRAM macros, with memory BIST and scan, closed at 1.0625 GHz in the
-func, mbist and shift modes. This is release 1.1.
+is a flat ASAP7 block of about 38,000 synthesized cells and sixteen 1R1W
+128x64 SRAM macros, with memory BIST and scan, signed off in the func, mbist
+and shift modes in two pin-compatible grades: releases 1.0 and 1.1 at
+1.0625 GHz, and release 2.0 at 1.2 GHz. This is release 2.0.
 
-![Routed layout, cells coloured by unit, macro pairs labelled by table](doc/images/layout.png)
+![Routed layout of release 2.0, cells coloured by unit, macro pairs labelled by table](doc/images/layout_2_0.png)
+
+## Release 2.0
+
+Release 2.0 is a new implementation of the release 1.1 RTL (`rtl/` with
+`eco/ager_quiet.patch`), closed at 1.2 GHz (833.33 ps) at SS, 0.63 V, 100 C
+with 5% OCV. It has the function, the throughput per clock, the latency in
+clocks, the outline, the pins and the pin order of release 1.1, so a chip
+can take either grade. The RTL is unchanged: the grade is closed by
+implementation alone, in its own build folder, settings (`flow/1g2/`) and
+constraints (`constraints/xcor_1g2_*`), so the release 1.0 and 1.1 builds
+stay byte for byte as released.
+
+The grade times `reg_clk` up to 20 ps early or late against `clk` at the
+pins, balances the `reg_clk` registers to within 10 ps of the `clk`
+registers after routing, bars the low-drive cells from the floorplan's
+first repair on, repairs the `test_mode` tree that no mode times, and
+clocks the two BIST status registers 43 ps early so that their 1.6 ns budget
+fits the 1,667 ps `reg_clk` period. The design plan (section 1.2 GHz grade)
+derives the margins, and records 14 to 16 give the runs.
 
 ## Release 1.1
 
@@ -33,40 +53,44 @@ outline and scan chains (record
 
 ## Targets and results
 
-Every figure comes from commit e2f2e63, rebuilt from a clean checkout by
-`make signoff SIGNOFF_FLAGS=--release`, which signs off release 1.0 and then
-release 1.1 (record 12), unless the source column names another run. Later
-commits change only documents, run records and comments. Macro figures rest on the
-macro's typical-only view and are estimates.
+The release 1.0 and 1.1 figures come from commit e2f2e63 (record 12) and
+were reproduced from an empty build folder at commit e1bc0c0 (record 13).
+The release 2.0 figures come from the grade's sign-off run and own checks on
+the working tree of commit @@COMMIT@@ (records 15 and 16), unless the source
+column names another run. Macro figures rest on the macro's typical-only
+view and are estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Source |
+| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Clock `clk` | 1.0625 GHz (941.18 ps) at SS | setup +28.9 ps, hold +6.2 ps | setup +28.9 ps, hold +6.2 ps | sign-off slack, record 12 |
-| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack, record 12 |
-| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 | bench workload run |
-| Throughput, ager storm | at least 997 per 1,000 (specification) | 996, `ready` low 4 clocks | 999, `ready` low 1 clock | bench `ager_storm`, `make storm-1v0`, record 12 |
+| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | sign-off slack |
+| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack |
+| `reg_clk` against `clk` | 2.0: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | constraints, sign-off slack |
+| `reg_clk` mean arrival | 2.0: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | `make check-clocks`, `make g2-checks` |
+| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | bench workload run |
+| Throughput, ager storm | at least 997 per 1,000 | 1.0: 996, 1.1: 999 | 999 | bench `ager_storm` |
 | Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
-| Release queue depth | 8 entries | 7 reached | 7 reached | bench collisions run, record 12 |
-| Cells | about 50,000 planned | 36,672 synthesized, 43,792 placed logic cells | 221 added, 55 removed: 43,958 placed logic cells | synthesis, `make check-utilisation`, sign-off frozen |
-| Outline | 2:1, 53% start, die at most 21,053 um2 | die 204.12 x 103.14 um, 56.8% final | unchanged, 56.9% final | flow, `make check-utilisation`, sign-off goals |
-| ECO | no start cell moved | n/a | 0 moved, 0 resized, 476 nets rerouted | sign-off frozen, record 12 |
-| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.71% VSS at 80.7 mW | sign-off ir, record 12 |
-| SLVT share | at most 35% | 3.1% final | 3.1% final | floorplan check, record 12 |
-| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | unchanged | `make scan-chain-file`, `scan-sim` |
-| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same | `make mbist-sim`, record 10 and 12 |
-| MBIST macros at once | at most 8 | 8 | 8 | `make mbist-sim` |
-| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps | not rerun | `make path-classes`, record 09 |
-| M7 reservation | a third of the tracks | 56.8% free, 41.6% in the worst region | 56.7% free, 42.0% in the worst region | `make route-usage`, record 12 |
-| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | sign-off drc and lvs, record 12 |
-| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | 100%, 100%, 29 of 30, 19 of 20; seeds 1 to 4 27 or 28 of 30 | sign-off coverage and mutants, record 12 |
+| Cells | about 50,000 planned | 36,672 synthesized, 43,958 placed logic cells (1.1) | 37,898 synthesized, 45,135 placed logic cells | synthesis, `check-utilisation` |
+| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0: those of 1.1 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | sign-off frozen and goals, `check-utilisation` |
+| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | sign-off ir and power |
+| SLVT share | at most 35% | 3.1% final | 11.9% final | floorplan check, `g2-check-cells` |
+| Barred low-drive cells | none (2.0) | 1,277 in 1.0 | 0 | `g2-check-cells` |
+| Slew, capacitance at SS | 5% margin (2.0) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | sign-off electrical, `g2-check-cells` |
+| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | `scan-chain-file`, `scan-sim` |
+| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | `mbist-sim` |
+| MBIST macros at once | at most 8 | 8 | 8 | `mbist-sim` |
+| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | path classes |
+| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | route usage |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | sign-off drc and lvs |
+| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | sign-off coverage and mutants |
 
-Slack by mode and corner in the release 1.1 sign-off run (ns):
+Slack by mode and corner in the sign-off runs (ns):
 
-| Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
-|---|---|---|---|---|---|---|
-| func | +0.029 | +0.171 | +0.201 | +0.036 | +0.021 | +0.011 |
-| mbist | +0.029 | +0.171 | +0.201 | +0.036 | +0.021 | +0.011 |
-| shift | +1.600 | +1.834 | +1.878 | +0.022 | +0.013 | +0.006 |
+| Mode | Release | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+|---|---|---|---|---|---|---|---|
+| func, mbist | 1.1 | +0.029 | +0.171 | +0.201 | +0.036 | +0.021 | +0.011 |
+| func, mbist | 2.0 | +0.013 | +0.019 | +0.022 | +0.014 | +0.009 | +0.006 |
+| shift | 1.1 | +1.600 | +1.834 | +1.878 | +0.022 | +0.013 | +0.006 |
+| shift | 2.0 | +1.569 | +1.802 | +1.863 | +0.014 | +0.009 | +0.006 |
 
 ## RTL freeze
 
@@ -80,24 +104,39 @@ changes the RTL only by its patch.
 
 ## Status
 
-Release 1.0 is commit 3c7bb36 and release 1.1 is commit e2f2e63. `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of e2f2e63, run after CI
-in the same build folder, gave SIGNOFF
-PASS for both configurations, `signoff/xcor.toml` (release 1.0) and
-`signoff/xcor_eco1.toml` (release 1.1), with the release bars and nothing
-pending, and every own check of both final designs passed (record 12).
+Release 1.0 is commit 3c7bb36 and release 1.1 is commit e2f2e63. A release
+run of commit e1bc0c0 from an empty build folder gave SIGNOFF PASS for both
+with the release bars, every own check and every checksum of the release
+notes (record 13). Release 2.0 is signed off by `signoff/xcor_1g2.toml`
+(`xcor-1g2`): its sign-off run gave SIGNOFF PASS with nothing pending,
+`[frozen]` found no change to the pins, pin order or outline of release 1.1,
+and every own check of its final design passed (record 15). The release run
+of all three configurations from an empty build folder is record 16.
 `signoff/pending` is empty, so it is not kept. The block is flat, so its
 flat timing is its own timing.
 
-The hand-off views are in `views/` for release 1.0 and in `views/1.1/` for
-release 1.1 (LEF, Liberty at SS and FF, SDC per mode, pin order, scan
-chains). The GDS, the netlist and the SPEF are rebuilt by `make
-handoff-views` and `make eco1-handoff-views`, and their checksums are in
+The hand-off views are in `views/` for release 1.0, `views/1.1/` for
+release 1.1 and `views/2.0/` for release 2.0 (LEF, Liberty at SS and FF,
+SDC per mode, pin order, scan chains). The GDS, the netlist and the SPEF are
+rebuilt by `make handoff-views`, `make eco1-handoff-views` and `make
+g2-handoff-views`, and their checksums are in
 [doc/release_notes.rst](doc/release_notes.rst). The integration notes are
 [doc/integration.rst](doc/integration.rst).
 
 Known weaknesses, each open:
 
+- The BIST status pins of release 2.0 meet their 1.6 ns budget by an early
+  clock branch, with the smallest margins of the grade (setup +13.1 ps at
+  SS, output hold +5.6 ps at FF in sign-off). The flow's own timing reads
+  them at -1.1 and -2.5 ps, so that class is judged in sign-off alone, and
+  the grade's ECO stage spends a round on them (156 cells resized).
+- Releases 1.0 and 1.1 ask the chip to align `clk` and `reg_clk` exactly at
+  the pins. Release 2.0 tolerates 20 ps either way.
+- In releases 1.0 and 1.1 `reg_clk` reaches its registers 31 ps after `clk`
+  at SS on the routed design (bound 39 ps), one net's slew is 318.3 ps
+  against the 320 ps limit, and the layout holds 1,277 cells of the barred
+  low-drive kinds, placed by the floorplan stage's repair. Mending them
+  would change the released layouts. Release 2.0 has none of the three.
 - A free of the ager's can still meet a descriptor's free behind a queue
   head that an insert holds, which pauses the merge for one clock. Under a
   storm of stale exchanges this costs 1 to 3 descriptors per 1,000 clocks
@@ -106,8 +145,9 @@ Known weaknesses, each open:
   only after the last insert that could cancel it, so the cancel of entries 6
   and 7 is unreachable. The cancel of a free in the clock it arrives never
   fired in any run.
-- The ECO copies the new cones whole instead of reusing nets that compute the
-  same function, so it adds 221 cells where a smaller patch might do.
+- The release 1.1 ECO copies the new cones whole instead of reusing nets
+  that compute the same function, so it adds 221 cells where a smaller patch
+  might do.
 - Survivors of the mutant draws change no output at the ports in functional
   and memory-test operation, by reading of the RTL and traces. Two change
   the collar bypass word only in the first clock after `test_mode` rises;
@@ -115,34 +155,25 @@ Known weaknesses, each open:
   clock from the ports, so they survive.
 - The pipeline model is small (one exchange set of two ways, a four-entry
   queue, four descriptors) and cannot show the long pause of release 1.0.
-- `reg_clk` reaches its registers 31 ps after `clk` at SS on the routed
-  design (bound 39 ps), although the tree was balanced within 8 ps on placed
-  parasitics. The worst setup path, a control register to the PSN check,
-  pays for it.
 - The equivalence checks hold `scan_en` at 0. Shift mode is covered by the
   scan shift simulation, which checks function, not timing.
 - The sign-off DRC deck samples 47 of the 231 windows in a run. Seven draws
-  of release 1.0 (the sign-off run and seeds 1 to 6) covered different
-  windows, all clean.
+  of release 1.0 covered different windows, all clean, and release 2.0 has
+  the draws of its own sign-off runs only.
 - No ATPG pattern set or fault coverage figure is delivered.
-- The slow-corner slew of one net is 318.3 ps against the 320 ps limit, and
-  the shift hold margin at FF is 6.2 ps.
-- The release 1.0 layout holds 1,277 cells of the low-drive kinds that the
-  flow's don't-use list names (1,008 of them `INVxp33`). They come from the
-  floorplan stage's timing repair, which runs before the stock scripts apply
-  the list (global placement, resizing, the clock tree and global routing
-  do). Mending it would change the released layout, so it is left for a new
-  implementation. The ECO bars them for its own cells.
+- The grade's cell check reads the timer's limits and applies no library
+  default to input pins, so the macro inputs are not held to a slew bound by
+  it (the sign-off electrical check reads them).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of both releases, flow through placement, floorplan check, early sign-off, equivalence |
+| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0 and 1.1, the bench of release 2.0, the flow of both grades through placement, floorplan checks, early sign-off and equivalence |
 | `make bench` | Lock, design, testbench, coverage and mutants checks of the sign-off command |
 | `make place`, `make final`, `make eco` | The flow through placement, through the final report, and the ECO stage on the routed design |
 | `make eco-case` | The ECO on a copy of the routed design with its worst paths slowed |
-| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1 with its own (`signoff-1.0`, `signoff-1.1`) |
+| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1 and release 2.0, each with its own (`signoff-1.0`, `signoff-1.1`, `signoff-2.0`) |
 | `make bench-1.1`, `make storm-1v0` | The sign-off bench of the patched RTL, and the ager storm on the release 1.0 RTL |
 | `make eco1-rtl`, `eco1-synth`, `eco1-layout` | The patched RTL, its synthesis and the layout ECO from the release 1.0 routed design |
 | `make eco1-checks`, `eco1-sims`, `eco1-equiv`, `eco1-handoff-views` | The own checks, gate-level simulations, equivalence and views of release 1.1 |
@@ -150,6 +181,8 @@ Known weaknesses, each open:
 | `make scan-sim`, `reset-sim`, `mbist-sim`, `mbist-sim-faults` | Gate-level simulations of the final netlist |
 | `make handoff-views`, `pin-order`, `scan-chain-file` | The hand-off views, the pin order table and the scan chain file |
 | `make route-usage`, `path-classes`, `pictures` | Routing resources, setup slack by path class, layout pictures |
+| `make g2-place`, `g2-final`, `g2-handoff-views` | Release 2.0 through placement, through the ECO stage, and its views |
+| `make g2-checks`, `g2-sims`, `g2-equiv` | The own checks, gate-level simulations and equivalence of release 2.0 |
 | `make model` | The Murphi models (outside CI, about 24 minutes on 4 threads; no setting runs past 5) |
 
 The project needs the sign-off command `signoff`, which judges every check,
