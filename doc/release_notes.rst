@@ -1,6 +1,45 @@
 Piave-XCOR release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of the block: a new implementation of the
+release 1.1 RTL, closed at 833.33 ps at SS in the func, mbist and shift
+modes, with the function, the throughput per clock, the latency in clocks,
+the outline, the pins and the pin order of release 1.1. Its LEF and its pin
+order table are byte for byte those of release 1.0 and 1.1. It is timed
+with ``reg_clk`` up to 20 ps early or late against ``clk`` at the pins, and
+it draws 91.4 mW on the workload at TT (release 1.0: 80.7 mW). The design
+plan (section 1.2 GHz grade) and the integration notes (section Release 2.0)
+give what differs for the chip. ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of commit df33e14, with an empty build folder that CI had
+not touched, rebuilt the three releases and gave SIGNOFF PASS for each with
+the release bars, and every own check of each final design passed (run
+record 16). The checksums below are those of that run.
+
+==================================  ==============================  ==========  ================================================================
+File                                Written by                      Bytes       SHA-256
+==================================  ==============================  ==========  ================================================================
+``views/2.0/xcor.lef``              ``flow/views.tcl``              165,751     35f0e491e9d9215c3ead7e1ac32377319fd331b1cd5f1556e7c63cb24d946ee3
+``views/2.0/xcor_slow.lib``         ``flow/views.tcl``              1,803,400   dee539b13e4343f86200403e7198581a4bed27c88068742926309a6b96dcba5c
+``views/2.0/xcor_fast.lib``         ``flow/views.tcl``              1,789,400   6ee6a71e0bd7e0da09803264c10af096dddcdd2632081a776c4593d44413053d
+``views/2.0/xcor_func.sdc``         ``flow/views.tcl``              363,977     02d6848891eb782a3172ed17c7bc9d1eb55387012d45a97aee469762b21e05c9
+``views/2.0/xcor_mbist.sdc``        ``flow/views.tcl``              363,977     6382405054504c9d60384461c5c298601e07b96eb550187993df8e245bc47c8b
+``views/2.0/xcor_shift.sdc``        ``flow/views.tcl``              362,414     24d098fc00d9238bc7b5f6933fdcf59e36f80a3026f4cddbc0fec95580eeb74d
+``views/2.0/xcor_pins.csv``         ``scripts/pin_order.tcl``       36,578      589b13ce432d328f01f036c3fa4117f0b533d9653273e2e22dbf29a634e82ffe
+``views/2.0/xcor_scan_chains.txt``  ``scripts/scan_chain_file.py``  454,522     86b62e971bb6529a2333fb0f4eb8fc85547b1644c6ea807544f960033542c4f0
+``build/1g2/views/xcor.gds``        the flow's GDS merge            65,006,810  40dd85c37a025ad759737d7e7071e07d3555b529e24f9cea9e819609b82b3860
+``build/1g2/views/xcor.v``          ``flow/views.tcl``              5,643,245   919f235b4a765c8fb6987191bac35a022ce9b9361be77b0267a8a9a404fa3fd8
+``build/1g2/views/xcor_slow.spef``  ``flow/views.tcl``              55,495,596  fd6fd10691c73370b236d7f79c9e8927d5daf8298a94611f23d4b47a16da57e1
+``build/1g2/views/xcor_fast.spef``  ``flow/views.tcl``              55,495,639  2525d6effa96828d28d77d878aaf60ff35d7277dd494de940af12e66a502bb67
+==================================  ==============================  ==========  ================================================================
+
+You rebuild them with ``make signoff`` followed by ``make
+g2-handoff-views``, which prints the checksums. The constraints that the SDC
+views come from are ``constraints/xcor_1g2_func.sdc``, ``xcor_1g2_mbist.sdc``
+and ``xcor_1g2_shift.sdc``.
+
 Release 1.1
 -----------
 
@@ -100,7 +139,7 @@ macro, is run record 10.
 Open items
 ----------
 
-Nothing is pending in the sign-off configuration. The known weaknesses of
+Nothing is pending in any of the three sign-off configurations. The known weaknesses of
 release 1.0 were, among others, the correlation limits of a passive tap, the
 protocol models' shared-entry rule that the RTL does not have, the pause of
 the inputs during a run of ager retirements, and the absence of an ATPG

@@ -55,9 +55,10 @@ outline and scan chains (record
 
 The release 1.0 and 1.1 figures come from commit e2f2e63 (record 12) and
 were reproduced from an empty build folder at commit e1bc0c0 (record 13).
-The release 2.0 figures come from the grade's sign-off run and own checks on
-the working tree of commit @@COMMIT@@ (records 15 and 16), unless the source
-column names another run. Macro figures rest on the macro's typical-only
+The release 2.0 figures come from the release run of commit df33e14, which
+rebuilt and signed off all three releases from an empty build folder
+(record 16), unless the source column names another run. Later commits
+change only documents and run records. Macro figures rest on the macro's typical-only
 view and are estimates.
 
 | Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Source |
@@ -104,14 +105,19 @@ changes the RTL only by its patch.
 
 ## Status
 
-Release 1.0 is commit 3c7bb36 and release 1.1 is commit e2f2e63. A release
+Release 1.0 is commit 3c7bb36, release 1.1 is commit e2f2e63 and release
+2.0 is commit df33e14. A release
 run of commit e1bc0c0 from an empty build folder gave SIGNOFF PASS for both
 with the release bars, every own check and every checksum of the release
 notes (record 13). Release 2.0 is signed off by `signoff/xcor_1g2.toml`
 (`xcor-1g2`): its sign-off run gave SIGNOFF PASS with nothing pending,
 `[frozen]` found no change to the pins, pin order or outline of release 1.1,
-and every own check of its final design passed (record 15). The release run
-of all three configurations from an empty build folder is record 16.
+and every own check of its final design passed. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of df33e14, with an empty build
+folder that CI had not touched and an empty home folder, gave SIGNOFF PASS
+for all three configurations with the release bars and nothing pending,
+every own check of the three final designs, and the release 1.0 and 1.1
+checksums of the release notes, in 2,990 s (record 16).
 `signoff/pending` is empty, so it is not kept. The block is flat, so its
 flat timing is its own timing.
 
