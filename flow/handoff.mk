@@ -26,7 +26,7 @@ pin-order: $(filter $(FINAL_DEF),$(PINS_DEF))
 
 # Scan chains traced through the final netlist and compared with the stitch report
 scan-chain-file: $(filter $(FINAL_NETLIST),$(CHAIN_NETLIST))
-	CHAIN_NETLIST=$(CHAIN_NETLIST) CHAIN_REPORT=$(CHAIN_REPORT) CHAIN_FILE=$(CHAIN_FILE) \
+	CHAIN_NETLIST=$(CHAIN_NETLIST) CHAIN_REPORT=$(CHAIN_REPORT) CHAIN_FILE=$(CHAIN_FILE) CHAIN_SPARES='$(CHAIN_SPARES)' \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) python3 scripts/scan_chain_file.py
 
 # Upper layers by region, the M7 reservation and the routes of the port and table groups

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scan chain file"""
 
+import fnmatch
 import glob
 import os
 import re
@@ -21,6 +22,7 @@ def fail(message):
 netlist_file = setting("CHAIN_NETLIST", "build/flow/xcor_final.v")
 report_file = setting("CHAIN_REPORT", "build/flow/scan_chains.txt")
 chain_file = setting("CHAIN_FILE", "views/xcor_scan_chains.txt")
+spare_pattern = setting("CHAIN_SPARES", "")
 platform = setting("PLATFORM_DIR", setting("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7")
 
 for path in (netlist_file, report_file):
@@ -413,7 +415,14 @@ for index in range(CHAINS):
     print(f"scan_chain_file: chain {index} {port_in} to {port_out}, {length} flops, "
           f"{len(items) - length} lockup latches")
 
-missing = [name for name in scan_flops if name not in owner]
+# Keep spare flops off the chains
+spares = [name for name in scan_flops if spare_pattern and fnmatch.fnmatchcase(name, spare_pattern)]
+for name in spares:
+    if name in owner:
+        faults.append(f"spare flop {name} is on chain {owner[name]}")
+if spares:
+    print(f"scan_chain_file: {len(spares)} spare flops ({spare_pattern}) on no chain")
+missing = [name for name in scan_flops if name not in owner and name not in spares]
 if missing:
     faults.append(f"{len(missing)} scan flops on no chain, such as {', '.join(missing[:3])}")
 loose = [name for name in lockups if name not in owner]

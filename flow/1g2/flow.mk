@@ -7,10 +7,14 @@ G2_RESULTS := $(G2_ORFS_WORK)/results/asap7/xcor/base
 G2_CONSTRAINTS := $(sort $(wildcard constraints/xcor_1g2_*))
 G2_SDC := constraints/xcor_1g2_func.sdc
 G2_SETTINGS_FILES := flow/config.mk flow/1g2/config.mk
+G2_CONFIG := flow/1g2/config.mk
 G2_DONT_USE := $(FLOW_DONT_USE)
 
+# Release 2.1 runs these targets with its own build folder, settings and stitch stage (flow/2v1/flow.mk).
+G2_STITCH_FILES :=
+
 G2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/1g2/config.mk) \
+	DESIGN_CONFIG=$(abspath $(G2_CONFIG)) \
 	WORK_HOME=$(abspath $(G2_ORFS_WORK)) \
 	BUILD_DIR=$(abspath $(G2_BUILD)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
@@ -54,7 +58,7 @@ $(eval $(call layout_stage,G2,2_1_floorplan,1_synth,flow/1g2/floorplan_setup.tcl
 $(eval $(call layout_stage,G2,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/macro_check.tcl))
 $(eval $(call layout_stage,G2,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
 $(eval $(call layout_stage,G2,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/grid.tcl flow/m7_reserve.tcl,do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call layout_stage,G2,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,G2,3_1_place_gp_skip_io,2_4_floorplan_pdn,$(strip flow/scan_stitch.tcl $(G2_STITCH_FILES))))
 $(eval $(call layout_stage,G2,3_2_place_iop,3_1_place_gp_skip_io,flow/1g2/pins.tcl flow/pins_check.tcl views/1.1/xcor.lef))
 $(eval $(call layout_stage,G2,3_3_place_gp,3_2_place_iop,flow/global_place.tcl flow/scan_enable.tcl))
 $(eval $(call layout_stage,G2,3_4_place_resized,3_3_place_gp,flow/resize.tcl))

@@ -42,15 +42,20 @@ $(VIEW_MODES:%=$(G2_VIEWS)/xcor_%.sdc): $(G2_VIEWS)/xcor_%.sdc: $(G2_VIEWS)/xcor
 	@grep -h "^views:" $(G2_VIEWS)/views_$*.log
 
 # Pin order table and scan chain file
+# Release 2.1 names its spare flops here, which stay off the chains.
+G2_CHAIN_SPARES :=
+
 g2-handoff: g2-final-def g2-final-netlist g2-views $(G2_BUILD)/scan_chains.txt
 	$(MAKE) pin-order PINS_DEF=$(G2_DEF) PINS_CSV=$(G2_VIEWS)/xcor_pins.csv
 	$(MAKE) scan-chain-file CHAIN_NETLIST=$(G2_NETLIST) CHAIN_REPORT=$(G2_BUILD)/scan_chains.txt \
-		CHAIN_FILE=$(G2_VIEWS)/xcor_scan_chains.txt
+		CHAIN_FILE=$(G2_VIEWS)/xcor_scan_chains.txt CHAIN_SPARES='$(G2_CHAIN_SPARES)'
 
 # Committed hand-off views of the grade, beside those of releases 1.0 and 1.1
+G2_COMMITTED_VIEWS := views/2.0
+
 g2-handoff-views: g2-handoff g2-gds
-	@mkdir -p views/2.0
-	cp $(HANDOFF_VIEWS:%=$(G2_VIEWS)/%) views/2.0/
+	@mkdir -p $(G2_COMMITTED_VIEWS)
+	cp $(HANDOFF_VIEWS:%=$(G2_VIEWS)/%) $(G2_COMMITTED_VIEWS)/
 	@cd $(G2_VIEWS) && sha256sum xcor.gds xcor.v xcor_slow.spef xcor_fast.spef $(HANDOFF_VIEWS)
 
 # Own checks of the final design
@@ -138,7 +143,8 @@ g2-sims: $(call g2_needs,g2-final-netlist $(G2_BUILD)/scan_chains.txt)
 # The sub-makes take the netlist and the synthesis as made, so they never look behind them into the layout stages.
 .PHONY: g2-equiv g2-equiv-placed g2-placed-netlist
 G2_PLACED_NETLIST := $(G2_BUILD)/equiv/xcor_placed.v
-G2_EQUIV_VARS := EQUIV_DESIGN=flow/1g2/design.json EQUIV_SYNTH=$(G2_BUILD)/synth
+G2_DESIGN := flow/1g2/design.json
+G2_EQUIV_VARS := EQUIV_DESIGN=$(G2_DESIGN) EQUIV_SYNTH=$(G2_BUILD)/synth
 
 g2-equiv: g2-final-netlist g2-synth eco1-rtl
 	$(MAKE) -o $(G2_NETLIST) -o $(G2_BUILD)/synth/xcor.v equiv EQUIV_NETLIST=$(G2_NETLIST) $(G2_EQUIV_VARS) \
