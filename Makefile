@@ -10,13 +10,16 @@ include eco/eco.mk
 include eco/layout.mk
 include flow/1g2/flow.mk
 include flow/1g2/handoff.mk
+include flow/2v1/flow.mk
 -include tools/equiv.mk
 -include model/model.mk
+include flow/2v1/spares.mk
 
 CONFIG := signoff/xcor.toml
 SIGNOFF := signoff run $(CONFIG)
 ECO1_SIGNOFF := signoff run signoff/xcor_eco1.toml
 G2_SIGNOFF := signoff run signoff/xcor_1g2.toml
+R21_SIGNOFF := signoff run signoff/xcor_2v1.toml
 
 .PHONY: ci bench early signoff
 
@@ -32,25 +35,36 @@ bench-1.1: eco1-rtl
 bench-2.0: eco1-rtl
 	$(G2_SIGNOFF) --only lock,design,bench --out build/signoff/bench_1g2
 
+# Release 2.1 implements the same RTL as release 2.0, whose bench run covers it, so its own configuration needs the
+# lock and its design file alone.
+.PHONY: design-2.1
+design-2.1: eco1-rtl
+	$(R21_SIGNOFF) --only lock,design --out build/signoff/design_2v1
+
 # Constraints and taps on the placed design
-.PHONY: early-2.0
+.PHONY: early-2.0 early-2.1
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
 early-2.0: $(G2_PLACED_DEF)
 	$(G2_SIGNOFF) --early $(G2_PLACED_DEF) --out build/signoff/early_1g2
 
+early-2.1: r21-early-def
+	$(R21_SIGNOFF) --early $(R21_BUILD)/xcor_placed.def --out build/signoff/early_2v1
+
 # Checks of every landing
-ci: bench bench-1.1 bench-2.0 place check-floorplan early equiv g2-place g2-check-placed early-2.0 g2-equiv-placed
+ci: bench bench-1.1 bench-2.0 design-2.1 place check-floorplan early equiv g2-place g2-check-placed early-2.0 g2-equiv-placed \
+	r21-place r21-check-placed r21-check-spares-placed early-2.1
 	@echo "ci: all checks passed"
 
 # Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout, then the 1.2 GHz grade
+# and its release 2.1 with spare cells
 # Each run is followed by the own checks of its final design. SIGNOFF_FLAGS=--release holds the release bars on
-# release 1.0 too, and releases 1.1 and 2.0 always run with them.
+# release 1.0 too, and releases 1.1, 2.0 and 2.1 always run with them.
 # The faults of the sign-off run plant their bad cases in the placed and final layouts, the final netlist, the stitch
 # report and the views, so every one of these is built first, also from an empty build folder.
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0
-signoff: signoff-1.0 signoff-1.1 signoff-2.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
 
 signoff-1.0: early-def final-def gds views final-netlist pin-order scan-chain-file $(FLOW_BUILD)/scan_chains.txt
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
@@ -71,3 +85,9 @@ signoff-2.0: eco1-final-def g2-early-def g2-final-def g2-gds g2-handoff g2-final
 	$(G2_SIGNOFF) $(G2_SIGNOFF_FLAGS)
 	$(MAKE) g2-checks g2-sims g2-equiv
 
+R21_SIGNOFF_FLAGS ?= --release
+
+# The frozen start of release 2.1 is the final layout of release 2.0.
+signoff-2.1: g2-final-def r21-early-def r21-final-def r21-gds r21-handoff r21-final-netlist r21-scan-chains r21-check-spares
+	$(R21_SIGNOFF) $(R21_SIGNOFF_FLAGS)
+	$(MAKE) r21-checks r21-sims r21-equiv r21-check-spares
