@@ -14,6 +14,8 @@ include flow/2v1/flow.mk
 -include tools/equiv.mk
 -include model/model.mk
 include flow/2v1/spares.mk
+include flow/2v1/checks.mk
+include flow/2v1/drill.mk
 
 CONFIG := signoff/xcor.toml
 SIGNOFF := signoff run $(CONFIG)
@@ -90,4 +92,4 @@ R21_SIGNOFF_FLAGS ?= --release
 # The frozen start of release 2.1 is the final layout of release 2.0.
 signoff-2.1: g2-final-def r21-early-def r21-final-def r21-gds r21-handoff r21-final-netlist r21-scan-chains r21-check-spares
 	$(R21_SIGNOFF) $(R21_SIGNOFF_FLAGS)
-	$(MAKE) r21-checks r21-sims r21-equiv r21-check-spares
+	$(MAKE) r21-checks r21-sims r21-equiv r21-check-spares r21-status-timing

@@ -231,7 +231,7 @@ $(PLACED_DEF): $(FLOW_BUILD)/3_5_place_dp.done
 CHECK_DEF ?= $(PLACED_DEF)
 
 check-floorplan: $(if $(filter $(PLACED_DEF),$(CHECK_DEF)),$(PLACED_DEF))
-	CHECK_DEF=$(CHECK_DEF) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPARES='$(CHECK_SPARES)' FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(CHECK_LAYOUT) scripts/check_floorplan.tcl
 
 # Placed netlist for the equivalence check

@@ -226,11 +226,19 @@ proc source_port {net} {
     return ""
 }
 
+# Count the scan flops, spare flops aside
+# Spare flops stay off the chains, so a spare on a chain makes more flops on chains than are counted here.
+set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
 set scan_flops 0
+set spare_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match SDFH* $master] && $spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master]} {
+        incr scan_flops
+    }
     if {[string match DFF* $master]} { incr plain_flops }
 }
 set lengths {}
@@ -281,7 +289,7 @@ report [expr {[llength $lengths] == [dict get $settings SCAN_CHAINS] && ![llengt
 report [expr {$spread <= 10 && [llength $lengths]}] "chain balance" \
     "lengths $shortest to $longest, spread $spread"
 report [expr {$on_chains == $scan_flops && $plain_flops == 0}] "scan flops" \
-    "$on_chains of $scan_flops scan flops on chains, $plain_flops flops without scan"
+    "$on_chains of $scan_flops scan flops on chains, $plain_flops flops without scan, $spare_flops spare flops"
 
 # Count the SLVT share of the standard cells
 set standard_cells 0

@@ -211,6 +211,7 @@ def main():
     parser.add_argument("table", metavar="TABLE")
     flow_home = os.environ.get("FLOW_HOME") or "/opt/orfs/flow"
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR") or f"{flow_home}/platforms/asap7")
+    parser.add_argument("--against", metavar="TABLE", help="a spare table of an earlier stage that the spares must equal")
     options = parser.parse_args()
 
     for path in (options.def_file, options.chain_file):
@@ -372,6 +373,23 @@ def main():
     else:
         fail("coverage, no complete group")
 
+    # Coverage to every cell of the group: the farthest member of the best group, by the four rotated extremes
+    extremes = {}
+    for group in complete:
+        points = [centre_of(name) for name in groups[group]]
+        extremes[group] = [min(sx * x + sy * y for x, y in points) for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))]
+    farthest, farthest_cell = -1.0, None
+    for name in logic:
+        x, y = centre_of(name)
+        best = min(max(sx * x + sy * y - low for (sx, sy), low in zip(((1, 1), (1, -1), (-1, 1), (-1, -1)), lows))
+                   for lows in extremes.values()) if extremes else None
+        if best is not None and best > farthest:
+            farthest, farthest_cell = best, name
+    if farthest_cell is not None:
+        say(f"coverage to every cell of a group: worst {farthest:.2f} um (limit {REACH_UM:g}), {farthest_cell}")
+        if farthest > REACH_UM:
+            fail(f"coverage, {farthest_cell} is {farthest:.2f} um from the farthest cell of its best group")
+
     # Area share
     def area(names):
         return sum(macros[components[name]["master"]]["size"][0] * macros[components[name]["master"]]["size"][1]
@@ -465,6 +483,21 @@ def main():
         fail(f"chain count, {len(chains)} chains, not {CHAINS}")
     if max(lengths) - min(lengths) > CHAIN_SPREAD:
         fail(f"chain lengths, {min(lengths)} to {max(lengths)} flops, more than {CHAIN_SPREAD} apart")
+
+    # Spares as an earlier stage placed them
+    if options.against:
+        if not os.path.isfile(options.against):
+            fail(f"unchanged, no table {options.against}")
+        else:
+            with open(options.against) as handle:
+                earlier = {line.split(",")[0]: line.strip() for line in handle if line.startswith("spare_")}
+            now = {name: f"{name},{components[name]['master']},{group},{components[name]['x'] / units:.3f},"
+                   f"{components[name]['y'] / units:.3f}" for name, group in spares.items()}
+            changed = sorted(name for name in set(earlier) | set(now) if earlier.get(name) != now.get(name))
+            say(f"unchanged: {len(now) - len(changed)} of {len(earlier)} spares as in {options.against}")
+            if changed or not earlier:
+                fail(f"unchanged, {count(len(changed), 'spare')} added, removed, moved or resized since "
+                     f"{options.against}, such as {', '.join(changed[:3])}")
 
     # Table of the spares, written only for a passing design
     if failures:

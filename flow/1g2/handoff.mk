@@ -72,13 +72,13 @@ g2-checks: $(call g2_needs,g2-early-def g2-final-def g2-views)
 
 # Floorplan and scan targets, on the placed and on the final design
 g2-check-floorplan: $(call g2_needs,$(G2_PLACED_DEF) $(G2_DEF))
-	$(MAKE) check-floorplan CHECK_DEF=$(G2_PLACED_DEF)
-	$(MAKE) check-floorplan CHECK_DEF=$(G2_DEF)
+	$(MAKE) check-floorplan CHECK_DEF=$(G2_PLACED_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)'
+	$(MAKE) check-floorplan CHECK_DEF=$(G2_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)'
 
 # Floorplan and scan targets of the placed design alone, for CI
 .PHONY: g2-check-placed
 g2-check-placed: $(call g2_needs,$(G2_PLACED_DEF))
-	$(MAKE) check-floorplan CHECK_DEF=$(G2_PLACED_DEF)
+	$(MAKE) check-floorplan CHECK_DEF=$(G2_PLACED_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)'
 
 # Upper layers and the M7 reservation of the routed design
 g2-route-usage: $(call g2_needs,$(G2_DEF))

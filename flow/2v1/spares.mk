@@ -14,13 +14,17 @@ SPARE_CHECK = python3 scripts/check_spares.py --platform $(CHECK_PLATFORM)
 # The stitch stage behind either DEF writes the chain report.
 .PHONY: r21-check-spares r21-check-spares-placed r21-spare-cases
 
-r21-check-spares: $(call only_default,$(R21_FINAL_DEF),$(SPARE_DEF),r21-final-def)
+# The final spares must equal those of the placed design, so that no later stage has moved, resized or removed one.
+SPARE_PLACED_TABLE := $(R21_CHECKS)/xcor_spares_placed.csv
+
+r21-check-spares: $(call only_default,$(R21_FINAL_DEF),$(SPARE_DEF),r21-final-def r21-check-spares-placed)
 	@mkdir -p $(R21_CHECKS)
-	@set -o pipefail; $(SPARE_CHECK) $(SPARE_DEF) $(SPARE_CHAINS) $(SPARE_TABLE) | tee $(R21_CHECKS)/spares.log
+	@set -o pipefail; $(SPARE_CHECK) --against $(SPARE_PLACED_TABLE) $(SPARE_DEF) $(SPARE_CHAINS) $(SPARE_TABLE) \
+		| tee $(R21_CHECKS)/spares.log
 
 r21-check-spares-placed: $(call g2_needs,r21-early-def)
 	@mkdir -p $(R21_CHECKS)
-	@set -o pipefail; $(SPARE_CHECK) $(R21_PLACED_DEF) $(R21_CHAINS) $(R21_CHECKS)/xcor_spares_placed.csv \
+	@set -o pipefail; $(SPARE_CHECK) $(R21_PLACED_DEF) $(R21_CHAINS) $(SPARE_PLACED_TABLE) \
 		| tee $(R21_CHECKS)/spares_placed.log
 
 # Bad cases: each damages a copy of $(SPARE_DEF), and the check must fail on it with the line that the case names
