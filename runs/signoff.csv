@@ -47,6 +47,34 @@ xcor-1g2,setup_slack_ns,0.013051
 xcor-1g2,synth_cells,37898
 xcor-1g2,timed_endpoints,57223
 xcor-1g2,wire_length_um,338517
+xcor-2v1,bench_cycles,10323
+xcor-2v1,bench_mbist_cycles,2574
+xcor-2v1,bench_record_latency,10
+xcor-2v1,bench_record_latency_max,13
+xcor-2v1,bench_release_queue_max,7
+xcor-2v1,bench_storm_idle_permille,168
+xcor-2v1,bench_storm_light_idle_permille,793
+xcor-2v1,bench_storm_light_ready_low_max,1
+xcor-2v1,bench_storm_light_retire_clocks,2757
+xcor-2v1,bench_storm_light_throughput_milli,999
+xcor-2v1,bench_storm_ready_low_max,1
+xcor-2v1,bench_storm_retire_clocks,6630
+xcor-2v1,bench_storm_throughput_milli,999
+xcor-2v1,bench_throughput_milli,1000
+xcor-2v1,bench_workload_end_ns,7714
+xcor-2v1,bench_workload_start_ns,1050
+xcor-2v1,cell_area_um2,7193.28
+xcor-2v1,core_area_um2,20393.9
+xcor-2v1,die_area_um2,21052.9
+xcor-2v1,excepted_endpoints,0
+xcor-2v1,exceptions,9
+xcor-2v1,hold_slack_ns,0.002868
+xcor-2v1,period_ns,0.83333
+xcor-2v1,power_mw,92.0886
+xcor-2v1,setup_slack_ns,0.01967
+xcor-2v1,synth_cells,37898
+xcor-2v1,timed_endpoints,57223
+xcor-2v1,wire_length_um,340364
 xcor-eco1,bench_cycles,10323
 xcor-eco1,bench_mbist_cycles,2574
 xcor-eco1,bench_record_latency,10
