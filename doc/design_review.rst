@@ -346,3 +346,169 @@ flow.
        global route's own repairs, and the repairs keep a 10% margin on slew
        and capacitance.
      - the grade's sign-off run (slew at the slow corner)
+
+Spare cells and metal-only ECO
+------------------------------
+
+Release 2.1 adds spare cells and a metal-only ECO procedure to the 1.2 GHz
+grade. The plan's section on them was reviewed after the first placement
+with spares by a reviewer who got only the requirements, the specification,
+the plan and the release's limits, and who worked the cases below through
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - \#
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The reach was measured three ways (site to group centre when
+       placing, logic cell in the check, cone pins in the ECO), and a group's
+       farthest cell lies up to 1.9 um from its centre, so a cell 19.9 um
+       from a centre can be over 20 um from the cell it would use.
+     - medium
+     - The plan defines the reach from a logic cell's centre to the group's
+       centre, and the spare check also measures it to the farthest cell of
+       the best group. Both are held to 20 um.
+     - the spare check on the final 2.1 layout (17.93 and 19.63 um)
+   * - 2
+     - Near the die's edges and in the narrow channels only one group is in
+       reach, so a second change there, or a used flop, leaves the ECO
+       without a spare, and the plan gave no capacity or fallback.
+     - medium
+     - The plan states where only one group is in reach. The ECO searches
+       outward and stops with the kind, count and place it lacks, rather
+       than bind a far spare without a timing run.
+     - the drill's bad input, which stops the stage with that message
+   * - 3
+     - A change in the ``reg_clk`` domain cannot use a feedback select on a
+       ``clk`` flop, since no ``clk`` signal marks ``reg_clk`` edges, and its
+       port paths would miss by 215 ps without an exception. The plan also
+       counted the ``reg_clk`` registers wrongly (33).
+     - high
+     - A ``reg_clk`` change rewires a spare flop's clock pin to the nearest
+       ``reg_clk`` leaf, and the ECO's clock check must keep the mean
+       arrival within 10 ps. The counts are those of the tree (10,067 and
+       168 sinks).
+     - the plan; the own clock check that any such ECO runs
+   * - 4
+     - For a register behind a clock gate the plan did not name the select
+       net, nor say that the equivalence check must see the feedback as the
+       gate's enable, nor what rewiring a clock pin does to skew.
+     - medium
+     - The select is the gate's enable net; sign-off proves clock gates as
+       enables; a clock pin rewired to a gated leaf takes the clock check.
+     - the plan; the sign-off equivalence check of each ECO
+   * - 5
+     - Only one of the two wires to a distant spare was priced, on an input
+       that the ECO cannot resize, and a decomposed cone has more stages.
+       Flow-control paths have the least slack.
+     - high
+     - The plan prices both wires (30 to 50 ps at SS) and keeps spares off
+       paths with less slack. The drill's record gives the slack of the
+       changed endpoints by mode and corner.
+     - the drill's sign-off run (setup at SS, TT and FF)
+   * - 6
+     - Hold repair by spare buffers had no count, a group has two buffers,
+       and a long link or a loaded driver could break slew or capacitance.
+     - medium
+     - Hold buffers come from the nearest groups at about 10 ps each at FF,
+       and the drill's sign-off holds slew, capacitance and hold.
+     - the drill's sign-off run (hold at FF, electrical)
+   * - 7
+     - The structure check might flag the 1,152 unloaded spare outputs and
+       their constant inputs, and listing ``spare_*`` there would be a
+       waiver.
+     - high
+     - No listing: the structure check reports no unloaded output, and the
+       tie nets are neither constant outputs nor unread inputs. The plan
+       states this with the run.
+     - the 2.1 sign-off run (structure, with only the release 2.0 entries)
+   * - 8
+     - The equivalence check might count 96 spare flops as unmatched, and
+       after an ECO the new register carries a spare's name and may hold an
+       inverted value.
+     - high
+     - The spare flops' open outputs leave no compare point. The drill's
+       equivalence run against the resynthesized patched RTL shows how the
+       used spare flop is matched.
+     - the 2.1 sign-off run (equiv, rtl) and the drill's (equiv, rtl)
+   * - 9
+     - The spare flops' tied D, SI and SE could read as unconstrained
+       endpoints, and the flops count in the clock mean and skew.
+     - low
+     - The timer holds tied inputs as constants; the spare flops are in the
+       clock check's figures.
+     - the early sign-off run in CI (constrained) and the own clock check
+   * - 10
+     - The plan said an ``AO32`` or ``OA332`` is built from an ``AOI21`` and
+       ``NAND2`` pair, which is false (five to nine spares), and gave no
+       basis for the chosen drives.
+     - medium
+     - The plan gives the spare cost of those kinds and the counts behind
+       each chosen drive.
+     - the plan
+   * - 11
+     - Cutting a cone at registers and ports alone rebuilds the whole logic
+       in front of an endpoint, far more than a group holds.
+     - high
+     - The ECO matches the patched netlist's inner nets to the routed
+       netlist's by function and takes only what is new.
+     - the drill's record (cells used against the change)
+   * - 12
+     - The binding order was stated two ways, "within 20 um of the cone's
+       pins" was undefined, and greedy binding can take a flop that a later
+       change needs.
+     - low
+     - One order: the cone's cells from its inputs on, each to the nearest
+       free spare of its kind; the drill's log gives order and distances.
+     - the drill's record
+   * - 13
+     - A used spare flop is a functional register off the chains, neither
+       controlled nor observed in test, and has no reset.
+     - medium
+     - The ECO record lists used flops for the chip's pattern generation,
+       and a patch must give a new register its reset where it needs one.
+     - the plan; the drill's record
+   * - 14
+     - Removing a touched net's wires changes timing of loads that the fix
+       never touched, and long new wires can break DRC or antenna rules,
+       with no diode allowed.
+     - medium
+     - Only touched nets are rerouted and the count of rerouted nets is
+       given; the drill's sign-off runs the routing and DRC checks (the kit
+       has no antenna rules).
+     - the drill's sign-off run (frozen nets_rerouted, routing, drc)
+   * - 15
+     - The frozen check was described by places only, and the ECO's
+       sign-off checks and configuration were not named.
+     - medium
+     - The drill's configuration keeps base layers (cells, kinds and places,
+       fill too), pins, pin order, outline and the power-only layers, and
+       runs logic, layout, timing and decks.
+     - the drill's sign-off run
+   * - 16
+     - The spare flops are not don't-touch, so a later repair could resize
+       or move them, found only at the end.
+     - low
+     - The spare check compares every final spare with the placed table
+       (kind, group and place).
+     - the spare check on the final 2.1 layout (1,344 of 1,344 unchanged)
+   * - 17
+     - No power, drop or utilisation figure was given for the spares.
+     - low
+     - The plan quotes release 2.1's sign-off power and area beside release
+       2.0's.
+     - the 2.1 sign-off run (power, ir, placement)
+   * - 18
+     - The hand-off did not say which mask layers an ECO may change, that
+       the LEF and pins stay, each spare's clock and orientation, nor how the
+       lattice origin is fixed.
+     - low
+     - The integration notes give the layers, the spare table and the
+       views that change; the plan fixes the lattice origin.
+     - the integration notes; the spare table under the views

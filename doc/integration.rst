@@ -8,6 +8,80 @@ east and south edges. The ports and registers are defined in the interface
 specification (Piave-XCOR interface), and the pipeline, test logic and
 floorplan in the design plan.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in its base layers. It is a new
+layout of the same RTL at the same 1.2 GHz, with the same function, register
+map, memory test, scan chains, resets and clock counts, and the same LEF
+abstract and pin table as releases 1.1 and 2.0, so it drops into their place
+on a chip. The section Release 2.0 holds for it except as given here. Its
+views are kept under ``views/2.1``, which adds the spare table
+(``xcor_spares.csv``) to the set of release 2.0.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 96 groups of spare cells, 1,344 cells and 137.2 um2 in all.
+Every logic cell lies within 20 um (x plus y) of a complete group. Each
+group sits in two abutting rows, about 3.3 um wide, and holds:
+
+==========================  ======================  =====  ============================
+Instance                    Cell                    Count  Inputs
+==========================  ======================  =====  ============================
+``spare_gNN_inv0``, ``1``   ``INVx1_ASAP7_75t_R``   2      tied low
+``spare_gNN_buf0``, ``1``   ``BUFx2_ASAP7_75t_R``   2      tied low
+``spare_gNN_nand0``, ``1``  ``NAND2x1_ASAP7_75t_R`` 2      tied high
+``spare_gNN_nor0``, ``1``   ``NOR2x1_ASAP7_75t_R``  2      tied low
+``spare_gNN_aoi0``          ``AOI21x1_ASAP7_75t_R`` 1      tied high
+``spare_gNN_oai0``          ``OAI21x1_ASAP7_75t_R`` 1      tied low
+``spare_gNN_xor0``          ``XOR2x2_ASAP7_75t_R``  1      tied low
+``spare_gNN_flop0``         ``SDFHx1_ASAP7_75t_R``  1      D, SI, SE tied low, CLK on ``clk``
+``spare_gNN_tiehi``         ``TIEHIx1_ASAP7_75t_R`` 1      drives ``spare_gNN_high``
+``spare_gNN_tielo``         ``TIELOx1_ASAP7_75t_R`` 1      drives ``spare_gNN_low``
+==========================  ======================  =====  ============================
+
+Each input is tied through its own group's tie cells and every output is
+left open. The spare flops hang on leaves of the ``clk`` tree and are on no
+scan chain, so the chains are those of release 2.0. Every spare is placed
+with a fixed status. The spare table gives each instance with its cell, its
+group and the lower left corner of its place in um, and the design plan
+(section Spare cells and metal-only ECO) says how the groups were placed.
+
+.. figure:: images/spares_2_1.svg
+
+   Spare groups (red) among the macros (grey) of release 2.1, with the 20 um
+   reach of each group drawn around it.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A fix found after the base layers are made is done on the routed database
+of release 2.1 by rewiring spare cells, tie cells and existing cells. No
+cell is added, removed, moved or resized, so the masks below M1 stay as
+they are, and the fill too. The routed M1 shapes, the vias from V1 up and
+the metal layers from M2 up may change on the rerouted nets. The grid on
+M8 and M9 does not change. After such an ECO you receive a new netlist,
+Liberty models, SPEF and GDS. The LEF abstract, the pin table and the scan
+chain file stay as released, and a used spare flop is a functional register
+off the chains, which the ECO's record names for your pattern generation.
+
+The procedure is scripted (``make drill`` runs it on a test patch, which is
+not shipped):
+
+#. The patched RTL is synthesized as the release was, and the changed
+   registers and outputs are found.
+#. The new cells of each changed cone are mapped onto the spare kinds and
+   bound to the nearest free spares. If the spares near a cone cannot
+   implement it, the stage stops and names the kind, count and place it
+   lacks.
+#. The spares' inputs are moved from their tie nets onto the cone, the
+   endpoint onto the new cone's output, and the touched nets alone are
+   routed again.
+#. The DEF, netlist, SPEF and GDS are written, and sign-off runs its logic,
+   layout, timing and DRC checks with the base layers, pins, pin order,
+   outline and power layers held against release 2.1.
+
 Release 2.0
 -----------
 

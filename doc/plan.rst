@@ -749,3 +749,180 @@ lengths differ by at most 10 flops, stitched anew on the new placement. The
 reset lengths, the init sweep and the ager's rate are counted in clocks and
 do not change. Signals still route on M1 to M7 with a third of the M7 tracks
 kept for the chip's capture buses.
+
+Spare cells and metal-only ECO
+------------------------------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a fix
+found after the base layers are made can be done on the metal layers alone.
+It implements the same RTL at the same 833.33 ps, keeps the function, the
+throughput and the latency in clocks, and keeps the outline, the pins and the
+pin order of releases 1.1 and 2.0. Releases 1.0, 1.1 and 2.0 stay as
+released.
+
+Group content
+~~~~~~~~~~~~~
+
+The content of a group follows the cell kinds that the release 2.0 netlist
+uses most. Its 45,135 logic cells (fill, decap and tap cells and the macros
+aside) are 74.3% RVT, 14.1% LVT and 11.6% SLVT, and fall into these kinds
+(the thirteen largest, 38,354 cells):
+
+==============================  =======  =======
+Kind (every drive and Vt)        Cells    Share
+==============================  =======  =======
+Inverter                         11,264   25.0%
+Scan flop (``SDFH``)             10,123   22.4%
+Buffer                            4,672   10.4%
+``AO32``                          4,630   10.3%
+``OA332``                         2,336    5.2%
+``AO21``                          2,009    4.5%
+Tie-high                          1,024    2.3%
+``AND2``                            605    1.3%
+``NAND2``                           512    1.1%
+``NOR2``                            441    1.0%
+``XOR2`` and ``XNOR2``              400    0.9%
+``OAI21``                           262    0.6%
+``AOI21``                            76    0.2%
+==============================  =======  =======
+
+A group holds the cells below, all RVT, in two abutting rows about 3.3 um
+wide. The drives are those the netlist uses most for each function (``INVx1``
+9,962 of 11,264 inverters, ``BUFx2`` 2,807 of 4,672 buffers, ``SDFHx1``
+10,116 of 10,123 flops), and no kind is one of the barred low-drive cells
+(``*xp*``, ``*x1p*``). ``AO32`` and ``OA332`` are left out. Each serves one
+wide function only, while the simple kinds serve any, and an ECO that needs
+one builds it from spares: an ``AO32`` from five or six (two ``NAND2``, an
+``AOI21`` and inverters), an ``OA332`` from about nine, which takes the
+``NOR2`` cells of more than one group.
+
+=========================  =====================  ======  ========================
+Instance                   Cell                   Count   Inputs tied to
+=========================  =====================  ======  ========================
+``spare_gNN_inv0``, ``1``  ``INVx1_ASAP7_75t_R``  2       ``spare_gNN_low``
+``spare_gNN_buf0``, ``1``  ``BUFx2_ASAP7_75t_R``  2       ``spare_gNN_low``
+``spare_gNN_nand0``, ``1`` ``NAND2x1_ASAP7_75t_R`` 2      ``spare_gNN_high``
+``spare_gNN_nor0``, ``1``  ``NOR2x1_ASAP7_75t_R`` 2       ``spare_gNN_low``
+``spare_gNN_aoi0``         ``AOI21x1_ASAP7_75t_R`` 1      ``spare_gNN_high``
+``spare_gNN_oai0``         ``OAI21x1_ASAP7_75t_R`` 1      ``spare_gNN_low``
+``spare_gNN_xor0``         ``XOR2x2_ASAP7_75t_R`` 1       ``spare_gNN_low``
+``spare_gNN_flop0``        ``SDFHx1_ASAP7_75t_R`` 1       D, SI and SE on ``spare_gNN_low``, CLK on the ``clk`` tree
+``spare_gNN_tiehi``        ``TIEHIx1_ASAP7_75t_R`` 1      drives ``spare_gNN_high``
+``spare_gNN_tielo``        ``TIELOx1_ASAP7_75t_R`` 1      drives ``spare_gNN_low``
+=========================  =====================  ======  ========================
+
+``NN`` is the group's number. A group takes 1.43 um2. Each spare input is
+tied through its own group's tie cells, so that an ECO frees an input by
+cutting one short wire, and every output is left open. The flop's QN is
+open and it stays off the scan chains.
+
+Spare flops take a leaf of the ``clk`` tree. The tree builder connects them
+like any other sink, so a change that needs a register gets one that is
+already clocked and balanced. A tied clock would have left an unclocked
+register, which the sign-off timing check reports, and every ECO that uses
+a flop would have had to wire a clock to it. The tree of ``clk`` reaches
+10,067 registers, latches and macro clock pins, that of ``reg_clk`` 168.
+
+A change behind a clock gate holds its spare register with a feedback
+select on the gate's enable net (``D`` takes the new value while the enable
+is high and the register's own output otherwise), built from spare gates:
+two ``NAND2`` and an inverter, or an ``AOI21`` and an inverter. Sign-off's
+equivalence check proves clock gates as enables, so the feedback matches a
+register on the gated branch. A change in the ``reg_clk`` domain cannot be
+built this way, because no ``clk`` signal marks the edges of ``reg_clk``,
+which the chip divides outside the block. It rewires the spare flop's clock
+pin to the nearest leaf net of the ``reg_clk`` tree, also a metal change.
+That adds one sink to a branch of the register clock, so the ECO's own
+clock check must show the ``reg_clk`` mean arrival still within 10 ps of
+that of ``clk``, and the spares near the register block are the ones to
+use. Rewiring a flop to a gated ``clk`` leaf is possible in the same way,
+with the same check.
+
+Grid and placement
+~~~~~~~~~~~~~~~~~~
+
+Groups are placed after the scan stitch and before the second global
+placement (``flow/2v1/spares.tcl``, settings ``SPARE_PITCH`` and
+``SPARE_REACH``), so the placer works round them and the stitch never sees a
+spare flop. Their centres lie on a staggered lattice whose first row is
+6 um above the core's lower left corner, rows 12 um apart and 24 um between
+centres in a row, with every other row shifted by 12 um. A lattice point
+inside a macro and its 2 um halo gets no group. Groups are then added at the
+worst covered site until every free row site lies within 18 um (x plus y)
+of a group centre. Each group takes the legal place nearest its point,
+clear of tap cells and macros, and the run is repeatable from these
+settings. Groups are numbered in the order they are placed, with three
+digits from the hundredth on.
+
+The 20 um reach is measured from the centre of a placed logic cell to the
+centre of the group's bounding box. The spare check also measures it to the
+farthest cell of the best group, which is the distance that an ECO's wire
+to any of the group's cells can take. Both stay within 20 um on the final
+layout (17.93 and 19.63 um). Near the die's edges and in the narrow
+channels between the macros only one group lies within reach, so a second
+change there, or a second flop, takes a group further away.
+
+On the release 2.1 layout this gives 96 groups, 48 of them on the lattice
+and 48 in the channels between and beside the macros, with 137.2 um2 of
+cells, 1.94% of the 7,056 um2 of logic on the final layout. Every group is
+placed with a fixed status. The gates, the tie cells and the tie nets are
+marked don't-touch, so no repair resizes, buffers or removes them. The
+flops are not, because the tree builder must connect their clock pins.
+Their fixed status keeps them in place, and the spare check compares every
+spare of the final layout with the placed one, so a resized or moved flop
+fails it. The own spare check (``scripts/check_spares.py``) reads the
+final layout and holds the count, the content of each group, the 20 um
+reach, the area share of 1% to 3%, the Vt, the ties, the open outputs, the
+fixed status, the chains and that comparison. It writes the spare table
+(instance, kind, group, x, y) that the integration notes hand over.
+
+Sign-off needs no entry for the spares. Its structure check reports no
+unloaded output, and the spares' tie nets and constant inputs are neither
+a constant output nor an unread input. Its equivalence check finds no
+compare point behind a spare flop, whose output is open. Its constraint
+check finds no unclocked register and no untimed endpoint, because each
+spare flop is clocked and the timer holds a tied input as a constant.
+Release 2.1's sign-off power is 92.1 mW at the workload, 0.7 mW above
+release 2.0's, and its cell area 7,193 um2 against 7,045 um2.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A change is made on the routed database of release 2.1 in these steps:
+
+#. The patched RTL is synthesized as the release was, and every register
+   and output whose next state differs from the release netlist is found.
+#. The new cone of each changed endpoint is cut where it meets signals that
+   the routed netlist already has (registers and ports keep their names).
+#. Each cell of the cone is decomposed into the spare kinds (inverter,
+   buffer, ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``XOR2`` and the scan
+   flop), and each spare is bound to the nearest free one within 20 um of
+   the cone's pins, searching outward from the endpoint. When the spares
+   near a cone cannot implement it, the stage stops and names the kind, the
+   count and the place that it could not find.
+#. The spares' inputs are taken off their tie nets and wired to the cone,
+   the endpoint is moved to the new cone's output, and the old cone stays
+   in place with its output unloaded.
+#. The wires of every touched net are removed, and the router routes them
+   again incrementally. No cell is added, removed, moved or resized, and the
+   fill stays as it was.
+#. The DEF, netlist, SPEF and GDS are written, and sign-off compares the
+   result with the release: its frozen check holds the base layers (cells
+   and their places, fill too), the pins, the pin order, the outline and
+   the power layers.
+
+A path through a spare 20 um from its cone adds up to 20 um of M2 to M4
+wire on the way in and again on the way out. The wire in loads a driver
+that the ECO may not resize, and together the two cost some 30 to 50 ps at
+SS, so a cone takes the spares nearest its inputs and a path with less
+slack than that is not changed by spares. A decomposed cone also has more,
+slower stages than the cells that synthesis would pick. Hold is repaired
+with spare buffers as delay, some 10 ps each at FF, never with new cells.
+A spare flop that an ECO uses is a functional register off the scan chains,
+so it is neither controlled nor observed in test, and the ECO's record
+lists it for the chip's pattern generation.
+
+The drill (``make drill``, record in ``runs/``) runs this procedure on a
+patch under ``tests/cases/`` that is not shipped. It stands for a typical
+late fix, a qualifier on a flow-control port, and needs a spare flop and
+spare gates of more than one kind away from the die's centre.
