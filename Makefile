@@ -15,6 +15,7 @@ include flow/2v1/flow.mk
 -include model/model.mk
 include flow/2v1/spares.mk
 include flow/2v1/checks.mk
+include flow/2v1/drill.mk
 
 CONFIG := signoff/xcor.toml
 SIGNOFF := signoff run $(CONFIG)
