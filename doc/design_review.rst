@@ -380,10 +380,11 @@ it.
        reach, so a second change there, or a used flop, leaves the ECO
        without a spare, and the plan gave no capacity or fallback.
      - medium
-     - The plan states where only one group is in reach. The ECO searches
-       outward and stops with the kind, count and place it lacks, rather
-       than bind a far spare without a timing run.
+     - The plan states where only one group is in reach. The ECO binds
+       spares up to 30 um away, so that a second and third group can serve,
+       and otherwise stops with the kind, count and place it lacks.
      - the drill's bad input, which stops the stage with that message
+       (10 flops missing within 30 um)
    * - 3
      - A change in the ``reg_clk`` domain cannot use a feedback select on a
        ``clk`` flop, since no ``clk`` signal marks ``reg_clk`` edges, and its
@@ -400,9 +401,11 @@ it.
        net, nor say that the equivalence check must see the feedback as the
        gate's enable, nor what rewiring a clock pin does to skew.
      - medium
-     - The select is the gate's enable net; sign-off proves clock gates as
-       enables; a clock pin rewired to a gated leaf takes the clock check.
-     - the plan; the sign-off equivalence check of each ECO
+     - A new register takes the gated net of an existing gate with the same
+       enable, or else a feedback select on that enable; sign-off proves
+       clock gates as enables; a rewired clock pin takes the clock check.
+     - the drill's sign-off run (two flags on gated clock nets: equiv,
+       clocks)
    * - 5
      - Only one of the two wires to a distant spare was priced, on an input
        that the ECO cannot resize, and a decomposed cone has more stages.

@@ -26,20 +26,20 @@ The block holds 96 groups of spare cells, 1,344 cells and 137.2 um2 in all.
 Every logic cell lies within 20 um (x plus y) of a complete group. Each
 group sits in two abutting rows, about 3.3 um wide, and holds:
 
-==========================  ======================  =====  ============================
-Instance                    Cell                    Count  Inputs
-==========================  ======================  =====  ============================
-``spare_gNN_inv0``, ``1``   ``INVx1_ASAP7_75t_R``   2      tied low
-``spare_gNN_buf0``, ``1``   ``BUFx2_ASAP7_75t_R``   2      tied low
-``spare_gNN_nand0``, ``1``  ``NAND2x1_ASAP7_75t_R`` 2      tied high
-``spare_gNN_nor0``, ``1``   ``NOR2x1_ASAP7_75t_R``  2      tied low
-``spare_gNN_aoi0``          ``AOI21x1_ASAP7_75t_R`` 1      tied high
-``spare_gNN_oai0``          ``OAI21x1_ASAP7_75t_R`` 1      tied low
-``spare_gNN_xor0``          ``XOR2x2_ASAP7_75t_R``  1      tied low
-``spare_gNN_flop0``         ``SDFHx1_ASAP7_75t_R``  1      D, SI, SE tied low, CLK on ``clk``
-``spare_gNN_tiehi``         ``TIEHIx1_ASAP7_75t_R`` 1      drives ``spare_gNN_high``
-``spare_gNN_tielo``         ``TIELOx1_ASAP7_75t_R`` 1      drives ``spare_gNN_low``
-==========================  ======================  =====  ============================
+==========================  =======================  =====  ==================================
+Instance                    Cell                     Count  Inputs
+==========================  =======================  =====  ==================================
+``spare_gNN_inv0``, ``1``   ``INVx1_ASAP7_75t_R``    2      tied low
+``spare_gNN_buf0``, ``1``   ``BUFx2_ASAP7_75t_R``    2      tied low
+``spare_gNN_nand0``, ``1``  ``NAND2x1_ASAP7_75t_R``  2      tied high
+``spare_gNN_nor0``, ``1``   ``NOR2x1_ASAP7_75t_R``   2      tied low
+``spare_gNN_aoi0``          ``AOI21x1_ASAP7_75t_R``  1      tied high
+``spare_gNN_oai0``          ``OAI21x1_ASAP7_75t_R``  1      tied low
+``spare_gNN_xor0``          ``XOR2x2_ASAP7_75t_R``   1      tied low
+``spare_gNN_flop0``         ``SDFHx1_ASAP7_75t_R``   1      D, SI, SE tied low, CLK on ``clk``
+``spare_gNN_tiehi``         ``TIEHIx1_ASAP7_75t_R``  1      drives ``spare_gNN_high``
+``spare_gNN_tielo``         ``TIELOx1_ASAP7_75t_R``  1      drives ``spare_gNN_low``
+==========================  =======================  =====  ==================================
 
 Each input is tied through its own group's tie cells and every output is
 left open. The spare flops hang on leaves of the ``clk`` tree and are on no
@@ -66,15 +66,17 @@ Liberty models, SPEF and GDS. The LEF abstract, the pin table and the scan
 chain file stay as released, and a used spare flop is a functional register
 off the chains, which the ECO's record names for your pattern generation.
 
-The procedure is scripted (``make drill`` runs it on a test patch, which is
-not shipped):
+The procedure is scripted. ``make drill`` runs it on a test patch, which is
+not shipped, and ``make drill-signoff`` signs off the result (run record 19
+gives the spares used, the nets rerouted and the slack before and after).
+The stage runs these steps:
 
 #. The patched RTL is synthesized as the release was, and the changed
    registers and outputs are found.
 #. The new cells of each changed cone are mapped onto the spare kinds and
-   bound to the nearest free spares. If the spares near a cone cannot
-   implement it, the stage stops and names the kind, count and place it
-   lacks.
+   bound to the nearest free spares within 30 um. If the spares near a cone
+   cannot implement it, the stage stops and names the kind, count and place
+   it lacks.
 #. The spares' inputs are moved from their tie nets onto the cone, the
    endpoint onto the new cone's output, and the touched nets alone are
    routed again.

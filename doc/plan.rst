@@ -796,20 +796,20 @@ one builds it from spares: an ``AO32`` from five or six (two ``NAND2``, an
 ``AOI21`` and inverters), an ``OA332`` from about nine, which takes the
 ``NOR2`` cells of more than one group.
 
-=========================  =====================  ======  ========================
-Instance                   Cell                   Count   Inputs tied to
-=========================  =====================  ======  ========================
-``spare_gNN_inv0``, ``1``  ``INVx1_ASAP7_75t_R``  2       ``spare_gNN_low``
-``spare_gNN_buf0``, ``1``  ``BUFx2_ASAP7_75t_R``  2       ``spare_gNN_low``
-``spare_gNN_nand0``, ``1`` ``NAND2x1_ASAP7_75t_R`` 2      ``spare_gNN_high``
-``spare_gNN_nor0``, ``1``  ``NOR2x1_ASAP7_75t_R`` 2       ``spare_gNN_low``
-``spare_gNN_aoi0``         ``AOI21x1_ASAP7_75t_R`` 1      ``spare_gNN_high``
-``spare_gNN_oai0``         ``OAI21x1_ASAP7_75t_R`` 1      ``spare_gNN_low``
-``spare_gNN_xor0``         ``XOR2x2_ASAP7_75t_R`` 1       ``spare_gNN_low``
-``spare_gNN_flop0``        ``SDFHx1_ASAP7_75t_R`` 1       D, SI and SE on ``spare_gNN_low``, CLK on the ``clk`` tree
-``spare_gNN_tiehi``        ``TIEHIx1_ASAP7_75t_R`` 1      drives ``spare_gNN_high``
-``spare_gNN_tielo``        ``TIELOx1_ASAP7_75t_R`` 1      drives ``spare_gNN_low``
-=========================  =====================  ======  ========================
+==========================  =======================  =====  ==========================================================
+Instance                    Cell                     Count  Inputs tied to
+==========================  =======================  =====  ==========================================================
+``spare_gNN_inv0``, ``1``   ``INVx1_ASAP7_75t_R``    2      ``spare_gNN_low``
+``spare_gNN_buf0``, ``1``   ``BUFx2_ASAP7_75t_R``    2      ``spare_gNN_low``
+``spare_gNN_nand0``, ``1``  ``NAND2x1_ASAP7_75t_R``  2      ``spare_gNN_high``
+``spare_gNN_nor0``, ``1``   ``NOR2x1_ASAP7_75t_R``   2      ``spare_gNN_low``
+``spare_gNN_aoi0``          ``AOI21x1_ASAP7_75t_R``  1      ``spare_gNN_high``
+``spare_gNN_oai0``          ``OAI21x1_ASAP7_75t_R``  1      ``spare_gNN_low``
+``spare_gNN_xor0``          ``XOR2x2_ASAP7_75t_R``   1      ``spare_gNN_low``
+``spare_gNN_flop0``         ``SDFHx1_ASAP7_75t_R``   1      D, SI and SE on ``spare_gNN_low``, CLK on the ``clk`` tree
+``spare_gNN_tiehi``         ``TIEHIx1_ASAP7_75t_R``  1      drives ``spare_gNN_high``
+``spare_gNN_tielo``         ``TIELOx1_ASAP7_75t_R``  1      drives ``spare_gNN_low``
+==========================  =======================  =====  ==========================================================
 
 ``NN`` is the group's number. A group takes 1.43 um2. Each spare input is
 tied through its own group's tie cells, so that an ECO frees an input by
@@ -823,20 +823,21 @@ register, which the sign-off timing check reports, and every ECO that uses
 a flop would have had to wire a clock to it. The tree of ``clk`` reaches
 10,067 registers, latches and macro clock pins, that of ``reg_clk`` 168.
 
-A change behind a clock gate holds its spare register with a feedback
-select on the gate's enable net (``D`` takes the new value while the enable
-is high and the register's own output otherwise), built from spare gates:
-two ``NAND2`` and an inverter, or an ``AOI21`` and an inverter. Sign-off's
-equivalence check proves clock gates as enables, so the feedback matches a
-register on the gated branch. A change in the ``reg_clk`` domain cannot be
+A new register behind a clock gate moves its spare flop's clock pin to the
+gated net of an existing gate with the same enable, which is a metal change
+that adds one sink to that branch. Where no gate has that enable, the spare
+register holds its value by a feedback select on the enable (``D`` takes the
+new value while the enable is high and the register's own output
+otherwise), built from spare gates: two ``NAND2`` and an inverter, or an
+``AOI21`` and an inverter. Sign-off's equivalence check proves clock gates
+as enables, so either form matches the synthesized register. A change in the ``reg_clk`` domain cannot be
 built this way, because no ``clk`` signal marks the edges of ``reg_clk``,
 which the chip divides outside the block. It rewires the spare flop's clock
 pin to the nearest leaf net of the ``reg_clk`` tree, also a metal change.
 That adds one sink to a branch of the register clock, so the ECO's own
 clock check must show the ``reg_clk`` mean arrival still within 10 ps of
 that of ``clk``, and the spares near the register block are the ones to
-use. Rewiring a flop to a gated ``clk`` leaf is possible in the same way,
-with the same check.
+use. A flop rewired to a gated ``clk`` net takes the same check.
 
 Grid and placement
 ~~~~~~~~~~~~~~~~~~
@@ -892,14 +893,20 @@ A change is made on the routed database of release 2.1 in these steps:
 
 #. The patched RTL is synthesized as the release was, and every register
    and output whose next state differs from the release netlist is found.
-#. The new cone of each changed endpoint is cut where it meets signals that
-   the routed netlist already has (registers and ports keep their names).
-#. Each cell of the cone is decomposed into the spare kinds (inverter,
-   buffer, ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``XOR2`` and the scan
-   flop), and each spare is bound to the nearest free one within 20 um of
-   the cone's pins, searching outward from the endpoint. When the spares
-   near a cone cannot implement it, the stage stops and names the kind, the
-   count and the place that it could not find.
+#. Each changed endpoint is built from nets of the routed netlist that
+   carry the values it needs, found by their signatures over random vectors
+   (registers and ports keep their names, inner nets are matched by
+   function), so only what is new takes spares.
+#. The new gates are mapped onto the spare kinds (inverter, buffer,
+   ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``XOR2`` and the scan flop),
+   and each is bound to the nearest free spare of its kind, or of a kind
+   that stands in with a pin on its tie (an ``AOI21`` as a ``NOR2``, say),
+   within 30 um (x plus y) of the place of its inputs (``DRILL_REACH``). The
+   20 um reach of the groups leaves 10 um for a second or third group to
+   serve. When the spares near a cone cannot implement it, the stage stops
+   and names the kind, the count and the place that it could not find.
+#. The patched routed netlist is simulated against the new synthesis at
+   every shared endpoint before anything is written.
 #. The spares' inputs are taken off their tie nets and wired to the cone,
    the endpoint is moved to the new cone's output, and the old cone stays
    in place with its output unloaded.
@@ -922,7 +929,13 @@ A spare flop that an ECO uses is a functional register off the scan chains,
 so it is neither controlled nor observed in test, and the ECO's record
 lists it for the chip's pattern generation.
 
-The drill (``make drill``, record in ``runs/``) runs this procedure on a
-patch under ``tests/cases/`` that is not shipped. It stands for a typical
-late fix, a qualifier on a flow-control port, and needs a spare flop and
-spare gates of more than one kind away from the die's centre.
+The drill (``make drill`` and ``make drill-signoff``, record 19) runs this
+procedure on ``tests/cases/drill_record_queued.patch``, which is not
+shipped. It stands for a late fix that a downstream trigger block needs: two
+record status flags (record bits 189 and 190) that say whether a record
+waited in the FIFO behind another or left a full FIFO. The flags sit at the
+record FIFO head in the east band, about 90 um from the die's centre, and
+take two spare flops and eight spare gates of four kinds. A change inside a
+wide multiplexer, such as a new bit of a register read, is beyond the
+stage: synthesis rebuilds the whole multiplexer and no routed net carries
+its inner values, so it needs far more spares than a group holds.
