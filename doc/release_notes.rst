@@ -1,6 +1,46 @@
 Piave-XCOR release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in its base layers: 96 groups
+of 14 cells, fixed and tied off, with every logic cell within 20 um of a
+group, for fixes made on the metal layers alone. It implements the release
+1.1 RTL at 833.33 ps with the function, throughput, latency, outline, pins
+and pin order of releases 1.1 and 2.0, and its LEF and pin order table are
+those of release 2.0. It draws 92.1 mW on the workload at TT. The spare
+table ``views/2.1/xcor_spares.csv`` lists every spare, and the integration
+notes (section Release 2.1) give the spare map and the metal-only ECO
+procedure, which the drill of run record 19 exercised. ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit aa7d73d, with an
+empty build folder that CI had not touched, rebuilt the four releases and
+gave SIGNOFF PASS for each with the release bars, every own check of each
+final design passed, and the checksums of releases 1.0, 1.1 and 2.0 below
+were reproduced (run record 20). The checksums below are those of that run.
+
+==================================  ==============================  ==========  ================================================================
+File                                Written by                      Bytes       SHA-256
+==================================  ==============================  ==========  ================================================================
+``views/2.1/xcor.lef``              ``flow/views.tcl``              165,751     35f0e491e9d9215c3ead7e1ac32377319fd331b1cd5f1556e7c63cb24d946ee3
+``views/2.1/xcor_slow.lib``         ``flow/views.tcl``              1,801,624   1ece23f5d61bec6cb37ffbcd01574c773d894c8a240c8883fd8fc349dda4a586
+``views/2.1/xcor_fast.lib``         ``flow/views.tcl``              1,819,919   082d86c8f1a42d0b919e40dc2b0ace5e2fe297c8306f7b0552eeefd4b2a84a00
+``views/2.1/xcor_func.sdc``         ``flow/views.tcl``              380,757     eccab82afb4dd990aaffd59fcc4723044b5bcd8217c67a907eed3b2462db8307
+``views/2.1/xcor_mbist.sdc``        ``flow/views.tcl``              380,757     74de461dd7dd5a0b07aeb9208c8405bd32b3d1df3ce8bf57376c0da2e79078f7
+``views/2.1/xcor_shift.sdc``        ``flow/views.tcl``              379,194     ee9e19527ab2edf2c0901fafe904c09309b96c46a4126f7585e0495cb7c3d77e
+``views/2.1/xcor_pins.csv``         ``scripts/pin_order.tcl``       36,578      589b13ce432d328f01f036c3fa4117f0b533d9653273e2e22dbf29a634e82ffe
+``views/2.1/xcor_scan_chains.txt``  ``scripts/scan_chain_file.py``  454,522     86b62e971bb6529a2333fb0f4eb8fc85547b1644c6ea807544f960033542c4f0
+``views/2.1/xcor_spares.csv``       ``scripts/check_spares.py``     71,164      945a338840a53639a85a452711c5ce24fea1a12997c98a4b82a40ca74c45e8c2
+``build/2v1/views/xcor.gds``        the flow's GDS merge            65,407,152  9df80ea83769c4596c123c76182d08760998ab6080ace0d809dd2c721ab0142b
+``build/2v1/views/xcor.v``          ``flow/views.tcl``              5,769,406   c204d576e2f70d9e9538c8aace742dc6b7cac34f65ea1f9f13f626ce9105bb26
+``build/2v1/views/xcor_slow.spef``  ``flow/views.tcl``              55,610,830  c19a55ffb5bacc8a15f93bea0f8c49fd275c67589e156e9a0d532a5cb6b166e1
+``build/2v1/views/xcor_fast.spef``  ``flow/views.tcl``              55,610,877  cfe3c73b6c742252f4c8786f7b1b406e840e91e46a9d66a0e38a98c74b85ad5d
+==================================  ==============================  ==========  ================================================================
+
+You rebuild them with ``make signoff`` followed by ``make r21-spare-views``,
+which prints the checksums of the views. The constraints are those of
+release 2.0.
+
 Release 2.0
 -----------
 

@@ -23,6 +23,10 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 14 grade trial            global route   -63.7 ps     -113.7 ps   +10.1 ps    0         n/a    n/a
 15 grade design           sign-off       +13.1 ps     0           +5.6 ps     0         0      7,045 um2
 16 release 2.0            sign-off       +13.1 ps     0           +5.6 ps     0         0      7,045 um2
+17 spare cells            sign-off       +19.7 ps     0           +2.9 ps     0         0      7,193 um2
+18 status pins            report         n/a          n/a         n/a         n/a       n/a    n/a
+19 ECO drill              sign-off       +19.7 ps     0           +2.9 ps     0         0      7,193 um2
+20 release 2.1            sign-off       +19.7 ps     0           +2.9 ps     0         0      7,193 um2
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
 Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of
@@ -30,7 +34,11 @@ the design at 6. Run 12 is the functional ECO of release 1.1 on the layout of
 release 1.0, and its row gives the release 1.1 sign-off. WNS and hold are at the slow and fast corners, from the
 flow's own timing up to run 07 and from the sign-off command from run 08 on.
 Runs 14 to 16 are of the 1.2 GHz grade, at 833 ps: run 14 from the flow's
-own timing, runs 15 and 16 from the sign-off command. ``signoff.csv`` holds the
+own timing, runs 15 and 16 from the sign-off command. Runs 17 to 20 are of
+release 2.1, the grade with spare cells: run 18 compares the flow's timing
+of the BIST status pins with sign-off's, and run 19 is the metal-only ECO
+drill on the release 2.1 layout, which is not a release. ``signoff.csv`` holds the
 figures of the last full sign-off run of each configuration (``xcor`` for
-release 1.0, ``xcor-eco1`` for release 1.1, ``xcor-1g2`` for release 2.0),
+release 1.0, ``xcor-eco1`` for release 1.1, ``xcor-1g2`` for release 2.0,
+``xcor-2v1`` for release 2.1),
 written by the sign-off command with ``--record``.

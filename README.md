@@ -8,9 +8,31 @@ ties RDMA transfers to their NVMe command through an R_Key map, and emits one
 is a flat ASAP7 block of about 38,000 synthesized cells and sixteen 1R1W
 128x64 SRAM macros, with memory BIST and scan, signed off in the func, mbist
 and shift modes in two pin-compatible grades: releases 1.0 and 1.1 at
-1.0625 GHz, and release 2.0 at 1.2 GHz. This is release 2.0.
+1.0625 GHz, and releases 2.0 and 2.1 at 1.2 GHz. This is release 2.1.
 
-![Routed layout of release 2.0, cells coloured by unit, macro pairs labelled by table](doc/images/layout_2_0.png)
+![Routed layout of release 2.1, cells coloured by unit, macro pairs labelled by table](doc/images/layout_2_1.png)
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a fix
+found after the base layers are made can be done on the metal layers alone.
+It implements the same RTL at the same 833.33 ps, with the function,
+throughput, latency, outline, pins and pin order of releases 1.1 and 2.0,
+in its own build folder and settings (`flow/2v1/`), so the builds of
+releases 1.0, 1.1 and 2.0 stay byte for byte as released.
+
+It holds 96 spare groups (1,344 cells, 137.2 um2, 1.94% of the logic area),
+each with two inverters, buffers, `NAND2` and `NOR2`, an `AOI21`, an
+`OAI21`, an `XOR2`, a scan flop on the `clk` tree and its own tie cells, all
+RVT and fixed, placed after the scan stitch so that no spare flop is on a
+chain. Every logic cell lies within 17.93 um (x plus y) of a group's centre
+and 19.63 um of its farthest cell. The spare table is `views/2.1/xcor_spares.csv`,
+and the integration notes give the map and the metal-only ECO procedure,
+which `make drill` runs on a test patch (record 19). The design plan
+(section Spare cells and metal-only ECO) derives the groups, and records 17
+to 20 give the runs.
+
+![Spare groups of release 2.1 among the macros, with their 20 um reach](doc/images/spares_2_1.svg)
 
 ## Release 2.0
 
@@ -55,34 +77,38 @@ outline and scan chains (record
 
 The release 1.0 and 1.1 figures come from commit e2f2e63 (record 12) and
 were reproduced from an empty build folder at commit e1bc0c0 (record 13).
-The release 2.0 figures come from the release run of commit df33e14, which
-rebuilt and signed off all three releases from an empty build folder
-(record 16), unless the source column names another run. Later commits
-change only documents and run records. Macro figures rest on the macro's typical-only
-view and are estimates.
+The release 2.0 figures come from the release run of commit df33e14 (record
+16). The release 2.1 figures come from its sign-off run at commit 8fd7e2c
+(records 17 and 18), and the release run of commit aa7d73d rebuilt and
+signed off all four releases from an empty build folder with the same
+figures (record 20), unless the source column names another run. Later
+commits add the drill (record 19), documents and run records, and change
+nothing that `make signoff` builds. Macro figures rest on the macro's
+typical-only view and are estimates.
 
-| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Source |
-|---|---|---|---|---|
-| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | sign-off slack |
-| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack |
-| `reg_clk` against `clk` | 2.0: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | constraints, sign-off slack |
-| `reg_clk` mean arrival | 2.0: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | `make check-clocks`, `make g2-checks` |
-| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | bench workload run |
-| Throughput, ager storm | at least 997 per 1,000 | 1.0: 996, 1.1: 999 | 999 | bench `ager_storm` |
-| Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
-| Cells | about 50,000 planned | 36,672 synthesized, 43,958 placed logic cells (1.1) | 37,898 synthesized, 45,135 placed logic cells | synthesis, `check-utilisation` |
-| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0: those of 1.1 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | sign-off frozen and goals, `check-utilisation` |
-| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | sign-off ir and power |
-| SLVT share | at most 35% | 3.1% final | 11.9% final | floorplan check, `g2-check-cells` |
-| Barred low-drive cells | none (2.0) | 1,277 in 1.0 | 0 | `g2-check-cells` |
-| Slew, capacitance at SS | 5% margin (2.0) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | sign-off electrical, `g2-check-cells` |
-| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | `scan-chain-file`, `scan-sim` |
-| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | `mbist-sim` |
-| MBIST macros at once | at most 8 | 8 | 8 | `mbist-sim` |
-| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | path classes |
-| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | route usage |
-| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | sign-off drc and lvs |
-| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | sign-off coverage and mutants |
+| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Source |
+|---|---|---|---|---|---|
+| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0 and 2.1: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | setup +19.7 ps, hold +2.9 ps | sign-off slack |
+| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack |
+| `reg_clk` against `clk` | 2.0, 2.1: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | timed with the 20 ps window | constraints, sign-off slack |
+| `reg_clk` mean arrival | 2.0, 2.1: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | +3.1 ps SS, -3.2 ps FF | `make check-clocks`, `make g2-checks` |
+| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | 1,000 | bench workload run |
+| Throughput, ager storm | at least 997 per 1,000 | 1.0: 996, 1.1: 999 | 999 | 999 | bench `ager_storm` |
+| Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
+| Cells | about 50,000 planned | 36,672 synthesized, 43,958 placed logic cells (1.1) | 37,898 synthesized, 45,135 placed logic cells | 37,842 synthesized, 45,348 placed logic cells with 1,344 spares | synthesis, `check-utilisation` |
+| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0 and 2.1: those of 1.1 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | the same die, pins and pin order (0 changes against 2.0), 58.1% final | sign-off frozen and goals, `check-utilisation` |
+| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | 1.29% VDD, 1.94% VSS at 92.1 mW | sign-off ir and power |
+| SLVT share | at most 35% | 3.1% final | 11.9% final | 11.4% final | floorplan check, `g2-check-cells` |
+| Barred low-drive cells | none (2.0, 2.1) | 1,277 in 1.0 | 0 | 0 | `g2-check-cells` |
+| Slew, capacitance at SS | 5% margin (2.0, 2.1) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | slew 257.5 of 320 ps (19.5%), load 59.9% margin | sign-off electrical, `g2-check-cells` |
+| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | 632 to 633 flops, no spare flop on them | `scan-chain-file`, `scan-sim` |
+| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | the same | `mbist-sim` |
+| MBIST macros at once | at most 8 | 8 | 8 | 8 | `mbist-sim` |
+| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | PSN +311.7, R_Key +121.2, exchange +145.3 ps | path classes |
+| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | 57.9% free, 48.3% in the worst region | route usage |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass | sign-off drc and lvs |
+| Spare groups | 2.1: at least 48, 1% to 3% of logic area, every logic cell within 20 um | none | none | 96 groups, 1.94%, 17.93 um (19.63 um to a group's farthest cell) | `r21-check-spares` |
+| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | the RTL of 1.1 | sign-off coverage and mutants |
 
 Slack by mode and corner in the sign-off runs (ns):
 
@@ -90,8 +116,10 @@ Slack by mode and corner in the sign-off runs (ns):
 |---|---|---|---|---|---|---|---|
 | func, mbist | 1.1 | +0.029 | +0.171 | +0.201 | +0.036 | +0.021 | +0.011 |
 | func, mbist | 2.0 | +0.013 | +0.019 | +0.022 | +0.014 | +0.009 | +0.006 |
+| func, mbist | 2.1 | +0.020 | +0.024 | +0.027 | +0.010 | +0.006 | +0.003 |
 | shift | 1.1 | +1.600 | +1.834 | +1.878 | +0.022 | +0.013 | +0.006 |
 | shift | 2.0 | +1.569 | +1.802 | +1.863 | +0.014 | +0.009 | +0.006 |
+| shift | 2.1 | +1.576 | +1.809 | +1.863 | +0.010 | +0.006 | +0.003 |
 
 ## RTL freeze
 
@@ -105,37 +133,54 @@ changes the RTL only by its patch.
 
 ## Status
 
-Release 1.0 is commit 3c7bb36, release 1.1 is commit e2f2e63 and release
-2.0 is commit df33e14. A release
-run of commit e1bc0c0 from an empty build folder gave SIGNOFF PASS for both
-with the release bars, every own check and every checksum of the release
-notes (record 13). Release 2.0 is signed off by `signoff/xcor_1g2.toml`
-(`xcor-1g2`): its sign-off run gave SIGNOFF PASS with nothing pending,
-`[frozen]` found no change to the pins, pin order or outline of release 1.1,
-and every own check of its final design passed. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of df33e14, with an empty build
-folder that CI had not touched and an empty home folder, gave SIGNOFF PASS
-for all three configurations with the release bars and nothing pending,
-every own check of the three final designs, and the release 1.0 and 1.1
-checksums of the release notes, in 2,990 s (record 16).
+Release 1.0 is commit 3c7bb36, release 1.1 is commit e2f2e63, release 2.0
+is commit df33e14 and release 2.1 is commit aa7d73d. Release 2.1 is signed
+off by `signoff/xcor_2v1.toml` (`xcor-2v1`): its sign-off run gave SIGNOFF
+PASS with nothing pending and its 12 faults caught, `[frozen]` found no
+change to the pins, pin order or outline of release 2.0, and every own check
+of its final design passed, the spare check and the status pin timing among
+them. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+aa7d73d, with an empty build folder that CI had not touched and an empty
+home folder, gave SIGNOFF PASS for all four configurations with the release
+bars and nothing pending, every own check of the four final designs, and
+the release 1.0, 1.1 and 2.0 checksums of the release notes (record 20).
+The drill's sign-off configuration (`signoff/xcor_2v1_drill.toml`) passed
+its logic, layout, timing and decks checks on the drill's layout (record
+19); it is a test of the ECO procedure and is not a release.
 `signoff/pending` is empty, so it is not kept. The block is flat, so its
 flat timing is its own timing.
 
-The hand-off views are in `views/` for release 1.0, `views/1.1/` for
-release 1.1 and `views/2.0/` for release 2.0 (LEF, Liberty at SS and FF,
-SDC per mode, pin order, scan chains). The GDS, the netlist and the SPEF are
-rebuilt by `make handoff-views`, `make eco1-handoff-views` and `make
-g2-handoff-views`, and their checksums are in
+The hand-off views are in `views/` for release 1.0, `views/1.1/`,
+`views/2.0/` and `views/2.1/` for the later releases (LEF, Liberty at SS and
+FF, SDC per mode, pin order, scan chains, and for release 2.1 the spare
+table). The GDS, the netlist and the SPEF are rebuilt by `make
+handoff-views`, `make eco1-handoff-views`, `make g2-handoff-views` and `make
+r21-spare-views`, and their checksums are in
 [doc/release_notes.rst](doc/release_notes.rst). The integration notes are
 [doc/integration.rst](doc/integration.rst).
 
 Known weaknesses, each open:
 
-- The BIST status pins of release 2.0 meet their 1.6 ns budget by an early
-  clock branch, with the smallest margins of the grade (setup +13.1 ps at
-  SS, output hold +5.6 ps at FF in sign-off). The flow's own timing reads
-  them at -1.1 and -2.5 ps, so that class is judged in sign-off alone, and
-  the grade's ECO stage spends a round on them (156 cells resized).
+- The BIST status pins meet their 1.6 ns budget by an early clock branch,
+  with the smallest margins of the grade (release 2.0: setup +13.1 ps at
+  SS, output hold +5.6 ps at FF; release 2.1: +19.7 and +2.9 ps in
+  sign-off). The flow's final report and ECO stage still time their port
+  budgets from the reference register as a capture clock, which reads them
+  8 to 13 ps below sign-off (record 18), so the ECO stages spend rounds on
+  them. Release 2.1's status pin timing reads them as sign-off does, within
+  1.4 ps; the other port budgets with a reference register were not
+  compared that way.
+- The metal-only ECO stage rests on random simulation to find changed
+  endpoints and to check its patch (sign-off's equivalence check is the
+  proof), maps gate by gate without minimising, stops on an existing
+  register whose clock enable changes, and cannot change a value inside a
+  wide multiplexer (a new register read bit took 144 spares). Its hold
+  repair by spare buffers has never run, and the drill's sign-off DRC
+  sampled one window at the drill's cells in each of two draws.
+- A spare flop that an ECO uses is a functional register off the scan
+  chains, neither controlled nor observed in test. Near the die's edges and
+  in the narrow channels between the macros only one spare group lies within
+  20 um.
 - Releases 1.0 and 1.1 ask the chip to align `clk` and `reg_clk` exactly at
   the pins. Release 2.0 tolerates 20 ps either way.
 - In releases 1.0 and 1.1 `reg_clk` reaches its registers 31 ps after `clk`
@@ -164,8 +209,8 @@ Known weaknesses, each open:
 - The equivalence checks hold `scan_en` at 0. Shift mode is covered by the
   scan shift simulation, which checks function, not timing.
 - The sign-off DRC deck samples 47 of the 231 windows in a run. Seven draws
-  of release 1.0 covered different windows, all clean, and release 2.0 has
-  the draws of its own sign-off runs only.
+  of release 1.0 covered different windows, all clean, and releases 2.0 and
+  2.1 have the draws of their own sign-off runs only.
 - No ATPG pattern set or fault coverage figure is delivered.
 - The grade's cell check reads the timer's limits and applies no library
   default to input pins, so the macro inputs are not held to a slew bound by
@@ -175,11 +220,11 @@ Known weaknesses, each open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0 and 1.1, the bench of release 2.0, the flow of both grades through placement, floorplan checks, early sign-off and equivalence |
+| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0 and 1.1, the bench of release 2.0, the flow of releases 1.0, 2.0 and 2.1 through placement, floorplan checks, the spare check, early sign-off and equivalence |
 | `make bench` | Lock, design, testbench, coverage and mutants checks of the sign-off command |
 | `make place`, `make final`, `make eco` | The flow through placement, through the final report, and the ECO stage on the routed design |
 | `make eco-case` | The ECO on a copy of the routed design with its worst paths slowed |
-| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1 and release 2.0, each with its own (`signoff-1.0`, `signoff-1.1`, `signoff-2.0`) |
+| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1 and releases 2.0 and 2.1, each with its own (`signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`) |
 | `make bench-1.1`, `make storm-1v0` | The sign-off bench of the patched RTL, and the ager storm on the release 1.0 RTL |
 | `make eco1-rtl`, `eco1-synth`, `eco1-layout` | The patched RTL, its synthesis and the layout ECO from the release 1.0 routed design |
 | `make eco1-checks`, `eco1-sims`, `eco1-equiv`, `eco1-handoff-views` | The own checks, gate-level simulations, equivalence and views of release 1.1 |
@@ -189,6 +234,9 @@ Known weaknesses, each open:
 | `make route-usage`, `path-classes`, `pictures` | Routing resources, setup slack by path class, layout pictures |
 | `make g2-place`, `g2-final`, `g2-handoff-views` | Release 2.0 through placement, through the ECO stage, and its views |
 | `make g2-checks`, `g2-sims`, `g2-equiv` | The own checks, gate-level simulations and equivalence of release 2.0 |
+| `make r21-place`, `r21-final`, `r21-spare-views` | Release 2.1 (any `g2-` target as `r21-`, in `build/2v1`), and its views with the spare table |
+| `make r21-check-spares`, `r21-spare-cases`, `r21-status-timing` | The spare check, its bad cases, and the BIST status pin timing as sign-off reads it |
+| `make drill`, `drill-signoff` | The metal-only ECO drill on the release 2.1 routed design, and its sign-off run |
 | `make model` | The Murphi models (outside CI, about 24 minutes on 4 threads; no setting runs past 5) |
 
 The project needs the sign-off command `signoff`, which judges every check,
