@@ -43,10 +43,10 @@ $(DRILL_BUILD)/synth/xcor.v: $(DRILL_BUILD)/synth.md5
 	echo "source $(abspath $(G2_SDC))" > $(@D)/xcor.sdc
 
 # Changed endpoints, their new cones on spare kinds, and the spares that take them
-# The stage needs the routed database of release 2.1, which only its own flow builds.
+# The stage needs the routed design of release 2.1, which its own flow builds first.
 drill-patch: $(DRILL_BUILD)/patch.tcl
 
-$(DRILL_BUILD)/patch.md5: $(DRILL_BUILD)/synth/xcor.v FORCE
+$(DRILL_BUILD)/patch.md5: $(DRILL_BUILD)/synth/xcor.v r21-final-def FORCE
 	@test -f $(R21_BUILD)/eco.done || { echo "drill: no routed design of release 2.1 in $(DRILL_START)"; exit 1; }
 	$(call fingerprint,$@,$(R21_BUILD)/synth/xcor.v $(DRILL_BUILD)/synth/xcor.v $(DRILL_START)/6_final.v \
 		$(R21_BUILD)/eco.md5 eco/cones.py eco/drill/patch.py,DESIGN_NAME)
@@ -110,5 +110,5 @@ $(DRILL_BUILD)/xcor_final.v: $(DRILL_BUILD)/layout.done flow/write_final_netlist
 
 # Sign-off of the drill, apart from make signoff
 .PHONY: drill-signoff
-drill-signoff: drill
+drill-signoff: drill r21-final-def
 	signoff run signoff/xcor_2v1_drill.toml --only logic,layout,timing,decks --out build/signoff/drill
