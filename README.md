@@ -175,8 +175,10 @@ Known weaknesses, each open:
   proof), maps gate by gate without minimising, stops on an existing
   register whose clock enable changes, and cannot change a value inside a
   wide multiplexer (a new register read bit took 144 spares). Its hold
-  repair by spare buffers has never run, and the drill's sign-off DRC
-  sampled one window at the drill's cells in each of two draws.
+  repair by spare buffers, the feedback select for a register whose enable
+  has no clock gate, and the rewiring of a spare flop to the `reg_clk` tree
+  have never run, and the drill's sign-off DRC sampled one window at the
+  drill's cells in each of two draws.
 - A spare flop that an ECO uses is a functional register off the scan
   chains, neither controlled nor observed in test. Near the die's edges and
   in the narrow channels between the macros only one spare group lies within
