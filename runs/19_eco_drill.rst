@@ -244,7 +244,10 @@ Run times
 ---------
 
 From an empty build folder, on 4 threads, the stage gave the same DEF, GDS,
-netlist and SPEF byte for byte as the run that was signed off.
+netlist and SPEF byte for byte as the run that was signed off. A clean clone of commit 1b27123, whose build folder held only CI's
+placement of release 2.1, ran ``make drill`` on 8 threads in 378 s, the rest
+of the release 2.1 flow included, and gave the same four files byte for
+byte.
 
 ==============================================  ======
 Step                                            Time
