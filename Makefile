@@ -11,6 +11,7 @@ include eco/layout.mk
 include flow/1g2/flow.mk
 include flow/1g2/handoff.mk
 include flow/2v1/flow.mk
+include flow/3v0/flow.mk
 -include tools/equiv.mk
 -include model/model.mk
 include flow/2v1/spares.mk

@@ -228,10 +228,12 @@ $(PLACED_DEF): $(FLOW_BUILD)/3_5_place_dp.done
 	cp $(ORFS_RESULTS)/3_5_place_dp.def $@
 
 # Floorplan and scan targets on the placed design
+# The check reads the settings files in order, a later one overriding an earlier one.
 CHECK_DEF ?= $(PLACED_DEF)
+CHECK_FLOW_CONFIG ?= flow/config.mk
 
 check-floorplan: $(if $(filter $(PLACED_DEF),$(CHECK_DEF)),$(PLACED_DEF))
-	CHECK_DEF=$(CHECK_DEF) CHECK_SPARES='$(CHECK_SPARES)' FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPARES='$(CHECK_SPARES)' FLOW_CONFIG='$(CHECK_FLOW_CONFIG)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(CHECK_LAYOUT) scripts/check_floorplan.tcl
 
 # Placed netlist for the equivalence check

@@ -29,11 +29,13 @@ proc um {value} {
 
 # Read the flow settings
 set settings {}
-set file [open $::env(FLOW_CONFIG)]
-foreach line [split [read $file] \n] {
-    if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+foreach config $::env(FLOW_CONFIG) {
+    set file [open $config]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+    }
+    close $file
 }
-close $file
 
 # Utilisation
 # Cells may grow by repair after the floorplan, so the placed design may lie up to 7 points above the plan.

@@ -10,8 +10,10 @@ G2_SETTINGS_FILES := flow/config.mk flow/1g2/config.mk
 G2_CONFIG := flow/1g2/config.mk
 G2_DONT_USE := $(FLOW_DONT_USE)
 
-# Release 2.1 runs these targets with its own build folder, settings and stitch stage (flow/2v1/flow.mk).
+# Release 2.1 runs these targets with its own build folder, settings and stitch stage (flow/2v1/flow.mk), and
+# release 3.0 with its own pins too (flow/3v0/flow.mk).
 G2_STITCH_FILES :=
+G2_PIN_FILES := flow/1g2/pins.tcl flow/pins_check.tcl views/1.1/xcor.lef
 
 G2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(G2_CONFIG)) \
@@ -21,7 +23,7 @@ G2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(G2_DONT_USE)'
 
-.PHONY: g2-synth g2-floorplan g2-place g2-cts g2-route
+.PHONY: g2-synth g2-floorplan g2-place g2-cts g2-grt g2-route
 
 # Synthesis of the release 1.1 RTL at 833 ps
 g2-synth: $(G2_BUILD)/synth/xcor.v
@@ -59,7 +61,7 @@ $(eval $(call layout_stage,G2,2_2_floorplan_macro,2_1_floorplan,flow/macro_place
 $(eval $(call layout_stage,G2,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
 $(eval $(call layout_stage,G2,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/grid.tcl flow/m7_reserve.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call layout_stage,G2,3_1_place_gp_skip_io,2_4_floorplan_pdn,$(strip flow/scan_stitch.tcl $(G2_STITCH_FILES))))
-$(eval $(call layout_stage,G2,3_2_place_iop,3_1_place_gp_skip_io,flow/1g2/pins.tcl flow/pins_check.tcl views/1.1/xcor.lef))
+$(eval $(call layout_stage,G2,3_2_place_iop,3_1_place_gp_skip_io,$(G2_PIN_FILES)))
 $(eval $(call layout_stage,G2,3_3_place_gp,3_2_place_iop,flow/global_place.tcl flow/scan_enable.tcl))
 $(eval $(call layout_stage,G2,3_4_place_resized,3_3_place_gp,flow/resize.tcl))
 $(eval $(call layout_stage,G2,3_5_place_dp,3_4_place_resized,flow/detail_place.tcl,do-3_place do-3_place.sdc))
@@ -80,6 +82,8 @@ g2-floorplan: $(G2_BUILD)/2_4_floorplan_pdn.done
 g2-place: $(G2_BUILD)/3_5_place_dp.done
 
 g2-cts: $(G2_BUILD)/4_1_cts.done
+
+g2-grt: $(G2_BUILD)/5_1_grt.judged
 
 g2-route: $(G2_BUILD)/5_3_fillcell.done
 

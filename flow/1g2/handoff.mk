@@ -8,6 +8,9 @@ G2_CHECKS := $(G2_BUILD)/checks
 # so there the targets read the files as they stand instead of rebuilding the layout.
 g2_needs = $(if $(CHECK_ONLY),,$(1))
 
+# Settings files that the floorplan check reads, in order
+G2_CHECK_CONFIG := flow/config.mk
+
 # Hand-off views, each corner in a session of its own, from constraints that name no driving cell
 G2_VIEWS := $(G2_BUILD)/views
 G2_VIEW_SDC_DIR := $(G2_VIEWS)/constraints
@@ -72,13 +75,13 @@ g2-checks: $(call g2_needs,g2-early-def g2-final-def g2-views)
 
 # Floorplan and scan targets, on the placed and on the final design
 g2-check-floorplan: $(call g2_needs,$(G2_PLACED_DEF) $(G2_DEF))
-	$(MAKE) check-floorplan CHECK_DEF=$(G2_PLACED_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)'
-	$(MAKE) check-floorplan CHECK_DEF=$(G2_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)'
+	$(MAKE) check-floorplan CHECK_DEF=$(G2_PLACED_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)' CHECK_FLOW_CONFIG='$(G2_CHECK_CONFIG)'
+	$(MAKE) check-floorplan CHECK_DEF=$(G2_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)' CHECK_FLOW_CONFIG='$(G2_CHECK_CONFIG)'
 
 # Floorplan and scan targets of the placed design alone, for CI
 .PHONY: g2-check-placed
 g2-check-placed: $(call g2_needs,$(G2_PLACED_DEF))
-	$(MAKE) check-floorplan CHECK_DEF=$(G2_PLACED_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)'
+	$(MAKE) check-floorplan CHECK_DEF=$(G2_PLACED_DEF) CHECK_SPARES='$(G2_CHAIN_SPARES)' CHECK_FLOW_CONFIG='$(G2_CHECK_CONFIG)'
 
 # Upper layers and the M7 reservation of the routed design
 g2-route-usage: $(call g2_needs,$(G2_DEF))
