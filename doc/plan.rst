@@ -939,3 +939,388 @@ take two spare flops and eight spare gates of four kinds. A change inside a
 wide multiplexer, such as a new bit of a register read, is beyond the
 stage: synthesis rebuilds the whole multiplexer and no routed net carries
 its inner values, so it needs far more spares than a group holds.
+
+Area-recovery derivative
+------------------------
+
+Release 3.0 is release 2.1 in a die of at most 85% of its area. It implements
+the release 1.1 RTL at 1.2 GHz (833.33 ps) with the spare cells of release
+2.1, and keeps the function, the throughput and the latency in clocks, the
+pin edges and the pin order. Only the outline and what follows from it are
+new. Every bar of release 2.1 holds, and the limits of release 3.0 add the
+die area. Three trial runs reached global route: the first with a wider
+core, the second with the outline below and the 12 um spare lattice of
+release 2.1, and the third with the settings as they stand (a 10 um lattice).
+The figures of a named stage are those of the third trial unless stated, with
+timing as the flow reads it, at SS unless stated. Every other figure is
+derived below or marked as an estimate.
+
+Outline
+~~~~~~~
+
+The die may take 0.85 x 21,053 = 17,895 um2. As in the earlier releases the
+core is a 2:1 rectangle of whole rows (0.27 um) and sites (0.054 um), and
+the die keeps 1.08 um above and below it. With 2.16 um west and east the die
+is 2:1 as well, 2 x (0.27 n + 2.16) um by 0.27 n + 2.16 um for n rows. That
+is 17,860.5 um2 at 342 rows, and 17,962.7 um2 at 343 rows, which is over the
+limit.
+
+=========  =========================================  ============  ============
+Outline    Size                                       Area          Release 2.1
+=========  =========================================  ============  ============
+Die        189.00 by 94.50 um                         17,860.5 um2  21,052.9 um2
+Core       184.68 by 92.34 um, 3,420 sites, 342 rows  17,053.4 um2  20,393.9 um2
+=========  =========================================  ============  ============
+
+The die is 84.8% of that of release 2.1. Keeping 1.08 um on every side, as
+releases 1.0 to 2.1 do, would allow 344 rows and a core of 185.76 by
+92.88 um (17,253.4 um2, 1.2% more), but the die would then be 187.92 by
+95.04 um, 1.98:1. The first trial ran a core of 186.84 by 92.34 um
+(17,252.8 um2, 2.02:1) in the same die, which the floorplan check rejects.
+With the wider west and east margins both the die and the core are 2:1, and
+the west and east pins get 2.16 um of margin for their access.
+
+The netlist is that of release 2.1, 37,898 cells and 10,123 flops, with
+10,890.8 um2 of cells and macros at scan size. The outline therefore sets the
+utilisation, and the specified start of 53% cannot be met in 85% of the
+area.
+
+==========================================  ===========  ===========  ============================
+Utilisation (cells, taps and macros)        Release 3.0  Release 2.1  Source
+==========================================  ===========  ===========  ============================
+Start, synthesis at scan size               63.9%        53.4%        10,890.8 um2 over the core
+Detailed placement                          66.8%        56.3%        placed database
+Global route, the flow's figure             68.0%        57.0%        global route stage
+Final                                       about 68.9%  58.1%        estimate, see below
+==========================================  ===========  ===========  ============================
+
+Release 2.1 grew from 10,890.8 um2 at synthesis to 11,848.9 um2 (58.1% of
+its core) in its final layout, by 8.8%. The same growth, less the 42.9 um2
+of spares and the 52.0 um2 of tap cells that the smaller die does not hold,
+gives 11,754.0 um2, or 68.9% of the new core. The global route stage agrees
+(11,595 um2 in the flow's count, which leaves out the 111.5 um2 of tap and
+46.6 um2 of tie cells, 68.9% with them). The floorplan check takes 64% as
+the plan and accepts 63% to 71% when placed. The own utilisation check must
+take 71% for this release in place of 60%, which leaves 2.1 points (about
+354 um2) for an ECO.
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand as in release 2.1, two rows of eight flush with the north
+and south core edges, each pair mirrored to face its 12 um pin channel (north
+MY and R0, south R180 and MX), in the order PSN, R_Key, exchange, exchange
+from west to east. The pairs now stand 2 um apart back to back instead of
+6 um. No pin lies on a back edge, and the 2 um row halos of the two macros
+cover the whole gap, so it holds no rows. The 6 um gap of release 2.1 held a
+2 um strip of them. The 12 um saved at the three gaps keeps the west and east
+bands within 2.7 um of their width in release 2.1, and all of the 8.64 um of
+lost height comes out of the central band.
+
+=============  ===============================  ===========================  ==========
+Table          North row (y 59.808 um)          South row (y 1.080 um)       Channel x
+=============  ===============================  ===========================  ==========
+PSN            mem0 34.024 MY, mem1 54.360 R0   mem2 34.024 R180,            42.384 to
+                                                mem3 54.360 MX               54.360
+R_Key          mem0 64.744 MY, mem1 85.080 R0   mem2 64.744 R180,            73.104 to
+                                                mem3 85.080 MX               85.080
+Exchange west  mem0 95.464 MY, mem1 115.800 R0  mem4 95.464 R180,            103.824 to
+                                                mem5 115.800 MX              115.800
+Exchange east  mem2 126.184 MY,                 mem6 126.184 R180,           134.544 to
+               mem3 146.520 R0                  mem7 146.520 MX              146.520
+=============  ===============================  ===========================  ==========
+
+Rows keep 2 um from each macro's sides and 1.08 um from its top and bottom,
+and the power grid keeps a 1 um halo round each macro. The fill below is the
+cell area over the row area of each region in the placed database.
+
+=======================  ========================  =============  =============  =============
+Region                   Size                      Rows           Fill, 3.0      Fill, 2.1
+=======================  ========================  =============  =============  =============
+West band                31.86 by 92.34 um         2,803 um2      65.1%          51.2%
+                         (2.1: 34.53)
+Central band             120.86 by 25.13 um        2,819 um2      68.1%          60.2%
+                         (2.1: 132.86 by 33.77)
+East band                31.96 by 92.34 um         2,809 um2      64.9%          48.1%
+                         (2.1: 34.58)
+Pin channels, each of 8  11.98 by 33.60 um         267 um2        56.8 to 66.6%  39.4 to 60.6%
+Gaps between pairs, 6    2.02 by 33.60 um          none           none           11.5 to 50.0%
+                         (2.1: 6.01)
+=======================  ========================  =============  =============  =============
+
+Routing supply
+~~~~~~~~~~~~~~
+
+Each macro has 210 signal pins on its M4 pin edge, 0.144 um apart (64 read
+data, 64 write data, 64 write mask, two 7-bit addresses, two enables and two
+clocks), so each channel receives 420. The collars end most of them in the
+channel. Read data, write data, addresses and enables, 144 for each macro or
+288 for each channel, continue to the table logic in the central band. The
+descriptors enter on 388 pins and end in the input buffers of the west band.
+The merged slot (157 bits at S1) runs east to the PSN and R_Key columns, the
+map's slot (138 bits at S5) to the exchange columns, and the exchange entry
+and event (174 bits at S8) to the record builder, whose FIFO drives the 258
+record pins. The eight exchange macros share their write words, so the
+exchange columns also carry the write data from one pair to the next.
+
+The supply is counted in tracks of each preferred direction: M2 six a row
+(the seventh lies under the rail), M3 0.036 um, M4 and M5 0.048 um, M6 and
+M7 0.064 um. The M5 straps take 0.504 um of every 5.4 um with their
+spacing, about 10% of the M5 tracks, and one M7 track in three is reserved.
+Macros block M1 to M4, so over a macro only M6 runs west to east and only
+M5 and M7 north to south. Demand is the number of nets whose pins lie on
+both sides of a line, counted on the placed database.
+
+=====================================  =============  =============
+West to east, across a macro column    Release 3.0    Release 2.1
+=====================================  =============  =============
+Central band height                    25.13 um       33.77 um
+M2 in the band                         558            750
+M4 in the band                         524            704
+M6 in the band                         393            528
+M6 over both macro rows                1,050          1,050
+Total                                  2,525          3,032
+Nets across, worst column              1,041          1,177
+(exchange east)
+Share                                  41%            39%
+Nets across, west band edge            545            814
+Nets across, east band edge            700            670
+=====================================  =============  =============
+
+===================================  ==============  =================  ===============
+North to south, across a row edge    Pin channel     Gap between pairs  Over one macro
+                                     (11.98 um)      (2.02 um)          (8.36 um)
+===================================  ==============  =================  ===============
+M3                                   333             56                 none
+M5, less the straps                  224             38                 156
+M7, two thirds                       125             21                 58
+Total                                682             115                214
+Nets across, worst                   320 (PSN,       6                  188 (exchange
+                                     north)                             mem6)
+===================================  ==============  =================  ===============
+
+The west edge gives the descriptors 774 M4 tracks along the 37.15 um of
+their pins (every second track is a pin), and the east edge gives the
+records 514 along 24.67 um. Each channel mouth needs 288 of its 682 tracks
+by the count above, and at most 320 (47%) by the placed count, which adds
+the memory test, scan and clock gate nets. The central band loses a quarter
+of its tracks, but the worst macro column stays at 41% of its supply, because
+M6 over the macros carries as much as the band did. The tightest place is
+over the exchange macros, where only M5 and M7 run north to south and the
+placed count reaches 188 of 214 tracks, as in release 2.1. The global route
+reads as follows.
+
+===================  ===========  ===========
+Global route         Release 3.0  Release 2.1
+===================  ===========  ===========
+M2                   17.5%        14.5%
+M3                   35.5%        30.1%
+M4                   33.4%        29.4%
+M5                   27.4%        23.3%
+M6                   23.1%        20.3%
+M7                   12.2%        8.6%
+All layers           26.3%        22.4%
+Tightest tile        117%         113%
+Die above 100%       0.7%         0.6%
+Wire length          422,625 um   434,217 um
+===================  ===========  ===========
+
+The tightest tile lies over ``u_exch_mem6`` (131.1 to 133.4 by 21.7 to
+23.9 um), and release 2.1's over the same macro. The M7 reservation blocks 962 of the 2,885 M7 tracks over the whole
+core (33.3%), one in three, so every region keeps about a third of its
+tracks free by construction. The route usage report of the routed layout
+gives the figure (release 2.1: 48.3% free in its worst region). The detailed
+route of the third trial ended with no violations and no antenna
+violations.
+
+Pins on the shorter edges
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each edge keeps the pins, shapes, layers, pitch and order of release 2.1, and
+its group moves as one by whole tracks. The west and east groups keep their
+share of the die height. The south group keeps its share of the width
+unless that brings it within 2 um (the row halo) of the first macro, as it
+does here, so it ends 2.04 um before the PSN macros at 34.024 um.
+
+=====  =====================  =====  ======  ===================  ===================  ===========
+Edge   Pins                   Layer  Pitch   Release 2.1          Release 3.0          Move
+=====  =====================  =====  ======  ===================  ===================  ===========
+West   388, ``t2i_valid``     M4     0.096   y 13.164 to 50.316   y 10.524 to 47.676   -2.640 um,
+       to ``i2t_data[191]``                                                            55 tracks
+East   258, ``rec_tvalid``    M4     0.096   y 45.900 to 70.572   y 41.004 to 65.676   -4.896 um,
+       to ``rec_tdata[255]``                                                           102 tracks
+South  146, ``test_mode``     M5     0.096   x 8.364 to 35.532    x 4.812 to 31.980    -3.552 um,
+       to ``scan_out[15]``                                                             74 tracks
+=====  =====================  =====  ======  ===================  ===================  ===========
+
+The west group's centre moves from 31.74 um to 29.10 um, 30.8% of the height
+in both dies, and the east group's from 58.24 um to 53.34 um (56.5%). The
+pin check of the placed design finds all 792 pins on their edges.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of release 2.1. Its M9 bundles every 40 um and its feed
+points on the 40 um grid, three rows of them in this height as before, give
+60 points on VSS and 51 on VDD, where the last VDD bundle keeps only its
+westmost strap inside the core. Each VDD point serves 334 um2 of core
+(release 2.1: 340) and each VSS point 284 um2.
+
+The netlist, clock and workload are those of release 2.1, so the power stays
+about 92 mW, but the core is 16.4% smaller and the power density rises from
+4.52 to 5.40 mW per 1,000 um2. At a fixed feed pitch the drop grows with the
+current density, so scaling release 2.1's drops by 1.196 gives a simple
+estimate. The layout tool's grid analysis of the placed databases of both
+releases, with the same uniform activity and the same resistance taken for
+M8 and M9, gives 1.11 times the VDD drop of release 2.1 and 0.76 times the VSS
+drop. The sign-off ir check on the routed layout gives the figure.
+
+===================  ================  ==============================  =====
+Rail                 Release 2.1       Release 3.0, estimate           Limit
+===================  ================  ==============================  =====
+VDD                  1.29% at 92.1 mW  1.43% by the grid model, 1.54%  3%
+                                       by density
+VSS                  1.94% at 92.1 mW  1.48% by the grid model, 2.32%  3%
+                                       by density
+===================  ================  ==============================  =====
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in release 2.1. The smaller die shortens them a
+little, as the stage figures show.
+
+==========================================  ========================  ========================
+Clock tree stage, SS, placement parasitics  Release 3.0               Release 2.1
+==========================================  ========================  ========================
+``clk`` sinks                               10,037                    10,067
+``clk`` latency                             242.8 to 264.8 ps         258.9 to 278.2 ps
+``clk`` skew                                21.9 ps                   19.3 ps
+``clk`` tree wire                           23,680 um                 24,424 um
+``reg_clk`` delay at its port               6 buffers                 6 buffers
+``reg_clk`` minus ``clk`` mean              +9.2 ps                   -2.3 ps
+Status register branch                      0 buffers, 48.4 ps        1 buffer, 50.5 ps
+                                            before the mean           before the mean
+==========================================  ========================  ========================
+
+The ``clk`` sinks differ by the spare flops (66 against 96). Release 2.1's
+largest insertion fell from 278.2 ps at this stage to 266.3 ps in the clock
+check of its final layout, so release 3.0 should end near 255 ps (estimate),
+under the 300 ps bound.
+
+The ``reg_clk`` delay chain leaves its mean 9.2 ps late after the tree stage,
+where release 2.1 was 2.3 ps early. Routing moved release 2.1 by +15.1 ps (to
++12.8 ps before the balance stage), so release 3.0 may reach about +24 ps
+before that stage (estimate). The balance stage swaps the Vt of the six
+delay buffers, about 5 ps each at SS in release 2.1. It then needs about
+four swaps where release 2.1 needed two, which six buffers allow (estimate).
+The balance target stays 5 ps, inside the bar of 10 ps at SS and FF.
+
+``STATUS_CLOCK_EARLY`` stays at 50 ps. The branch comes from a leaf net of the
+``reg_clk`` tree at 239.7 ps, 48.4 ps before the mean of 288.1 ps. The status
+pins lie 3.55 um further west but still beside the register block. At
+global route the flow reads their setup at -4.2 ps (SS) and their hold at
+-2.5 ps (SS) and -5.2 ps (FF). At the same stage release 2.1 read setup
++6.4 ps and hold -4.4 ps (SS) and -6.4 ps (FF), and its sign-off gave setup
++19.7 ps and output hold +2.9 ps. The flow reads these pins 8 to 13 ps below
+sign-off. The status pin timing of the routed layout must show them met as
+sign-off reads them, and their setup margin is about 10 ps smaller than in
+release 2.1 at this stage. The second trial read -1.8 ps and +3.0 ps there.
+
+Spare grid
+~~~~~~~~~~
+
+The spares are placed by the rules of release 2.1 (``SPARE_REACH`` 18 um),
+after the scan stitch, on the staggered lattice and then at the worst covered
+sites. The lattice of release 2.1, rows 12 um apart and 24 um between centres
+in a row, gives one point to 288 um2 of core, and fewer of them fall outside
+the macros in the smaller core. The gaps between pairs hold no rows, so far
+fewer groups are added between the macros.
+
+=================================  =================  =================  =================
+Spare groups at placement          3.0, 10 um         3.0, 12 um         2.1, 12 um
+                                   lattice            lattice            lattice
+=================================  =================  =================  =================
+Groups                             66 (55 on the      51 (40 on the      96 (48 on the
+                                   lattice)           lattice)           lattice)
+West band, central band, east      18, 18, 14         12, 10, 14         15, 20, 18
+band
+Between and beside the macros      16                 15                 43
+Area                               94.3 um2           72.9 um2           137.2 um2
+Share of logic at placement        1.46%              1.13%              2.13%
+Share of logic, final              about 1.34%        about 1.04%        1.94%
+                                   (estimate)         (estimate)
+Worst free site to a group         17.6 um            17.8 um            18.0 um
+=================================  =================  =================  =================
+
+The final share follows from release 2.1's fall from 2.13% to 1.94%, or from
+the final logic area of release 2.1 with this release's spares (about
+7,013 um2 with the 10 um lattice). The 12 um lattice would have left two
+groups above the 1% floor (49 groups at 1.43 um2) and three above the 48
+groups of the rule. The settings therefore take a 10 um lattice
+(``SPARE_PITCH`` 10), one point to 200 um2. It leaves 17 groups above the
+floor and 18 above the rule, for 21.4 um2 more cells. Every logic cell must
+still lie within 20 um of a group on the final layout, which the spare check
+measures.
+
+Placement density and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free rows (the core less the macros, their halos and the fixed cells)
+fall from 13,176 um2 in release 2.1 to 10,359 um2, so the 6,504 um2 of cells
+at global placement fill 62.8% of them instead of 49.4%. The placement repair
+added 190 um2, and release 2.1 grew by about 370 um2 from placement to its
+final layout, which would take the free rows to about 68%.
+``PLACE_DENSITY`` is therefore 0.70, where release 2.1 had 0.62. That is the
+least that holds the final cells with 2 points to spare. A higher density
+would pack the central band, already the fullest region, tighter still.
+
+The repair settings of release 2.1 stay: 10% slew and capacitance margins,
+20 ps setup and 10 ps hold margins, the global route's -20 ps bound, the
+don't-use list from the floorplan's first repair on, and the 5 ps balance
+target. At detailed placement the record FIFO head (from ``rec_tready``)
+read -7.5 ps, and the clock tree stage's repair closed it. At global route
+only the two status pins fail, as in release 2.1 at that stage.
+
+If the die were smaller still, placement room would run out first, and in
+the central band first. The macros fix 67.2 um of the core's 92.34 um
+height, so every row less of die height (0.57% of its area) takes 1.1% of
+the band's rows and tracks, and the band is already the fullest region at
+68.1%. Its cells reach the 0.70 density with 2.8% fewer rows, or two to three
+rows less of die height (about 1.5% of its area). The final cells would fill
+the free rows to 0.70 with 270 um2 fewer of them, about three rows. The
+band's tracks, the channel mouths and the IR drop keep more margin. The
+north-south tracks over the exchange macros are the tightest routing today,
+but their supply does not shrink with the die. With the 12 um lattice the 1%
+spare share would have gone even sooner, since the second trial lost four
+groups against the first for 1.2% less core.
+
+=====================================  ====================  ========================
+Resource                               Release 3.0           Margin
+=====================================  ====================  ========================
+Central band rows, placed fill         68.1%                 1.9 points to 0.70
+Free rows, final fill                  about 68% (estimate)  2 points to 0.70
+Utilisation, final                     about 68.9%           2.1 points to 71%
+                                       (estimate)
+Spare share, final                     about 1.34%           17 groups to 1%
+                                       (estimate)
+Spare groups                           66                    18 groups to 48
+Worst macro column, tracks used        41%                   59%
+Worst channel mouth, tracks used       47%                   53%
+Over an exchange macro, north to       188 of 214 nets by    global route tile at
+south                                  the count             117%
+Static IR drop, VSS                    2.32% by density      0.68 points to 3%
+                                       (estimate)
+=====================================  ====================  ========================
+
+Other bars
+~~~~~~~~~~
+
+The scan stitch gives 16 chains of 632 to 633 flops with 8 lockup latches,
+as in release 2.1. The spares are placed after the stitch, so no spare flop
+is on them. SLVT cells are 10.3% of all
+cells at global route (release 2.1: 11.4% final). The memory test, its 2,564
+clocks and its eight macros at once, the reset lengths and the pipeline are
+counted in clocks and do not change. The slew and capacitance margins, the
+barred cells, setup and hold in every mode and corner and the BIST status
+pins are held by the repair settings above and judged on the routed layout.
