@@ -16,6 +16,7 @@ include flow/3v0/flow.mk
 -include model/model.mk
 include flow/2v1/spares.mk
 include flow/2v1/checks.mk
+include flow/3v0/port_timing.mk
 include flow/2v1/drill.mk
 
 CONFIG := signoff/xcor.toml
@@ -23,6 +24,7 @@ SIGNOFF := signoff run $(CONFIG)
 ECO1_SIGNOFF := signoff run signoff/xcor_eco1.toml
 G2_SIGNOFF := signoff run signoff/xcor_1g2.toml
 R21_SIGNOFF := signoff run signoff/xcor_2v1.toml
+R30_SIGNOFF := signoff run signoff/xcor_3v0.toml
 
 .PHONY: ci bench early signoff
 
@@ -40,12 +42,15 @@ bench-2.0: eco1-rtl
 
 # Release 2.1 implements the same RTL as release 2.0, whose bench run covers it, so its own configuration needs the
 # lock and its design file alone.
-.PHONY: design-2.1
+.PHONY: design-2.1 design-3.0
 design-2.1: eco1-rtl
 	$(R21_SIGNOFF) --only lock,design --out build/signoff/design_2v1
 
+design-3.0: eco1-rtl
+	$(R30_SIGNOFF) --only lock,design --out build/signoff/design_3v0
+
 # Constraints and taps on the placed design
-.PHONY: early-2.0 early-2.1
+.PHONY: early-2.0 early-2.1 early-3.0
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
@@ -55,19 +60,22 @@ early-2.0: $(G2_PLACED_DEF)
 early-2.1: r21-early-def
 	$(R21_SIGNOFF) --early $(R21_BUILD)/xcor_placed.def --out build/signoff/early_2v1
 
+early-3.0: r30-early-def
+	$(R30_SIGNOFF) --early $(R30_BUILD)/xcor_placed.def --out build/signoff/early_3v0
+
 # Checks of every landing
 ci: bench bench-1.1 bench-2.0 design-2.1 place check-floorplan early equiv g2-place g2-check-placed early-2.0 g2-equiv-placed \
-	r21-place r21-check-placed r21-check-spares-placed early-2.1
+	r21-place r21-check-placed r21-check-spares-placed early-2.1 design-3.0 r30-place r30-check-placed r30-check-spares-placed early-3.0
 	@echo "ci: all checks passed"
 
 # Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout, then the 1.2 GHz grade
-# and its release 2.1 with spare cells
+# and its releases 2.1 with spare cells and 3.0 in a smaller die
 # Each run is followed by the own checks of its final design. SIGNOFF_FLAGS=--release holds the release bars on
-# release 1.0 too, and releases 1.1, 2.0 and 2.1 always run with them.
+# release 1.0 too, and releases 1.1 to 3.0 always run with them.
 # The faults of the sign-off run plant their bad cases in the placed and final layouts, the final netlist, the stitch
 # report and the views, so every one of these is built first, also from an empty build folder.
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
-signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0
+signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0
 
 signoff-1.0: early-def final-def gds views final-netlist pin-order scan-chain-file $(FLOW_BUILD)/scan_chains.txt
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
@@ -94,3 +102,10 @@ R21_SIGNOFF_FLAGS ?= --release
 signoff-2.1: g2-final-def r21-early-def r21-final-def r21-gds r21-handoff r21-final-netlist r21-scan-chains r21-check-spares
 	$(R21_SIGNOFF) $(R21_SIGNOFF_FLAGS)
 	$(MAKE) r21-checks r21-sims r21-equiv r21-check-spares r21-status-timing
+
+R30_SIGNOFF_FLAGS ?= --release
+
+# The pin order of release 3.0 is held against the final layout of release 2.1.
+signoff-3.0: r21-final-def r30-early-def r30-final-def r30-gds r30-handoff r30-final-netlist r30-scan-chains r30-check-spares
+	$(R30_SIGNOFF) $(R30_SIGNOFF_FLAGS)
+	$(MAKE) r30-checks r30-sims r30-equiv r30-check-spares r30-port-timing

@@ -16,8 +16,12 @@ ROUTE_REPORT ?= build/report/route_usage.txt
 PICTURE_DEF ?= $(HANDOFF_FLOW)/xcor_final.def
 PICTURE_PNG ?= doc/images/layout.png
 DENSITY_PNG ?= doc/images/density.png
+CONGESTION_DEF ?= $(ORFS_RESULTS)/5_1_grt.def
+CONGESTION_SDC ?= $(basename $(CONGESTION_DEF)).sdc
+CONGESTION_CONFIG ?= flow/config.mk
+CONGESTION_PNG ?= doc/images/congestion.png
 
-.PHONY: pin-order scan-chain-file route-usage pictures
+.PHONY: pin-order scan-chain-file route-usage pictures congestion-picture
 
 # Pin order table and edge check
 pin-order: $(filter $(FINAL_DEF),$(PINS_DEF))
@@ -40,6 +44,13 @@ pictures: $(filter $(FINAL_DEF),$(PICTURE_DEF))
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(CHECK_LAYOUT) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) DENSITY_PNG=$(DENSITY_PNG) \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(CHECK_LAYOUT) scripts/density_picture.tcl
+
+# Routing congestion of the global route, rerouted with the flow's layer settings
+# The DEF of the global route stage is read as written, with the constraints beside it.
+congestion-picture:
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(CONGESTION_DEF) CONGESTION_SDC=$(CONGESTION_SDC) \
+		CONGESTION_PNG=$(CONGESTION_PNG) FLOW_CONFIG='$(CONGESTION_CONFIG)' \
+		PLATFORM_DIR=$(HANDOFF_PLATFORM) $(CHECK_LAYOUT) scripts/congestion_picture.tcl
 
 # Committed hand-off views
 # The text views of the final design are kept under views/, and the sign-off run compares them with a rebuild.

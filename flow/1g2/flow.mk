@@ -14,6 +14,9 @@ G2_DONT_USE := $(FLOW_DONT_USE)
 # release 3.0 with its own pins too (flow/3v0/flow.mk).
 G2_STITCH_FILES :=
 G2_PIN_FILES := flow/1g2/pins.tcl flow/pins_check.tcl views/1.1/xcor.lef
+G2_REPORT_FILES := flow/final_setup.tcl flow/final_report.tcl
+G2_ECO_SCRIPT := flow/eco.tcl
+G2_ECO_FILES := $(G2_ECO_SCRIPT) flow/violations.tcl
 
 G2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(G2_CONFIG)) \
@@ -74,7 +77,7 @@ $(eval $(call layout_stage,G2,5_1_grt,4_1_cts,flow/route_setup.tcl flow/1g2/glob
 $(eval $(call layout_stage,G2,5_2_route,5_1_grt,flow/detail_route.tcl,,POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION))
 $(eval $(call layout_stage,G2,5_3_fillcell,5_2_route,flow/fill.tcl,do-5_route do-5_route.sdc,POST_FILLCELL_TCL))
 $(eval $(call layout_stage,G2,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
-$(eval $(call layout_stage,G2,6_report,6_1_fill,flow/final_setup.tcl flow/final_report.tcl $(G2_TIMING_FILES),,\
+$(eval $(call layout_stage,G2,6_report,6_1_fill,$(G2_REPORT_FILES) $(G2_TIMING_FILES),,\
 	PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS))
 
 g2-floorplan: $(G2_BUILD)/2_4_floorplan_pdn.done
@@ -106,8 +109,8 @@ G2_BALANCE_RESULTS := $(G2_ORFS_WORK)/results/asap7/xcor/balance
 G2_BALANCE_RUN = $(G2_ORFS) FLOW_VARIANT=balance BALANCE_SOURCE_VARIANT=base
 
 $(G2_BUILD)/balance.md5: $(G2_BUILD)/6_report.md5 FORCE
-	$(call fingerprint_of,$@,$(G2_BUILD)/6_report.md5 flow/1g2/clock_balance.tcl flow/checks.tcl flow/final_setup.tcl \
-		flow/final_report.tcl $(G2_TIMING_FILES),BALANCE_TARGET PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS,\
+	$(call fingerprint_of,$@,$(G2_BUILD)/6_report.md5 flow/1g2/clock_balance.tcl flow/checks.tcl $(G2_REPORT_FILES) \
+		$(G2_TIMING_FILES),BALANCE_TARGET PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL SKIP_REPORT_METRICS,\
 		$(G2_SETTINGS_FILES),$(G2_ORFS))
 
 $(G2_BUILD)/balance.done: $(G2_BUILD)/balance.md5 | $(G2_BUILD)/6_report.done
@@ -125,14 +128,14 @@ G2_ECO_RESULTS := $(G2_ORFS_WORK)/results/asap7/xcor/eco
 G2_ECO_RUN = $(G2_ORFS) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=balance
 
 $(G2_BUILD)/eco.md5: $(G2_BUILD)/balance.md5 FORCE
-	$(call fingerprint_of,$@,$(G2_BUILD)/balance.md5 flow/eco.tcl flow/violations.tcl flow/checks.tcl flow/final_setup.tcl \
-		flow/final_report.tcl $(G2_TIMING_FILES),DETAILED_ROUTE_END_ITERATION PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
+	$(call fingerprint_of,$@,$(G2_BUILD)/balance.md5 $(G2_ECO_FILES) flow/checks.tcl $(G2_REPORT_FILES) \
+		$(G2_TIMING_FILES),DETAILED_ROUTE_END_ITERATION PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
 		SKIP_REPORT_METRICS GDS_ALLOW_EMPTY,$(G2_SETTINGS_FILES),$(G2_ORFS))
 
 $(G2_BUILD)/eco.done: $(G2_BUILD)/eco.md5 | $(G2_BUILD)/balance.done
 	@echo "grade: stage eco"
 	@mkdir -p $(G2_ECO_RESULTS)
-	$(G2_ECO_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run > $(G2_BUILD)/eco.log 2>&1 \
+	$(G2_ECO_RUN) RUN_SCRIPT=$(abspath $(G2_ECO_SCRIPT)) RUN_LOG_NAME_STEM=eco run > $(G2_BUILD)/eco.log 2>&1 \
 		|| { tail -30 $(G2_BUILD)/eco.log; exit 1; }
 	cp $(G2_BALANCE_RESULTS)/6_final.sdc $(G2_ECO_RESULTS)/6_final.sdc
 	$(G2_ECO_RUN) do-6_report >> $(G2_BUILD)/eco.log 2>&1 || { tail -30 $(G2_BUILD)/eco.log; exit 1; }
