@@ -14,6 +14,7 @@ G2_DONT_USE := $(FLOW_DONT_USE)
 # release 3.0 with its own pins too (flow/3v0/flow.mk).
 G2_STITCH_FILES :=
 G2_PIN_FILES := flow/1g2/pins.tcl flow/pins_check.tcl views/1.1/xcor.lef
+G2_CTS_FILES := flow/clock_tree.tcl flow/post_cts.tcl flow/1g2/post_cts.tcl
 G2_REPORT_FILES := flow/final_setup.tcl flow/final_report.tcl
 G2_ECO_SCRIPT := flow/eco.tcl
 G2_ECO_FILES := $(G2_ECO_SCRIPT) flow/violations.tcl
@@ -69,7 +70,7 @@ $(eval $(call layout_stage,G2,3_3_place_gp,3_2_place_iop,flow/global_place.tcl f
 $(eval $(call layout_stage,G2,3_4_place_resized,3_3_place_gp,flow/resize.tcl))
 $(eval $(call layout_stage,G2,3_5_place_dp,3_4_place_resized,flow/detail_place.tcl,do-3_place do-3_place.sdc))
 
-$(eval $(call layout_stage,G2,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/post_cts.tcl flow/1g2/post_cts.tcl $(G2_TIMING_FILES),do-4_cts,\
+$(eval $(call layout_stage,G2,4_1_cts,3_5_place_dp,$(G2_CTS_FILES) $(G2_TIMING_FILES),do-4_cts,\
 	PRE_CTS_TCL CTS_ARGS CLOCK_WIRE_LAYER CLOCK_DELAY_CELL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	STATUS_CLOCK_EARLY STATUS_REGISTER_CELL))
 $(eval $(call layout_stage,G2,5_1_grt,4_1_cts,flow/route_setup.tcl flow/1g2/global_route.tcl flow/global_route.tcl $(G2_TIMING_FILES),,\

@@ -35,5 +35,8 @@ export SPARE_PITCH = 10
 # The same cells in 84% of the core fill 63% of the free rows at global placement, against 49% in release 2.1.
 export PLACE_DENSITY = 0.70
 
+# Clock tree stage of release 2.1, then removal of the clock buffers that it leaves without loads
+export POST_CTS_TCL = $(DERIVATIVE_DIR)/post_cts.tcl
+
 # Final report with the port budgets read as sign-off reads them
 export POST_FINAL_REPORT_TCL = $(DERIVATIVE_DIR)/final_report.tcl

@@ -13,6 +13,7 @@ R30_VARS := G2_BUILD=$(R30_BUILD) G2_CONFIG=flow/3v0/config.mk \
 	G2_CHAIN_SPARES='spare_*' G2_PIN_FILES='flow/3v0/pins.tcl flow/pins_check.tcl views/2.1/xcor.lef views/2.1/xcor_pins.csv' \
 	G2_CHECK_CONFIG='flow/config.mk flow/3v0/config.mk' UTILISATION_LIMIT=71 \
 	G2_REPORT_FILES='flow/final_setup.tcl flow/3v0/final_report.tcl flow/3v0/port_budgets.tcl' \
+	G2_CTS_FILES='flow/clock_tree.tcl flow/post_cts.tcl flow/1g2/post_cts.tcl flow/3v0/post_cts.tcl' \
 	G2_ECO_SCRIPT=flow/3v0/eco.tcl G2_ECO_FILES='flow/3v0/eco.tcl flow/violations.tcl flow/3v0/port_budgets.tcl'
 
 r30-%:
