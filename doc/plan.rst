@@ -266,7 +266,7 @@ Timing budget
 At the slow corner the period of 941 ps loses 28 ps to uncertainty and about
 45 ps to the derates on a 900 ps path, which leaves about 870 ps of flop to
 flop logic and wire, or about 16 levels of ASAP7 LVT logic. The macro's read
-path starts 240 ps after the clock (218 ps with the 10% derate) and crosses
+path starts 218 ps after the clock (240 ps with the 10% derate) and crosses
 the collar mux and up to 60 um of wire before its register, so it ends well
 inside the period. The descriptor inputs arrive 330 ps after the clock and
 reach the input buffers through one write enable mux, and the record outputs
@@ -1093,8 +1093,8 @@ North to south, across a row edge    Pin channel     Gap between pairs  Over one
 ===================================  ==============  =================  ===============
 M3                                   333             56                 none
 M5, less the straps                  224             38                 156
-M7, two thirds                       125             21                 58
-Total                                682             115                214
+M7, two thirds                       125             21                 87
+Total                                682             115                243
 Nets across, worst                   320 (PSN,       6                  188 (exchange
                                      north)                             mem6)
 ===================================  ==============  =================  ===============
@@ -1107,7 +1107,7 @@ the memory test, scan and clock gate nets. The central band loses a quarter
 of its tracks, but the worst macro column stays at 41% of its supply, because
 M6 over the macros carries as much as the band did. The tightest place is
 over the exchange macros, where only M5 and M7 run north to south and the
-placed count reaches 188 of 214 tracks, as in release 2.1. The global route
+placed count reaches 188 of 243 tracks (77%), as in release 2.1. The global route
 reads as follows.
 
 ===================  ===========  ===========
@@ -1307,7 +1307,7 @@ Spare share, final                     about 1.34%           17 groups to 1%
 Spare groups                           66                    18 groups to 48
 Worst macro column, tracks used        41%                   59%
 Worst channel mouth, tracks used       47%                   53%
-Over an exchange macro, north to       188 of 214 nets by    global route tile at
+Over an exchange macro, north to       188 of 243 nets by    global route tile at
 south                                  the count             117%
 Static IR drop, VSS                    2.32% by density      0.68 points to 3%
                                        (estimate)
