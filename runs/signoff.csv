@@ -75,6 +75,34 @@ xcor-2v1,setup_slack_ns,0.01967
 xcor-2v1,synth_cells,37898
 xcor-2v1,timed_endpoints,57223
 xcor-2v1,wire_length_um,340364
+xcor-3v0,bench_cycles,10323
+xcor-3v0,bench_mbist_cycles,2574
+xcor-3v0,bench_record_latency,10
+xcor-3v0,bench_record_latency_max,13
+xcor-3v0,bench_release_queue_max,7
+xcor-3v0,bench_storm_idle_permille,168
+xcor-3v0,bench_storm_light_idle_permille,793
+xcor-3v0,bench_storm_light_ready_low_max,1
+xcor-3v0,bench_storm_light_retire_clocks,2757
+xcor-3v0,bench_storm_light_throughput_milli,999
+xcor-3v0,bench_storm_ready_low_max,1
+xcor-3v0,bench_storm_retire_clocks,6630
+xcor-3v0,bench_storm_throughput_milli,999
+xcor-3v0,bench_throughput_milli,1000
+xcor-3v0,bench_workload_end_ns,7714
+xcor-3v0,bench_workload_start_ns,1050
+xcor-3v0,cell_area_um2,7152.03
+xcor-3v0,core_area_um2,17053.4
+xcor-3v0,die_area_um2,17860.5
+xcor-3v0,excepted_endpoints,0
+xcor-3v0,exceptions,9
+xcor-3v0,hold_slack_ns,0.004657
+xcor-3v0,period_ns,0.83333
+xcor-3v0,power_mw,91.7435
+xcor-3v0,setup_slack_ns,0.008784
+xcor-3v0,synth_cells,37898
+xcor-3v0,timed_endpoints,57223
+xcor-3v0,wire_length_um,330447
 xcor-eco1,bench_cycles,10323
 xcor-eco1,bench_mbist_cycles,2574
 xcor-eco1,bench_record_latency,10
