@@ -12,6 +12,7 @@ import sys
 # Targets of the specification
 MIN_GROUPS = 48
 REACH_UM = 20.0
+ECO_REACH_UM = 30.0
 AREA_SHARE_PCT = (1.0, 3.0)
 CHAINS = 16
 CHAIN_SPREAD = 10
@@ -372,6 +373,14 @@ def main():
             fail(f"coverage, {worst_cell} is {worst:.2f} um from the nearest complete group, over {REACH_UM:g} um")
     else:
         fail("coverage, no complete group")
+
+    # Second group in the ECO stage's binding reach, reported and not judged
+    if centres:
+        lonely = [name for name in logic
+                  if sum(abs(centre_of(name)[0] - cx) + abs(centre_of(name)[1] - cy) <= ECO_REACH_UM
+                         for cx, cy in centres) < 2]
+        say(f"second group: {len(lonely)} of {len(logic)} logic cells have fewer than two complete groups within "
+            f"{ECO_REACH_UM:g} um" + (f", such as {lonely[0]}" if lonely else ""))
 
     # Coverage to every cell of the group: the farthest member of the best group, by the four rotated extremes
     extremes = {}
