@@ -515,3 +515,112 @@ it.
      - The integration notes give the layers, the spare table and the
        views that change; the plan fixes the lattice origin.
      - the integration notes; the spare table under the views
+
+Area-recovery derivative
+------------------------
+
+The plan's section on release 3.0 was reviewed after the first floorplan
+trials by a reviewer who got only the requirements, the specification, the
+plan and the release's limits, and who worked the cases below through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - \#
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At global route the flow read the BIST status pins at -4.2 ps setup
+       (SS) and -5.2 ps output hold (FF), and an earlier status clock trades
+       one against the other, so the plan rested on a flow-to-sign-off gap
+       larger than the 5 ps allowed.
+     - high
+     - The ECO stage and final reports of release 3.0 read every port
+       budget as sign-off does, and the port timing check restates them
+       exactly, so the gap is no longer spent on repair.
+     - sign-off (setup +8.8 ps SS, output hold +4.7 ps FF);
+       ``make r30-port-timing`` (+8.6 and +4.5 ps, record 22)
+   * - 2
+     - The clock tree table mixed bases (tree latencies against port mean
+       arrivals), so the ``reg_clk`` offset, the swaps it needs and the
+       insertion against the 300 ps bound did not add up, and a status leaf
+       shared with other registers would break their skew.
+     - high
+     - The plan gives the clock check of the final layout. The tree stage
+       removes the leaf buffers that the status move leaves without loads.
+     - ``make r30-check-clocks`` (+1.4 / +0.4 ps, insertion 258.4 ps,
+       skew without the status registers 10.3 ps); balance log (5 swaps)
+   * - 3
+     - The central band's placed fill of 68.1% was compared with the final
+       density, and its row area was overstated, so it could end above 0.70.
+     - medium
+     - The fill of each region is measured on the final layout.
+     - ``scripts/region_fill.py`` on the final DEF (central band 70.0%,
+       west 69.7%, east 68.5%, channels 57.8 to 68.3%)
+   * - 4
+     - No read data slack of any table was given for the new distances, and
+       the plan stated the macro's read delay the wrong way round.
+     - medium
+     - The plan gives 218 ps from the Liberty (240 ps with the 10% derate).
+     - ``make r30-path-classes`` (PSN +286.3, R_Key +135.4, exchange
+       +147.3 ps at SS); sign-off slack
+   * - 5
+     - The macro inputs need about 50 ps of hold, and the fuller channels
+       may leave no room for the hold buffers.
+     - medium
+     - None needed: hold is repaired by the flow and met at every corner.
+       The number of hold buffers per channel was not counted.
+     - sign-off hold (worst +4.7 ps FF, on a status pin);
+       ``scripts/region_fill.py`` (channels at most 68.3%)
+   * - 6
+     - In the channels and corners only the channel's own groups lie within
+       the ECO stage's 30 um, so a second change there runs out of spares.
+     - medium
+     - The spare check reports the logic cells with fewer than two
+       complete groups within 30 um. The weakness stays open.
+     - ``make r30-check-spares`` (12 of 45,511 cells; release 2.1: 0)
+   * - 7
+     - Neither the density scaling nor the uniform grid model bounds the
+       drop where the macros draw their current, and VDD has 51 feed points
+       against 60 on VSS.
+     - medium
+     - The sign-off ir check on the routed layout, with the macros' charge
+       and the 51 and 60 feed points of the release, gives the figure.
+     - sign-off ir (VDD 1.91% at ``u_exch_mem0``, VSS 1.44%)
+   * - 8
+     - The hand-off for the integrator was missing: die, pin coordinates,
+       feed points, spare table and the departure from the 53% start.
+     - medium
+     - The integration notes (section Release 3.0) give them, and the views
+       hold the pin table with coordinates.
+     - integration notes; ``views/3.0/xcor_pins.csv``
+   * - 9
+     - Over a macro the M7 supply was counted at two thirds twice (58 for
+       87 tracks).
+     - low
+     - The plan gives 87 M7 tracks and 243 in all, 77% used.
+     - sign-off routing and drc (0 violations)
+   * - 10
+     - One track in three reserved does not by itself leave a third free in
+       every region.
+     - low
+     - The routed layout's free M7 share is measured by region.
+     - ``make r30-route-usage`` (worst region 37.5% free)
+   * - 11
+     - No FF hold figure was given for the descriptor, record, register and
+       reset ports.
+     - low
+     - The port timing check reports each group at FF.
+     - ``make r30-port-timing``; sign-off by group (record 22, register
+       inputs +8.8 ps the smallest)
+   * - 12
+     - The utilisation bound rose from 60% to 71% and the start from 53% to
+       63.9%, which the plan did not set against the specification.
+     - low
+     - The die limit of release 3.0 sets the start. The bound keeps the
+       rule of release 1.0 (the plan's start plus 7 points), and the README
+       lists the departure from the 53% start.
+     - ``make r30-check-utilisation`` (68.9%, at most 71%)

@@ -1,12 +1,97 @@
 Piave-XCOR integration notes
 ============================
 
-Piave-XCOR is a flat ASAP7 hard block of 204.12 by 103.14 um. It holds
-about 44,000 logic cells and the 16 SRAM macros of its tables, runs its core
-at 1.0625 GHz (1.2 GHz in release 2.0) and has 792 signal pins on its west,
-east and south edges. The ports and registers are defined in the interface
+Piave-XCOR is a flat ASAP7 hard block of 204.12 by 103.14 um (189.00 by
+94.50 um in release 3.0). It holds about 45,000 logic cells and the 16 SRAM
+macros of its tables, runs its core at 1.0625 GHz (1.2 GHz from release 2.0
+on) and has 792 signal pins on its west, east and south edges. The ports and registers are defined in the interface
 specification (Piave-XCOR interface), and the pipeline, test logic and
 floorplan in the design plan.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 in a die of 85% of its area. It implements the
+same RTL at the same 1.2 GHz with its spare cells, and keeps the function,
+the register map, the memory test, the scan structure, the resets, every
+figure counted in clocks, the pin edges and the pin order. It is a new
+outline, so it does not fit the place of the earlier releases on a chip: the
+die, the pin positions, the power feed points, the M7 tracks kept for the
+capture buses and the spare places are new. The section Release 2.1 holds for
+it except as given here. Its views are kept under ``views/3.0``, the same set
+as for release 2.1.
+
+Die and pins
+~~~~~~~~~~~~
+
+The die is 189.00 by 94.50 um (17,860.5 um2), with its origin at the lower
+left corner, and the core is 184.68 by 92.34 um from (2.16, 1.08) um. The
+pins keep the layers, shapes, pitch and order of release 2.1, and each
+edge's group is moved as one. The pin table ``views/3.0/xcor_pins.csv``
+gives every pin's centre, and the LEF abstract its shape.
+
+=====  ====================================  =====  ======  =======================  ==================
+Edge   Pins, in order                        Layer  Pitch   Span                     Against 2.1
+=====  ====================================  =====  ======  =======================  ==================
+West   ``t2i_valid``, ``t2i_ready``,         M4     0.096   x 0.042, y 10.524 to     2.640 um lower
+       ``t2i_data[0:191]``, then the same           um      47.676 um
+       of ``i2t``
+East   ``rec_tvalid``, ``rec_tready``,       M4     0.096   x 188.958, y 41.004 to   4.896 um lower
+       ``rec_tdata[0:255]``                         um      65.676 um
+South  test, clock, reset, register, BIST    M5     0.096   x 4.812 to 31.980 um,    3.552 um further
+       and scan pins, as in release 2.1             um      y 0.042                  west
+=====  ====================================  =====  ======  =======================  ==================
+
+The south group ends 2 um west of the first macro. ``i2t_valid`` starts at
+y 29.148 um and ``clk`` stands at x 7.884 um, ``reg_clk`` at x 22.860 um.
+
+Power and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of release 2.1 on the new core: M9 bundles of four 1.6 um
+straps every 40 um for each rail, fed at three rows of points at y 7.25,
+47.25 and 87.25 um. The VDD bundles stand at x 26.16 to 38.16, 66.16 to
+78.16, 106.16 to 118.16 and 146.16 to 158.16 um, with one more strap at
+186.16 um, and the VSS bundles at x 6.16 to 18.16, 46.16 to 58.16, 86.16 to
+98.16, 126.16 to 138.16 and 166.16 to 178.16 um. That gives 51 feed points on
+VDD and 60 on VSS, which the sign-off configuration lists. Your bumps must
+meet the bundles, so place the block on the chip's bump grid with a VSS bump
+column over x 12.16 um and a VDD column over x 32.16 um of the block (the
+bundles' centres) and the bump rows over y 7.25, 47.25 and 87.25 um. The
+last VDD bundle lies mostly beyond the core, which is why VDD has fewer
+points. The block draws 91.7 mW on the sustained workload at TT,
+as release 2.1, and its own static drop is 1.91% on VDD (at
+``u_exch_mem0``) and 1.44% on VSS, which leaves the chip 1.09% of the 3% on
+VDD.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 66 spare groups of the kind of release 2.1 (924 cells,
+94.3 um2, 1.34% of the logic area). Every logic cell lies within 17.31 um
+(x plus y) of a group's centre and 18.41 um of its farthest cell, but 12
+logic cells have only one complete group within the 30 um that the ECO stage
+binds, so a second change there can run short. The spare table
+``views/3.0/xcor_spares.csv`` gives every spare, and the metal-only ECO
+procedure of release 2.1 applies unchanged.
+
+.. figure:: images/spares_3_0.svg
+
+   Spare groups (red) among the macros (grey) of release 3.0, with the 20 um
+   reach of each group drawn around it.
+
+What else differs
+~~~~~~~~~~~~~~~~~
+
+* The BIST status pins have their smallest margins here: setup +8.8 ps at
+  SS and output hold +4.7 ps at FF (release 2.1: +19.7 and +2.9 ps).
+* The M7 tracks kept for the capture buses are one in three over the new
+  core, so their positions differ from release 2.1's. The routed layout
+  leaves 37.5% of the M7 tracks free in its fullest region.
+* The specified start utilisation of 53% cannot hold in 85% of the area:
+  release 3.0 starts at 63.9% and ends at 68.9%.
+* The scan chains are stitched on the new placement, so take their order
+  from ``views/3.0/xcor_scan_chains.txt``.
 
 Release 2.1
 -----------

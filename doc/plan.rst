@@ -1187,34 +1187,35 @@ VSS                  1.94% at 92.1 mW  1.48% by the grid model, 2.32%  3%
 Clock trees
 ~~~~~~~~~~~
 
-The trees are built as in release 2.1. The smaller die shortens them a
-little, as the stage figures show.
+The trees are built as in release 2.1, and the smaller die shortens them a
+little. The tree stage's own figures, on placement parasitics, mixed two
+bases (the tree report's latencies below its root against the mean arrivals
+from the port), so the table gives the clock check of the final layout of
+each release (``make r30-check-clocks``, SS and FF with the views' SPEF).
 
-==========================================  ========================  ========================
-Clock tree stage, SS, placement parasitics  Release 3.0               Release 2.1
-==========================================  ========================  ========================
-``clk`` sinks                               10,037                    10,067
-``clk`` latency                             242.8 to 264.8 ps         258.9 to 278.2 ps
-``clk`` skew                                21.9 ps                   19.3 ps
-``clk`` tree wire                           23,680 um                 24,424 um
-``reg_clk`` delay at its port               6 buffers                 6 buffers
-``reg_clk`` minus ``clk`` mean              +9.2 ps                   -2.3 ps
-Status register branch                      0 buffers, 48.4 ps        1 buffer, 50.5 ps
-                                            before the mean           before the mean
-==========================================  ========================  ========================
+=============================================  ==================  ==================  ========
+Final layout, SS / FF                          Release 3.0         Release 2.1         Bound
+=============================================  ==================  ==================  ========
+``clk`` insertion, largest                     258.4 / 156.3 ps    266.3 / 163.2 ps    300 ps
+``clk`` skew over all sinks                    26.1 / 16.7 ps      22.5 / 14.7 ps      41.7 ps
+``reg_clk`` insertion, largest                 250.3 / 152.3 ps    262.4 / 155.3 ps    300 ps
+``reg_clk`` skew, status registers aside       10.3 / 5.8 ps       6.6 / 5.3 ps        41.7 ps
+Status registers from the ``reg_clk`` mean     -44.1 / -25.4 ps    -46.3 / -27.0 ps    83.3 ps
+``reg_clk`` minus ``clk`` mean                 +1.4 / +0.4 ps      +3.1 / -3.2 ps      10 ps
+=============================================  ==================  ==================  ========
 
-The ``clk`` sinks differ by the spare flops (66 against 96). Release 2.1's
-largest insertion fell from 278.2 ps at this stage to 266.3 ps in the clock
-check of its final layout, so release 3.0 should end near 255 ps (estimate),
-under the 300 ps bound.
+After the tree stage the ``reg_clk`` registers' mean lay 9.2 ps after that of
+the ``clk`` registers at SS, where release 2.1 lay 2.3 ps before. Routing
+took the offset to +22.0 ps at SS and +5.7 ps at FF, and the balance stage
+swapped five of the six delay buffers of ``reg_clk`` to SLVT, about 4 ps
+each at SS, ending at +1.5 ps (release 2.1 needed two swaps). A die smaller
+still would leave one swap in hand, and beyond that the delay chain itself
+would have to be shortened.
 
-The ``reg_clk`` delay chain leaves its mean 9.2 ps late after the tree stage,
-where release 2.1 was 2.3 ps early. Routing moved release 2.1 by +15.1 ps (to
-+12.8 ps before the balance stage), so release 3.0 may reach about +24 ps
-before that stage (estimate). The balance stage swaps the Vt of the six
-delay buffers, about 5 ps each at SS in release 2.1. It then needs about
-four swaps where release 2.1 needed two, which six buffers allow (estimate).
-The balance target stays 5 ps, inside the bar of 10 ps at SS and FF.
+On this die the tree builder gave the two status registers a ``reg_clk``
+leaf of their own beside the south pins. Their move to the early branch left
+that leaf buffer and its parent driving nothing, so the release 3.0 tree
+stage removes clock buffers without loads after the move.
 
 ``STATUS_CLOCK_EARLY`` stays at 50 ps. The branch comes from a leaf net of the
 ``reg_clk`` tree at 239.7 ps, 48.4 ps before the mean of 288.1 ps. The status

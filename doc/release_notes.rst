@@ -1,6 +1,41 @@
 Piave-XCOR release notes
 ========================
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 in a die of 85% of its area: 189.00 by 94.50 um
+(17,860 um2) in place of 204.12 by 103.14 um. It implements the release 1.1
+RTL at 833.33 ps with the spare cells of release 2.1 (66 groups here) and the
+function, throughput, latency, pin edges and pin order of release 2.1. The
+pins move with the new edges, so its LEF, pin table, feed points and spare
+table are new, and it does not fit the place of the earlier releases. It
+draws 91.7 mW on the workload at TT. The integration notes (section Release
+3.0) give the die, the pins with their coordinates, the feed points and the
+spare map. The checksums below are those of the sign-off run of record 23.
+
+==================================  ==============================  ==========  ================================================================
+File                                Written by                      Bytes       SHA-256
+==================================  ==============================  ==========  ================================================================
+``views/3.0/xcor.lef``              ``flow/views.tcl``              160,296     e865ef59732d73f4b819952392e2001769bed76e979d9b32c820963ca0dd9b7c
+``views/3.0/xcor_slow.lib``         ``flow/views.tcl``              1,786,013   c624d7de2b730089e0af97035c2e9c4026d66a80d89a2154a2a385efc3e38b6f
+``views/3.0/xcor_fast.lib``         ``flow/views.tcl``              1,781,138   c0a852f6c7f3277e6917af55f43a45efee04cdb91608b9c9bb87e6ed2956b12a
+``views/3.0/xcor_func.sdc``         ``flow/views.tcl``              374,655     68f08e1b2321f1d3c9f9d6f0f53d1f05213dc0d583d000ff452748c3fae8536b
+``views/3.0/xcor_mbist.sdc``        ``flow/views.tcl``              374,655     4dd0de9e2783bc1169a59a416942735c1394d54548f8e0ffaf146f04e1e53fef
+``views/3.0/xcor_shift.sdc``        ``flow/views.tcl``              373,092     02cb56c65bc31ff1291bd17b280123cdc04eec49dc9388e40b7cd603dcf7a793
+``views/3.0/xcor_pins.csv``         ``scripts/pin_order.tcl``       36,576      1ed7b16c8da81bf93a4f63921ba9fd8421a68564a6862da17bcfab3a63703bbc
+``views/3.0/xcor_scan_chains.txt``  ``scripts/scan_chain_file.py``  454,522     cba0c47ecb6f4a5c2de3cb4e76ddb27cb8a0421bf05d031648ead56fa958964b
+``views/3.0/xcor_spares.csv``       ``scripts/check_spares.py``     48,792      f42123b6b3945095b42d1b82db59d30e9a088f79e818f2eb4f57b5e1fd7e98a5
+``build/3v0/views/xcor.gds``        the flow's GDS merge            63,732,866  f8c5229f1f2c7d116286efdf66126abf53e71221fb53adb723991aa4645c66b7
+``build/3v0/views/xcor.v``          ``flow/views.tcl``              5,752,240   9a63299889a7fcc0ff983cad438ff6f854464a5ecbe69a59c1ef2d7f595d8273
+``build/3v0/views/xcor_slow.spef``  ``flow/views.tcl``              55,034,694  775d88923153162e0b9a19a4888484f728f5940f6df7f58bfb0bab4f7d4754b6
+``build/3v0/views/xcor_fast.spef``  ``flow/views.tcl``              55,034,701  2e540b0986078a3ce5d72504e2fcfc887fb5bd91d9e4c7cc9c4615e3721842aa
+==================================  ==============================  ==========  ================================================================
+
+You rebuild them with ``make signoff`` followed by ``make r30-spare-views``,
+which prints the checksums of the views. The constraints are those of
+release 2.0.
+
 Release 2.1
 -----------
 
@@ -179,7 +214,11 @@ macro, is run record 10.
 Open items
 ----------
 
-Nothing is pending in any of the three sign-off configurations. The known weaknesses of
+Nothing is pending in any of the sign-off configurations. Release 3.0
+starts at 63.9% utilisation instead of the specified 53%, which its die
+limit sets, and its BIST status pins hold the smallest margins of the
+releases (setup +8.8 ps at SS, output hold +4.7 ps at FF). The README lists
+every open weakness. The known weaknesses of
 release 1.0 were, among others, the correlation limits of a passive tap, the
 protocol models' shared-entry rule that the RTL does not have, the pause of
 the inputs during a run of ager retirements, and the absence of an ATPG

@@ -27,6 +27,9 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 18 status pins            report         n/a          n/a         n/a         n/a       n/a    n/a
 19 ECO drill              sign-off       +19.7 ps     0           +2.9 ps     0         0      7,193 um2
 20 release 2.1            sign-off       +19.7 ps     0           +2.9 ps     0         0      7,193 um2
+21 3.0 floorplan trials   global route   -4.2 ps      -4.2 ps     -5.2 ps     0         0      n/a
+22 port budgets           report         n/a          n/a         n/a         n/a       n/a    n/a
+23 release 3.0            sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
 Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of
@@ -37,8 +40,12 @@ Runs 14 to 16 are of the 1.2 GHz grade, at 833 ps: run 14 from the flow's
 own timing, runs 15 and 16 from the sign-off command. Runs 17 to 20 are of
 release 2.1, the grade with spare cells: run 18 compares the flow's timing
 of the BIST status pins with sign-off's, and run 19 is the metal-only ECO
-drill on the release 2.1 layout, which is not a release. ``signoff.csv`` holds the
+drill on the release 2.1 layout, which is not a release. Runs 21 to 23 are
+of release 3.0, the grade with spare cells in a smaller die: run 21 gives
+the flow's own figures of its chosen floorplan at global route (its detailed
+route's DRC count beside them), and run 22 compares the flow's reading of
+every port budget with sign-off's on releases 2.1 and 3.0. ``signoff.csv`` holds the
 figures of the last full sign-off run of each configuration (``xcor`` for
 release 1.0, ``xcor-eco1`` for release 1.1, ``xcor-1g2`` for release 2.0,
-``xcor-2v1`` for release 2.1),
+``xcor-2v1`` for release 2.1, ``xcor-3v0`` for release 3.0),
 written by the sign-off command with ``--record``.

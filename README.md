@@ -7,10 +7,33 @@ ties RDMA transfers to their NVMe command through an R_Key map, and emits one
 256-bit AXI4-Stream record per exchange with its latencies and bytes moved. It
 is a flat ASAP7 block of about 38,000 synthesized cells and sixteen 1R1W
 128x64 SRAM macros, with memory BIST and scan, signed off in the func, mbist
-and shift modes in two pin-compatible grades: releases 1.0 and 1.1 at
-1.0625 GHz, and releases 2.0 and 2.1 at 1.2 GHz. This is release 2.1.
+and shift modes: releases 1.0 and 1.1 at 1.0625 GHz, releases 2.0 and 2.1 at
+1.2 GHz in the same die and pins, and release 3.0 at 1.2 GHz in a die of 85%
+of that area. This is release 3.0.
 
-![Routed layout of release 2.1, cells coloured by unit, macro pairs labelled by table](doc/images/layout_2_1.png)
+![Routed layout of release 3.0, cells coloured by unit, macro pairs labelled by table](doc/images/layout_3_0.png)
+
+## Release 3.0
+
+Release 3.0 is release 2.1, with its spare cells, in a die of 189.00 by
+94.50 um (17,860 um2, at most 17,895 allowed), so that each of the four
+instances on a chip gives back 3,192 um2. It implements the release 1.1 RTL
+at 833.33 ps with the same function, throughput and latency per clock, pin
+edges and pin order, in its own build folder and settings (`flow/3v0/`), so
+the builds of releases 1.0 to 2.1 stay byte for byte as released. It is a
+new outline and not pin-compatible in position with release 2.1.
+
+Both die and core are 2:1 (core 184.68 by 92.34 um). The macro pairs keep
+their 12 um pin channels and stand 2 um apart back to back, so the west and
+east bands keep about 32 um of width (34.5 um in release 2.1) and the central
+band loses 8.6 um of height. The pins of release 2.1 keep their layers, pitch
+and order, and each edge's group moves as one onto the shorter edges. The spare lattice is 10 um (66
+groups), and the ECO stage and final reports read every port budget as
+sign-off does. The design plan (section Area-recovery derivative) derives
+the floorplan, record 21 gives the three floorplan trials, record 22 the
+port budgets, and record 23 the layout and its sign-off.
+
+![Global route congestion of the chosen floorplan, drawn by the open global router from the flow's global route DEF](doc/images/congestion_3_0.png)
 
 ## Release 2.1
 
@@ -78,37 +101,38 @@ outline and scan chains (record
 The release 1.0 and 1.1 figures come from commit e2f2e63 (record 12) and
 were reproduced from an empty build folder at commit e1bc0c0 (record 13).
 The release 2.0 figures come from the release run of commit df33e14 (record
-16). The release 2.1 figures come from its sign-off run at commit 8fd7e2c
-(records 17 and 18), and the release run of commit aa7d73d rebuilt and
-signed off all four releases from an empty build folder with the same
-figures (record 20), unless the source column names another run. Later
-commits add the drill (record 19), documents and run records, and change
-nothing that `make signoff` builds. Macro figures rest on the macro's
-typical-only view and are estimates.
+16), and the release 2.1 figures from the release run of commit aa7d73d
+(record 20). The release 3.0 figures come from its sign-off run (records 21 to 23),
+unless the source column names another run. Macro
+figures rest on the macro's typical-only view and are estimates.
 
-| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Source |
-|---|---|---|---|---|---|
-| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0 and 2.1: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | setup +19.7 ps, hold +2.9 ps | sign-off slack |
-| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack |
-| `reg_clk` against `clk` | 2.0, 2.1: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | timed with the 20 ps window | constraints, sign-off slack |
-| `reg_clk` mean arrival | 2.0, 2.1: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | +3.1 ps SS, -3.2 ps FF | `make check-clocks`, `make g2-checks` |
-| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | 1,000 | bench workload run |
-| Throughput, ager storm | at least 997 per 1,000 | 1.0: 996, 1.1: 999 | 999 | 999 | bench `ager_storm` |
-| Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
-| Cells | about 50,000 planned | 36,672 synthesized, 43,958 placed logic cells (1.1) | 37,898 synthesized, 45,135 placed logic cells | 37,842 synthesized, 45,348 placed logic cells with 1,344 spares | synthesis, `check-utilisation` |
-| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0 and 2.1: those of 1.1 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | the same die, pins and pin order (0 changes against 2.0), 58.1% final | sign-off frozen and goals, `check-utilisation` |
-| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | 1.29% VDD, 1.94% VSS at 92.1 mW | sign-off ir and power |
-| SLVT share | at most 35% | 3.1% final | 11.9% final | 11.4% final | floorplan check, `g2-check-cells` |
-| Barred low-drive cells | none (2.0, 2.1) | 1,277 in 1.0 | 0 | 0 | `g2-check-cells` |
-| Slew, capacitance at SS | 5% margin (2.0, 2.1) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | slew 257.5 of 320 ps (19.5%), load 59.9% margin | sign-off electrical, `g2-check-cells` |
-| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | 632 to 633 flops, no spare flop on them | `scan-chain-file`, `scan-sim` |
-| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | the same | `mbist-sim` |
-| MBIST macros at once | at most 8 | 8 | 8 | 8 | `mbist-sim` |
-| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | PSN +311.7, R_Key +121.2, exchange +145.3 ps | path classes |
-| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | 57.9% free, 48.3% in the worst region | route usage |
-| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass | sign-off drc and lvs |
-| Spare groups | 2.1: at least 48, 1% to 3% of logic area, every logic cell within 20 um | none | none | 96 groups, 1.94%, 17.93 um (19.63 um to a group's farthest cell) | `r21-check-spares` |
-| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | the RTL of 1.1 | sign-off coverage and mutants |
+| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Source |
+|---|---|---|---|---|---|---|
+| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0 to 3.0: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | setup +19.7 ps, hold +2.9 ps | setup +8.8 ps, hold +4.7 ps | sign-off slack |
+| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack |
+| `reg_clk` against `clk` | 2.0 to 3.0: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | constraints, sign-off slack |
+| `reg_clk` mean arrival | 2.0 to 3.0: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | +3.1 ps SS, -3.2 ps FF | +1.4 ps SS, +0.4 ps FF | `make check-clocks`, `make g2-checks`, `r30-checks` |
+| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | 1,000 | 1,000 | bench workload run |
+| Throughput, ager storm | at least 997 per 1,000 | 1.0: 996, 1.1: 999 | 999 | 999 | 999 | bench `ager_storm` |
+| Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
+| Synthesized cells | about 50,000 planned | 36,672 (1.0), 36,614 (1.1) | 37,898 | 37,898 | 37,898 | sign-off size check, figure `synth_cells`: every cell of the synthesized netlist, macros aside (37,842 of them neither buffer nor tie cell, its `cells` item) |
+| Placed cells, utilisation check | | 43,958 (1.1) | 45,135 | 46,606 | 46,435 | `check-utilisation`: every cell of the final DEF but macros, taps and fill (spares and tie cells included) |
+| Placed cells, cell check | | | 44,069 | 45,348 | 45,237 | `g2-check-cells`: every cell of the final database whose LEF class is plain CORE (tie cells, taps and fill aside; 1,152 and 792 spare gates and flops included) |
+| Placed cells, spare check | | | | 45,262 | 45,511 | spare check: as the utilisation check, spares aside |
+| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0, 2.1: those of 1.1; 3.0: die at most 17,895 um2, pin order of 2.1 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | the same die, pins and pin order (0 changes against 2.0), 58.1% final | die 189.00 x 94.50 um (17,860 um2), pin order of 2.1 (0 changes), 63.9% start, 68.9% final | sign-off frozen and goals, `check-utilisation` |
+| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | 1.29% VDD, 1.94% VSS at 92.1 mW | 1.91% VDD, 1.44% VSS at 91.7 mW | sign-off ir and power |
+| SLVT share | at most 35% | 3.1% final | 11.9% final | 11.4% final | 10.3% final | floorplan check, `g2-check-cells` |
+| Barred low-drive cells | none (2.0 to 3.0) | 1,277 in 1.0 | 0 | 0 | 0 | `g2-check-cells` |
+| Slew, capacitance at SS | 5% margin (2.0 to 3.0) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | slew 257.5 of 320 ps (19.5%), load 59.9% margin | slew 249.0 of 320 ps (22.2%), load 49.5% margin | sign-off electrical, `g2-check-cells` |
+| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | 632 to 633 flops, no spare flop on them | 632 to 633 flops, no spare flop on them | `scan-chain-file`, `scan-sim` |
+| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | the same | the same | `mbist-sim` |
+| MBIST macros at once | at most 8 | 8 | 8 | 8 | 8 | `mbist-sim` |
+| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | PSN +311.7, R_Key +121.2, exchange +145.3 ps | PSN +286.3, R_Key +135.4, exchange +147.3 ps | path classes |
+| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | 57.9% free, 48.3% in the worst region | 55.5% free, 37.5% in the worst region | route usage |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | sign-off drc and lvs |
+| Spare groups | 2.1, 3.0: at least 48, 1% to 3% of logic area, every logic cell within 20 um | none | none | 96 groups, 1.94%, 17.93 um (19.63 um to a group's farthest cell) | 66 groups, 1.34%, 17.31 um (18.41 um) | `r21-check-spares`, `r30-check-spares` |
+| Status pins, flow against sign-off | within 5 ps (2.1, 3.0) | n/a | 14.5 ps setup, 8.1 ps hold | 0.3, 0.1 ps (status timing) | 0.2, 0.2 ps (port timing) | records 18 and 22 |
+| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | the RTL of 1.1 | the RTL of 1.1 | sign-off coverage and mutants |
 
 Slack by mode and corner in the sign-off runs (ns):
 
@@ -117,9 +141,11 @@ Slack by mode and corner in the sign-off runs (ns):
 | func, mbist | 1.1 | +0.029 | +0.171 | +0.201 | +0.036 | +0.021 | +0.011 |
 | func, mbist | 2.0 | +0.013 | +0.019 | +0.022 | +0.014 | +0.009 | +0.006 |
 | func, mbist | 2.1 | +0.020 | +0.024 | +0.027 | +0.010 | +0.006 | +0.003 |
+| func, mbist | 3.0 | +0.009 | +0.017 | +0.020 | +0.014 | +0.008 | +0.005 |
 | shift | 1.1 | +1.600 | +1.834 | +1.878 | +0.022 | +0.013 | +0.006 |
 | shift | 2.0 | +1.569 | +1.802 | +1.863 | +0.014 | +0.009 | +0.006 |
 | shift | 2.1 | +1.576 | +1.809 | +1.863 | +0.010 | +0.006 | +0.003 |
+| shift | 3.0 | +1.537 | +1.792 | +1.855 | +0.014 | +0.008 | +0.005 |
 
 ## RTL freeze
 
@@ -134,42 +160,51 @@ changes the RTL only by its patch.
 ## Status
 
 Release 1.0 is commit 3c7bb36, release 1.1 is commit e2f2e63, release 2.0
-is commit df33e14 and release 2.1 is commit aa7d73d. Release 2.1 is signed
-off by `signoff/xcor_2v1.toml` (`xcor-2v1`): its sign-off run gave SIGNOFF
-PASS with nothing pending and its 12 faults caught, `[frozen]` found no
-change to the pins, pin order or outline of release 2.0, and every own check
-of its final design passed, the spare check and the status pin timing among
-them. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-aa7d73d, with an empty build folder that CI had not touched and an empty
-home folder, gave SIGNOFF PASS for all four configurations with the release
-bars and nothing pending, every own check of the four final designs, and
-the release 1.0, 1.1 and 2.0 checksums of the release notes (record 20).
-The drill's sign-off configuration (`signoff/xcor_2v1_drill.toml`) passed
-its logic, layout, timing and decks checks on the drill's layout (record
-19); it is a test of the ECO procedure and is not a release.
-`signoff/pending` is empty, so it is not kept. The block is flat, so its
-flat timing is its own timing.
+is commit df33e14 and release 2.1 is commit aa7d73d. Release 3.0 is signed off by `signoff/xcor_3v0.toml`
+(`xcor-3v0`): its sign-off run gave SIGNOFF PASS with nothing pending and its
+12 faults caught, `[frozen]` found no change to the pin order of release
+2.1, the die goal of at most 17,895 um2 holds (17,860 um2), and every own
+check of its final design passed, the spare check and the port timing among
+them (record 23). The drill's sign-off configuration
+(`signoff/xcor_2v1_drill.toml`) passed its logic, layout, timing and decks
+checks on the drill's layout of release 2.1 (record 19); it is a test of the
+ECO procedure and is not a release. `signoff/pending` is empty, so it is not
+kept. The block is flat, so its flat timing is its own timing.
 
-The hand-off views are in `views/` for release 1.0, `views/1.1/`,
-`views/2.0/` and `views/2.1/` for the later releases (LEF, Liberty at SS and
-FF, SDC per mode, pin order, scan chains, and for release 2.1 the spare
-table). The GDS, the netlist and the SPEF are rebuilt by `make
-handoff-views`, `make eco1-handoff-views`, `make g2-handoff-views` and `make
-r21-spare-views`, and their checksums are in
-[doc/release_notes.rst](doc/release_notes.rst). The integration notes are
-[doc/integration.rst](doc/integration.rst).
+The hand-off views are in `views/` for release 1.0 and in `views/1.1/`,
+`views/2.0/`, `views/2.1/` and `views/3.0/` for the later releases (LEF,
+Liberty at SS and FF, SDC per mode, pin order with coordinates, scan chains,
+and from release 2.1 on the spare table). The GDS, the netlist and the SPEF
+are rebuilt by `make handoff-views`, `make eco1-handoff-views`, `make
+g2-handoff-views`, `make r21-spare-views` and `make r30-spare-views`, and
+their checksums are in [doc/release_notes.rst](doc/release_notes.rst). The
+integration notes are [doc/integration.rst](doc/integration.rst).
 
 Known weaknesses, each open:
 
 - The BIST status pins meet their 1.6 ns budget by an early clock branch,
-  with the smallest margins of the grade (release 2.0: setup +13.1 ps at
-  SS, output hold +5.6 ps at FF; release 2.1: +19.7 and +2.9 ps in
-  sign-off). The flow's final report and ECO stage still time their port
-  budgets from the reference register as a capture clock, which reads them
-  8 to 13 ps below sign-off (record 18), so the ECO stages spend rounds on
-  them. Release 2.1's status pin timing reads them as sign-off does, within
-  1.4 ps; the other port budgets with a reference register were not
-  compared that way.
+  with the smallest margins of the grade (sign-off setup at SS and output
+  hold at FF: release 2.0 +13.1 and +5.6 ps, release 2.1 +19.7 and +2.9 ps,
+  release 3.0 +8.8 and +4.7 ps).
+- The ECO stage and final reports of release 3.0 keep each output budget's
+  reference register and ease it by the smaller of its two corners' gaps,
+  since the layout tool's sessions hold one budget for both corners. They
+  can read an output below sign-off by up to the difference of the gaps (24
+  ps on the ready outputs of release 2.1, whose margins are large), and at
+  most 2.2 ps above it. Only the port timing check restates every budget
+  exactly (record 22). The flows of releases 2.0 and 2.1 still time the
+  budgets from the reference register as a capture clock, as released.
+- Release 3.0 starts at 63.9% utilisation, not the specified 53%, because its
+  die limit sets the outline, and its own utilisation bound is 71% (the
+  plan's start plus 7 points, the rule of release 1.0). Its central band
+  ends at 70.0% fill. The number of hold buffers in each pin channel was not
+  counted.
+- In release 3.0, 12 logic cells have only one complete spare group within
+  the ECO stage's 30 um reach, and the drill was run on release 2.1 only.
+- The congestion map of record 21 is drawn by the open global router run
+  again on the flow's DEF, whose base for a tile's share differs from the
+  flow's router, so the map shows where the routing is dense and the
+  record's table gives the flow's figures.
 - The metal-only ECO stage rests on random simulation to find changed
   endpoints and to check its patch (sign-off's equivalence check is the
   proof), maps gate by gate without minimising, stops on an existing
@@ -222,22 +257,25 @@ Known weaknesses, each open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0 and 1.1, the bench of release 2.0, the flow of releases 1.0, 2.0 and 2.1 through placement, floorplan checks, the spare check, early sign-off and equivalence |
+| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0 and 1.1, the bench of release 2.0, the flow of releases 1.0, 2.0, 2.1 and 3.0 through placement, floorplan checks, the spare checks, early sign-off and equivalence |
 | `make bench` | Lock, design, testbench, coverage and mutants checks of the sign-off command |
 | `make place`, `make final`, `make eco` | The flow through placement, through the final report, and the ECO stage on the routed design |
 | `make eco-case` | The ECO on a copy of the routed design with its worst paths slowed |
-| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1 and releases 2.0 and 2.1, each with its own (`signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`) |
+| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1 and releases 2.0, 2.1 and 3.0, each with its own (`signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`, `signoff-3.0`) |
 | `make bench-1.1`, `make storm-1v0` | The sign-off bench of the patched RTL, and the ager storm on the release 1.0 RTL |
 | `make eco1-rtl`, `eco1-synth`, `eco1-layout` | The patched RTL, its synthesis and the layout ECO from the release 1.0 routed design |
 | `make eco1-checks`, `eco1-sims`, `eco1-equiv`, `eco1-handoff-views` | The own checks, gate-level simulations, equivalence and views of release 1.1 |
 | `make check-floorplan`, `check-utilisation`, `check-clocks` | Floorplan and scan targets, utilisation, clock insertion and skew |
 | `make scan-sim`, `reset-sim`, `mbist-sim`, `mbist-sim-faults` | Gate-level simulations of the final netlist |
 | `make handoff-views`, `pin-order`, `scan-chain-file` | The hand-off views, the pin order table and the scan chain file |
-| `make route-usage`, `path-classes`, `pictures` | Routing resources, setup slack by path class, layout pictures |
+| `make route-usage`, `path-classes`, `pictures`, `congestion-picture` | Routing resources, setup slack by path class, layout pictures, the global route congestion map of a DEF |
 | `make g2-place`, `g2-final`, `g2-handoff-views` | Release 2.0 through placement, through the ECO stage, and its views |
 | `make g2-checks`, `g2-sims`, `g2-equiv` | The own checks, gate-level simulations and equivalence of release 2.0 |
 | `make r21-place`, `r21-final`, `r21-spare-views` | Release 2.1 (any `g2-` target as `r21-`, in `build/2v1`), and its views with the spare table |
 | `make r21-check-spares`, `r21-spare-cases`, `r21-status-timing` | The spare check, its bad cases, and the BIST status pin timing as sign-off reads it |
+| `make r30-grt`, `r30-final`, `r30-spare-views` | Release 3.0 (any `g2-` target as `r30-`, in `build/3v0`) through global route, through the ECO stage, and its views with the spare table |
+| `make r30-checks`, `r30-check-spares`, `r30-port-timing` | The own checks, the spare check, and every port group timed as sign-off reads it, one corner and mode a session |
+| `scripts/region_fill.py DEF`, `scripts/port_group_slack.py DIR` | Cell fill by floorplan region, and the worst port slack by group from a sign-off run's timing folder |
 | `make drill`, `drill-signoff` | The metal-only ECO drill on the release 2.1 routed design, and its sign-off run |
 | `make model` | The Murphi models (outside CI, about 24 minutes on 4 threads; no setting runs past 5) |
 
