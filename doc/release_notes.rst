@@ -12,7 +12,10 @@ pins move with the new edges, so its LEF, pin table, feed points and spare
 table are new, and it does not fit the place of the earlier releases. It
 draws 91.7 mW on the workload at TT. The integration notes (section Release
 3.0) give the die, the pins with their coordinates, the feed points and the
-spare map. The checksums below are those of the sign-off run of record 23.
+spare map. ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit fa1af9b, with an empty build folder, rebuilt the five releases, gave
+SIGNOFF PASS for each with the release bars, and reproduced every checksum
+below and those of releases 1.0 to 2.1 (run record 24).
 
 ==================================  ==============================  ==========  ================================================================
 File                                Written by                      Bytes       SHA-256

@@ -30,6 +30,7 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 21 3.0 floorplan trials   global route   -4.2 ps      -4.2 ps     -5.2 ps     0         0      n/a
 22 port budgets           report         n/a          n/a         n/a         n/a       n/a    n/a
 23 release 3.0            sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
+24 release 3.0 run        sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
 Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of
@@ -40,7 +41,7 @@ Runs 14 to 16 are of the 1.2 GHz grade, at 833 ps: run 14 from the flow's
 own timing, runs 15 and 16 from the sign-off command. Runs 17 to 20 are of
 release 2.1, the grade with spare cells: run 18 compares the flow's timing
 of the BIST status pins with sign-off's, and run 19 is the metal-only ECO
-drill on the release 2.1 layout, which is not a release. Runs 21 to 23 are
+drill on the release 2.1 layout, which is not a release. Runs 21 to 24 are
 of release 3.0, the grade with spare cells in a smaller die: run 21 gives
 the flow's own figures of its chosen floorplan at global route (its detailed
 route's DRC count beside them), and run 22 compares the flow's reading of

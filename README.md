@@ -102,8 +102,11 @@ The release 1.0 and 1.1 figures come from commit e2f2e63 (record 12) and
 were reproduced from an empty build folder at commit e1bc0c0 (record 13).
 The release 2.0 figures come from the release run of commit df33e14 (record
 16), and the release 2.1 figures from the release run of commit aa7d73d
-(record 20). The release 3.0 figures come from its sign-off run (records 21 to 23),
-unless the source column names another run. Macro
+(record 20). The release 3.0 figures come from its sign-off run (records 21 to 23), and
+the release run of commit fa1af9b rebuilt and signed off all five releases
+from an empty build folder with the same figures (record 24), unless the
+source column names another run. Later commits add the release run's record
+and this README's update, and change nothing that `make signoff` builds. Macro
 figures rest on the macro's typical-only view and are estimates.
 
 | Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Source |
@@ -160,12 +163,18 @@ changes the RTL only by its patch.
 ## Status
 
 Release 1.0 is commit 3c7bb36, release 1.1 is commit e2f2e63, release 2.0
-is commit df33e14 and release 2.1 is commit aa7d73d. Release 3.0 is signed off by `signoff/xcor_3v0.toml`
+is commit df33e14, release 2.1 is commit aa7d73d and release 3.0 is commit
+fa1af9b. Release 3.0 is signed off by `signoff/xcor_3v0.toml`
 (`xcor-3v0`): its sign-off run gave SIGNOFF PASS with nothing pending and its
 12 faults caught, `[frozen]` found no change to the pin order of release
 2.1, the die goal of at most 17,895 um2 holds (17,860 um2), and every own
 check of its final design passed, the spare check and the port timing among
-them (record 23). The drill's sign-off configuration
+them (record 23). `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of fa1af9b, with an empty build folder and an empty home folder,
+gave SIGNOFF PASS for all five configurations with the release bars and
+nothing pending, every own check of the five final designs, and all 62
+checksums of the release notes, those of releases 1.0 to 2.1 unchanged
+(record 24). The drill's sign-off configuration
 (`signoff/xcor_2v1_drill.toml`) passed its logic, layout, timing and decks
 checks on the drill's layout of release 2.1 (record 19); it is a test of the
 ECO procedure and is not a release. `signoff/pending` is empty, so it is not
