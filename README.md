@@ -174,7 +174,9 @@ checkout of fa1af9b, with an empty build folder and an empty home folder,
 gave SIGNOFF PASS for all five configurations with the release bars and
 nothing pending, every own check of the five final designs, and all 62
 checksums of the release notes, those of releases 1.0 to 2.1 unchanged
-(record 24). The drill's sign-off configuration
+(record 24). After the release 3.0 changes, `make drill` ran again on the
+release 2.1 layout with the figures of record 19 (10 spares used, 23 nets
+rerouted, no cell added, moved or resized, router DRC count 0). The drill's sign-off configuration
 (`signoff/xcor_2v1_drill.toml`) passed its logic, layout, timing and decks
 checks on the drill's layout of release 2.1 (record 19); it is a test of the
 ECO procedure and is not a release. `signoff/pending` is empty, so it is not
