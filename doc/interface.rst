@@ -214,9 +214,11 @@ descriptor's. The same R_Key on two queue pairs is therefore two entries.
   command replaces an open exchange of its key that owns the entry, the new
   exchange takes the entry over: it is not freed, and later data that hits it
   goes to the new exchange. If no open exchange of its key owns the entry
-  (its exchange has closed and the free waits in the release queue), the
-  command opens with ``no_map``, ``MAP_MISSING`` counts it, and the queued
-  free goes ahead.
+  (its exchange closed less than four clocks before the command passed the
+  merge, so the free has not yet reached the release queue), the command
+  opens with ``no_map``, ``MAP_MISSING`` counts it, and the free goes ahead.
+  From four clocks on the way reads as free, however long its free then
+  waits in the queue, and the command inserts like any other.
 * Data looks up its queue pair and R_Key. A hit gives the command ID, and the
   data then goes to the exchange of that queue pair and command ID. A miss
   makes the data unmatched.
@@ -268,8 +270,10 @@ the map), only while a record credit is free, and only while the map's
 release queue is empty and none of its earlier visits is still in flight. A
 visit is in flight for three clocks, and for a fourth if it retired an
 exchange, and the free of a retired map entry joins the release queue four
-clocks after the visit. The ager therefore never adds a free while the queue
-holds one, and its frees cannot keep the merge paused. In a visit, the lowest way
+clocks after the visit. The ager therefore never visits while the queue holds
+a free, and it adds at most one free each time the queue empties, so its
+frees cannot keep the merge paused. Descriptors' frees can still reach the
+queue ahead of the ager's. In a visit, the lowest way
 whose exchange is older than ``AGE_LIMIT`` is retired: an aged record is
 emitted, the exchange is closed, its map entry is freed and ``AGED`` counts it.
 Age is measured as (N - command time) mod 2^32, where N is the low 32 bits of
@@ -290,7 +294,9 @@ the release queue is empty. Each visit then waits about 1/p clocks for such a
 slot once its four clocks have passed, and 512 stale mapped exchanges take
 about 512 x (4 + 1/p) clocks. With the workload's mix and both streams
 offering in every clock, p is about 0.11, and the table takes about 6,600
-clocks and at most 8,000.
+clocks. The bound of 8,000 clocks that the storm test holds needs p of
+0.086 or more, which nothing above guarantees, so it is a measured bound. In
+release 3.1 the storm runs of seeds 1 to 20 took 6,310 to 7,278 clocks.
 
 Release 1.0 lets the ager visit in every free slot, whatever the release
 queue holds. While descriptors still in the pipeline add frees of their own,
@@ -353,7 +359,7 @@ one descriptor, and the heads are chosen as follows:
 3. A completion passes only when a record credit is free, and holds the
    other head back while it waits if it is older.
 
-The merge also pauses while the map's release queue holds two or more
+The merge also pauses while the map's release queue holds three or more
 entries, and, with ``FORWARD_DEPTH`` below 3, for one clock in front of a
 descriptor that would otherwise meet an update outside the forwarding window.
 With the plan's parameters the merge passes one descriptor per clock while
@@ -361,21 +367,32 @@ both streams offer, and also while only one stream offers.
 
 The release queue holds eight frees and writes one a clock into the map. It
 grows only in a clock in which a free arrives while a command's insert into
-the same way holds its head back. Once it holds two, the merge stops, and
+the same way holds its head back. Once it holds three, the merge stops, and
 only the five descriptors already between the merge and the map's insert can
-still hold the head, so the queue never holds more than seven. The eighth
-entry is never used. The seventh is filled only after the last insert that
-could cancel it, so a free is cancelled (see Limits of the correlation) only
-in the first six.
+still hold the head, so the queue never holds more than eight. Each clock in
+which it grows uses up one of those inserts, so the eighth entry is filled
+only after the last insert that could cancel it, and a free is cancelled
+(see Limits of the correlation) only in the first seven.
 
-The ager adds a free only to an empty queue (see Ager), so a run of
+The ager visits only while the queue is empty (see Ager), so a run of
 retirements cannot hold the pause. A free of the ager's can still meet a
 completion's, a replacement's or a dropped command's free behind a held
-head, and each such meeting pauses the merge for one clock. While every way
-of the exchange table holds a stale mapped exchange and both streams offer
-the workload's mix in every clock, the merge passes at least 997 descriptors
-per 1,000 clocks, and ``ready`` is never low on both streams for more than
-two clocks in a row.
+head. The two frees then wait in the queue, and the merge goes on. A pause
+needs a third free, which arrives only while inserts into the head's way
+hold it in a second clock. While every way of the exchange table holds a
+stale mapped exchange and both streams offer the workload's mix in every
+clock, the merge passes 1,000 descriptors per 1,000 clocks, and ``ready`` is
+never low on both streams at once.
+
+Release 3.1 brought in the pause at three frees. Releases 1.0 to 3.0 pause
+the merge at two. The rules of the merge are otherwise the same, but a head
+that passes on its ``CTRL.merge_hold`` limit can now pass in a clock in which
+an earlier release paused, so the merge order, and with it the records, can
+differ from an earlier release's for the same input timing. Their queue holds at most seven frees and cancels a free
+only in the first six, and each meeting of an ager free with a descriptor's
+free behind a held head pauses their merge for one clock. Under the storm
+above they pass at least 997 descriptors per 1,000 clocks, and ``ready`` is
+never low on both streams for more than two clocks in a row.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -394,18 +411,24 @@ Data one clock behind its command            Finds the command's map entry and e
 Command and completion on one map set        A map entry freed by a completion, retirement, replacement
                                              or dropped command is free for descriptors that pass the
                                              merge 4 or more clocks later. A command closer than that
-                                             sees the way as taken. Data can never match it.
+                                             sees the way as taken. Data can never match it. For a
+                                             retirement the clock is that of the slot in which the ager
+                                             visited.
 Ager against a descriptor                    The ager uses only clocks that the descriptor stream leaves
                                              free of the exchange table, so it never meets one.
 Ager against the release queue               The ager visits only while the queue is empty and none of
                                              its own frees is in flight. Its free can still meet a
                                              descriptor's free behind an insert that holds the queue's
-                                             head, which pauses the merge for one clock.
+                                             head. Both wait in the queue, and the merge goes on
+                                             (releases 1.0 to 3.0 pause it for one clock).
 Two streams at one timestamp                 i2t first
 Register write against a core update         Control values apply from the clock after the register
                                              write completes. Counters are never written.
-Memory test against traffic                  A test closes the inputs and waits until the pipeline is
-                                             empty. Open exchanges and PSN windows are lost.
+Memory test against traffic                  A test closes the inputs and stops the ager. Descriptors
+                                             already accepted and a visit in flight pass the pipeline,
+                                             and the test waits until it and the release queue are
+                                             empty. Open exchanges, stale ones too, and PSN windows are
+                                             lost without a record.
 ===========================================  ===========================================================
 
 Registers
@@ -455,8 +478,9 @@ Memory test
 
 Writing 1 to ``BIST_CTRL.start`` starts a March C- test of every macro, on
 both ports, unless a core reset, the init sweep or a test is in progress. The
-test closes both inputs, waits until the pipeline and the release queue are
-empty, and then runs two groups in turn: group A (the eight exchange macros)
+test closes both inputs and stops the ager. Descriptors already accepted
+and an ager visit in flight pass the pipeline, and the test waits until the
+pipeline and the release queue are empty. It then runs two groups in turn: group A (the eight exchange macros)
 and group B (the four PSN and the four R_Key macros). The clocks of the other
 group are stopped, so at most eight macros are enabled in any clock. Each
 read and each write takes one clock, and each row's read and write finish

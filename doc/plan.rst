@@ -1325,3 +1325,69 @@ clocks and its eight macros at once, the reset lengths and the pipeline are
 counted in clocks and do not change. The slew and capacitance margins, the
 barred cells, setup and hold in every mode and corner and the BIST status
 pins are held by the repair settings above and judged on the routed layout.
+
+Release 3.1 merge pause
+-----------------------
+
+Release 3.1 is a metal-only ECO on the routed layout of release 3.0. It
+removes the last merge pause of the ager storm. In release 3.0 the merge
+pauses while the map's release queue holds two frees. The ager adds a free
+only to an empty queue, but its free can still meet a completion's, a
+replacement's or a dropped command's free while an insert into the same way
+holds the queue head. Each such meeting pauses the merge for one clock, and
+the storm of the interface specification loses 1 to 3 descriptors per 1,000
+clocks (997 to 999 over seeds 1 to 20).
+
+Rule
+~~~~
+
+From release 3.1 the merge pauses at three queued frees. Two candidates were
+weighed:
+
+=========================================  ======================================  ==========================
+Rule                                       Logic                                   Spares
+=========================================  ======================================  ==========================
+Pause at three frees                       The pause takes the third occupancy     none
+                                           flag of the queue instead of the
+                                           second. Both registers exist.
+Hold the ager's free until its way's       A register for the held free (valid     about 10 flops and 40
+head is free                               and 9-bit location), its compare with   gates, more than two
+                                           the head's way, and its place in the    groups hold
+                                           lookup and the cancel
+=========================================  ======================================  ==========================
+
+The queue grows only in a clock in which a free arrives while an insert into
+the head's way holds the head. Once it holds three, the merge stops, and
+only the five descriptors between the merge and the map's insert (S1 to S5)
+can still hold the head. Each growth uses up one of them, so the queue
+holds at most 3 + 5 = 8 frees, which is its size, and the eighth entry is
+filled only after the last insert that could cancel it. The RTL already
+looks up and cancels all eight entries, so nothing else changes. The rules
+of every unit, the latency and every other figure in clocks stay as in
+release 3.0, and the ager keeps its rule of release 1.1. The merge order
+can still differ from release 3.0's for the same input timing, since a head
+whose ``CTRL.merge_hold`` limit runs out in a clock that release 3.0 paused
+now passes in that clock.
+
+Mapping onto the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the routed layout the second occupancy register drives one repair buffer
+beside it. The buffer drives the pause, 75 um west to two gates of the
+merge, and six local loads: the queue's shift logic, the free lookup and the
+scan input of the next flop on its chain. The ECO gives the buffer the third
+occupancy register's output instead, and moves the six local loads onto the
+second register's own output. Seven pins change on three nets, no cell is
+added, and no spare is used. The pause keeps its buffer and its long wire,
+so its path keeps its timing. The local loads lose the buffer's delay, which
+can only help their setup. The scan input of the next flop loses it too, so
+its shift hold shrinks, and the stage delays it with spare buffers if it
+misses. The chains and their order stay as they are.
+
+The stage finds this rewiring itself. It looks for a routed cell whose
+output, with one input moved to another routed net, carries a value of the
+new synthesis that no routed net carries, and it checks the rewired netlist
+against the new synthesis at every endpoint. Where the new value's driver is
+farther than the stage's reach from the moved pins, and the old value
+reaches them through a buffer, the buffer takes the new value and its other
+loads move to its input net.
