@@ -1,9 +1,12 @@
-# Metal-only drill on the routed design of release 2.1
+# Metal-only ECO on a routed design
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
+# Name the stage in its messages, the drill unless told otherwise
+set ::eco_label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "drill"}]
+
 proc drill_note {text} {
-    flow_note "drill: $text"
+    flow_note "$::eco_label: $text"
 }
 
 # Load the routed design and its parasitics
@@ -14,7 +17,7 @@ add_test_modes
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $::env(RESULTS_DIR)/$routed/6_final.spef
 }
-report_corners "drill: start"
+report_corners "$::eco_label: start"
 
 # Read the patch
 source $::env(DRILL_PATCH_TCL)
@@ -33,9 +36,9 @@ proc patch_net {block reference} {
     switch $kind {
         pin {
             set inst [$block findInst $name]
-            if {$inst eq "NULL"} { utl::error FLW 980 "drill: no instance $name in the routed design" }
+            if {$inst eq "NULL"} { utl::error FLW 980 "$::eco_label: no instance $name in the routed design" }
             set net [[$inst findITerm $pin] getNet]
-            if {$net eq "NULL"} { utl::error FLW 981 "drill: $name/$pin has no net" }
+            if {$net eq "NULL"} { utl::error FLW 981 "$::eco_label: $name/$pin has no net" }
             return $net
         }
         port {
@@ -43,7 +46,7 @@ proc patch_net {block reference} {
         }
         net {
             set net [$block findNet $name]
-            if {$net eq "NULL"} { utl::error FLW 982 "drill: no net $name in the routed design" }
+            if {$net eq "NULL"} { utl::error FLW 982 "$::eco_label: no net $name in the routed design" }
             return $net
         }
         new {
@@ -52,15 +55,15 @@ proc patch_net {block reference} {
             return $net
         }
     }
-    utl::error FLW 983 "drill: unknown net reference $reference"
+    utl::error FLW 983 "$::eco_label: unknown net reference $reference"
 }
 
 # Find a pin of the patch
 proc patch_iterm {block name pin} {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} { utl::error FLW 980 "drill: no instance $name in the routed design" }
+    if {$inst eq "NULL"} { utl::error FLW 980 "$::eco_label: no instance $name in the routed design" }
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { utl::error FLW 984 "drill: $name has no pin $pin" }
+    if {$iterm eq "NULL"} { utl::error FLW 984 "$::eco_label: $name has no pin $pin" }
     return $iterm
 }
 
@@ -218,7 +221,7 @@ proc extract {stage} {
     foreach scene [sta::scenes] {
         read_spef -corner [$scene name] $::env(RESULTS_DIR)/drill.spef
     }
-    report_corners "drill: $stage"
+    report_corners "$::eco_label: $stage"
 }
 
 extract "first route"
@@ -271,7 +274,7 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign $entry iterm slack
         lassign [[$iterm getInst] getLocation] x y
         set buffer [lindex [free_buffers $block $x $y] 0]
-        if {$buffer eq ""} { utl::error FLW 985 "drill: no free spare buffer for the hold of [[$iterm getInst] getName]" }
+        if {$buffer eq ""} { utl::error FLW 985 "$::eco_label: no free spare buffer for the hold of [[$iterm getInst] getName]" }
         release_mark $buffer
         set input [$buffer findITerm A]
         release_mark [$input getNet]
@@ -280,7 +283,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set net [$iterm getNet]
         $iterm disconnect
         $input connect $net
-        set delayed [odb::dbNet_create $block "drill_hold_[llength $buffers]"]
+        set delayed [odb::dbNet_create $block "${::eco_label}_hold_[llength $buffers]"]
         [$buffer findITerm Y] connect $delayed
         $iterm connect $delayed
         dict set changed [$net getName] $net
@@ -318,12 +321,12 @@ drill_note "cells added: $added, removed: $removed, resized: $resized, moved: $m
 drill_note "spares used: [expr {[llength $drill_spares] + [llength $buffers]}], [llength $buffers] of them hold buffers"
 drill_note "nets rerouted: [dict size $rerouted]"
 drill_note "router DRC count: $drc"
-report_corners "drill: final"
-if {$added || $removed || $moved || $resized} { utl::error FLW 986 "drill: the base layers changed" }
-if {$drc} { utl::error FLW 987 "drill: the route left $drc violations, see drill_route_drc.rpt" }
+report_corners "$::eco_label: final"
+if {$added || $removed || $moved || $resized} { utl::error FLW 986 "$::eco_label: the base layers changed" }
+if {$drc} { utl::error FLW 987 "$::eco_label: the route left $drc violations, see drill_route_drc.rpt" }
 
 # Stop where a touched path misses setup, since no spare can be sized up
-if {$worst ne "" && $worst < 0} { utl::error FLW 988 "drill: a touched path misses setup by [expr {-$worst}] ps" }
+if {$worst ne "" && $worst < 0} { utl::error FLW 988 "$::eco_label: a touched path misses setup by [expr {-$worst}] ps" }
 
 # Hand the result to the final report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
