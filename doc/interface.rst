@@ -365,14 +365,21 @@ descriptor that would otherwise meet an update outside the forwarding window.
 With the plan's parameters the merge passes one descriptor per clock while
 both streams offer, and also while only one stream offers.
 
-The release queue holds eight frees and writes one a clock into the map. It
-grows only in a clock in which a free arrives while a command's insert into
-the same way holds its head back. Once it holds three, the merge stops, and
+The release queue holds eight frees and writes one a clock into the map.
+Counted from the clock in which a descriptor passes the merge, a command's
+insert can hold the queue head four clocks later, and a free of the
+descriptor's reaches the queue seven clocks later and waits there from the
+eighth. An ager visit takes the slot of a descriptor that leaves the table
+free, and its free keeps that slot's timing. The queue grows only in a clock
+in which a free arrives while a command's insert into the same way holds its
+head back. Once it holds three, the merge stops, and
 only the five descriptors already between the merge and the map's insert can
 still hold the head, so the queue never holds more than eight. Each clock in
 which it grows uses up one of those inserts, so the eighth entry is filled
 only after the last insert that could cancel it, and a free is cancelled
-(see Limits of the correlation) only in the first seven.
+(see Limits of the correlation) only in the first seven. The longest pause,
+behind eight frees while the last inserts still hold the head, is 14 clocks
+at the ports.
 
 The ager visits only while the queue is empty (see Ager), so a run of
 retirements cannot hold the pause. A free of the ager's can still meet a
@@ -490,8 +497,15 @@ that the init sweep leaves, so the tables are empty afterwards.
 ``BIST_STATUS.running`` is 1 during the run. At the end ``done`` is set,
 ``fail`` is the OR of ``BIST_FAIL``, and ``BIST_CYCLES`` holds the run length,
 counted from the clock at which the start is seen to the clock at which done
-is set. A run of both groups takes 2,590 clocks or less. A new start clears
-the previous results.
+is set. Once the pipeline and the release queue are empty, a run of both
+groups takes 2,564 clocks. The wait before it passes the ten descriptors that
+the input buffers can hold, with the merge's pauses behind the release queue
+(14 clocks at the most, see Merge), and eight more clocks empty the pipeline.
+With ``rec_tready`` high a run therefore takes at most 2,620 clocks, and
+while a completion waits for a record credit the wait grows by that time.
+Releases 1.0 to 3.0 stated 2,590 clocks, which a start behind full input
+buffers and a deep release queue exceeds by up to five clocks. A new start
+clears the previous results.
 
 ========  ==========================================
 Bits      Macros
