@@ -18,6 +18,7 @@ include flow/2v1/spares.mk
 include flow/2v1/checks.mk
 include flow/3v0/port_timing.mk
 include flow/2v1/drill.mk
+include flow/3v1/eco.mk
 
 CONFIG := signoff/xcor.toml
 SIGNOFF := signoff run $(CONFIG)
@@ -25,12 +26,13 @@ ECO1_SIGNOFF := signoff run signoff/xcor_eco1.toml
 G2_SIGNOFF := signoff run signoff/xcor_1g2.toml
 R21_SIGNOFF := signoff run signoff/xcor_2v1.toml
 R30_SIGNOFF := signoff run signoff/xcor_3v0.toml
+R31_SIGNOFF := signoff run signoff/xcor_3v1.toml
 
 .PHONY: ci bench early signoff
 
 # Testbench, mutants and the lock, from the sources alone, for the RTL of each release
 # The 1.2 GHz grade implements the RTL of release 1.1, so its own configuration needs the bench checks alone.
-.PHONY: bench-1.1 bench-2.0
+.PHONY: bench-1.1 bench-2.0 bench-3.1
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
@@ -39,6 +41,10 @@ bench-1.1: eco1-rtl
 
 bench-2.0: eco1-rtl
 	$(G2_SIGNOFF) --only lock,design,bench --out build/signoff/bench_1g2
+
+# Release 3.1 changes the RTL and the bench by patches, so its bench, coverage and mutants run on the patched copies.
+bench-3.1: r31-rtl r31-tb
+	$(R31_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench_3v1
 
 # Release 2.1 implements the same RTL as release 2.0, whose bench run covers it, so its own configuration needs the
 # lock and its design file alone.
@@ -65,17 +71,18 @@ early-3.0: r30-early-def
 
 # Checks of every landing
 ci: bench bench-1.1 bench-2.0 design-2.1 place check-floorplan early equiv g2-place g2-check-placed early-2.0 g2-equiv-placed \
-	r21-place r21-check-placed r21-check-spares-placed early-2.1 design-3.0 r30-place r30-check-placed r30-check-spares-placed early-3.0
+	r21-place r21-check-placed r21-check-spares-placed early-2.1 design-3.0 r30-place r30-check-placed r30-check-spares-placed early-3.0 \
+	bench-3.1
 	@echo "ci: all checks passed"
 
 # Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout, then the 1.2 GHz grade
-# and its releases 2.1 with spare cells and 3.0 in a smaller die
+# and its releases 2.1 with spare cells, 3.0 in a smaller die and 3.1, a metal-only ECO of 3.0
 # Each run is followed by the own checks of its final design. SIGNOFF_FLAGS=--release holds the release bars on
-# release 1.0 too, and releases 1.1 to 3.0 always run with them.
+# release 1.0 too, and releases 1.1 to 3.1 always run with them.
 # The faults of the sign-off run plant their bad cases in the placed and final layouts, the final netlist, the stitch
 # report and the views, so every one of these is built first, also from an empty build folder.
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0
-signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1
+signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1
 
 signoff-1.0: early-def final-def gds views final-netlist pin-order scan-chain-file $(FLOW_BUILD)/scan_chains.txt
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
@@ -109,3 +116,11 @@ R30_SIGNOFF_FLAGS ?= --release
 signoff-3.0: r21-final-def r30-early-def r30-final-def r30-gds r30-handoff r30-final-netlist r30-scan-chains r30-check-spares
 	$(R30_SIGNOFF) $(R30_SIGNOFF_FLAGS)
 	$(MAKE) r30-checks r30-sims r30-equiv r30-check-spares r30-port-timing
+
+R31_SIGNOFF_FLAGS ?= --release
+
+# The frozen start of release 3.1 is the final layout of release 3.0, and the storm runs over seeds 1 to 20.
+signoff-3.1: r30-final-def r31-rtl r31-tb r31-final-def r31-gds r31-handoff r31-final-netlist r31-scan-chains r31-check-spares
+	$(R31_SIGNOFF) $(R31_SIGNOFF_FLAGS)
+	$(MAKE) r31-checks r31-sims r31-equiv r31-check-spares r31-port-timing
+	$(MAKE) storm-sweep STORM_RELEASE=3.1

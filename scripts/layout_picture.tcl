@@ -72,6 +72,33 @@ foreach {unit title} {u_ingress ingress u_record record u_regs registers} {
 }
 puts "layout_picture: [llength $labels] labels"
 
+# Find the cells that an ECO rewired, and join each to the loads of its output, since a cell alone is too small to see
+set mark_cells [setting PICTURE_MARK_CELLS ""]
+set mark_lines {}
+foreach name $mark_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "layout_picture: FAIL, no cell $name to mark"
+        exit 1
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set box [$inst getBBox]
+        set driver [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            set load [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+            if {abs([lindex $load 0] - [lindex $driver 0]) + abs([lindex $load 1] - [lindex $driver 1]) > 2.0} {
+                lappend mark_lines [concat $driver $load]
+            }
+        }
+    }
+}
+if {[llength $mark_cells]} {
+    puts "layout_picture: marking [llength $mark_cells] cells, with [llength $mark_lines] lines to their far loads"
+}
+
 # Draw the cells without routing, flops and macros coloured by unit
 # The renderer needs the window of the graphical interface, so the drawing runs inside it.
 close [file tempfile ppm_file layout_picture.ppm]
@@ -89,6 +116,14 @@ proc draw {} {
     select -name "u_exch*" -type Inst -highlight 2
     select -name "u_record*" -type Inst -highlight 4
     select -name "u_regs*" -type Inst -highlight 5
+    foreach line $::mark_lines {
+        gui::add_ruler {*}$line "" "" true
+    }
+    foreach name $::mark_cells {
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        gui::add_label [expr {[$box xMin] / double($units)}] [expr {[$box yMax] / double($units) + 1.5}] "ECO" center white 14
+    }
     foreach label $::labels {
         lassign $label text x y
         gui::add_label $x $y $text center white 16
