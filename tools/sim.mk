@@ -89,3 +89,33 @@ storm-1v0: $(STORM_1V0_BUILD)/obj/bench
 		|| { echo "storm-1v0: FAIL, the run stopped before its figures, log in $(STORM_1V0_BUILD)/sim.log"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "storm-1v0: the 1.0 RTL met the storm's bars, which the specification does not expect"; \
 	else echo "storm-1v0: MISS, the 1.0 RTL fails the storm's bars as expected, log in $(STORM_1V0_BUILD)/sim.log"; fi
+
+# Ager storm over seeds 1 to 20, each seed's figures against the release's bars
+# STORM_RELEASE=3.1 runs the patched RTL and bench of release 3.1 against its bars, and STORM_RELEASE=3.0 the RTL of
+# releases 1.1 to 3.0 with the locked bench against theirs.
+STORM_RELEASE ?= 3.1
+STORM_FIRST ?= 1
+STORM_LAST ?= 20
+STORM_JOBS ?= 4
+STORM_3.1_RTL = $(R31_RTL_SOURCES)
+STORM_3.1_BENCH = $(R31_TB_SOURCES)
+STORM_3.1_BARS := --min-milli 1000 --max-low 0
+STORM_3.1_NEEDS := r31-rtl r31-tb
+STORM_3.0_RTL = $(ECO1_RTL_SOURCES)
+STORM_3.0_BENCH := $(STORM_1V0_BENCH)
+STORM_3.0_BARS := --min-milli 997 --max-low 2
+STORM_3.0_NEEDS := eco1-rtl
+STORM_BUILD = $(SIM_BUILD)/storm_$(STORM_RELEASE)
+
+.PHONY: storm-sweep
+
+storm-sweep: $(SIM_CELLS) $(STORM_$(STORM_RELEASE)_NEEDS)
+	@test -n "$(STORM_$(STORM_RELEASE)_BARS)" || { echo "storm-sweep: no release $(STORM_RELEASE)"; exit 1; }
+	@mkdir -p $(STORM_BUILD)
+	@echo "storm-sweep: building the bench of release $(STORM_RELEASE)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS) \
+		--Mdir $(STORM_BUILD)/obj --top-module xcor_tb -o bench $(SIM_MACRO) $(SIM_CELLS) $(STORM_$(STORM_RELEASE)_RTL) \
+		$(STORM_$(STORM_RELEASE)_BENCH) > $(STORM_BUILD)/build.log 2>&1 || { tail -20 $(STORM_BUILD)/build.log; exit 1; }
+	set -o pipefail; python3 scripts/storm_sweep.py $(STORM_BUILD)/obj/bench --first $(STORM_FIRST) --last $(STORM_LAST) \
+		--jobs $(STORM_JOBS) --logs $(STORM_BUILD)/logs $(STORM_$(STORM_RELEASE)_BARS) | tee $(STORM_BUILD)/sweep.txt
