@@ -103,6 +103,36 @@ xcor-3v0,setup_slack_ns,0.008784
 xcor-3v0,synth_cells,37898
 xcor-3v0,timed_endpoints,57223
 xcor-3v0,wire_length_um,330447
+xcor-3v1,bench_cycles,10323
+xcor-3v1,bench_mbist_cycles,2574
+xcor-3v1,bench_record_latency,10
+xcor-3v1,bench_record_latency_max,13
+xcor-3v1,bench_release_meeting_pauses,0
+xcor-3v1,bench_release_meetings,28
+xcor-3v1,bench_release_queue_max,8
+xcor-3v1,bench_storm_idle_permille,166
+xcor-3v1,bench_storm_light_idle_permille,815
+xcor-3v1,bench_storm_light_ready_low_max,0
+xcor-3v1,bench_storm_light_retire_clocks,2708
+xcor-3v1,bench_storm_light_throughput_milli,1000
+xcor-3v1,bench_storm_ready_low_max,0
+xcor-3v1,bench_storm_retire_clocks,6578
+xcor-3v1,bench_storm_throughput_milli,1000
+xcor-3v1,bench_throughput_milli,1000
+xcor-3v1,bench_workload_end_ns,7714
+xcor-3v1,bench_workload_start_ns,1050
+xcor-3v1,cell_area_um2,7152.03
+xcor-3v1,core_area_um2,17053.4
+xcor-3v1,die_area_um2,17860.5
+xcor-3v1,excepted_endpoints,0
+xcor-3v1,exceptions,9
+xcor-3v1,hold_slack_ns,0.004657
+xcor-3v1,period_ns,0.83333
+xcor-3v1,power_mw,91.7436
+xcor-3v1,setup_slack_ns,0.008784
+xcor-3v1,synth_cells,37469
+xcor-3v1,timed_endpoints,57223
+xcor-3v1,wire_length_um,330478
 xcor-eco1,bench_cycles,10323
 xcor-eco1,bench_mbist_cycles,2574
 xcor-eco1,bench_record_latency,10
