@@ -624,3 +624,89 @@ plan and the release's limits, and who worked the cases below through it.
        rule of release 1.0 (the plan's start plus 7 points), and the README
        lists the departure from the 53% start.
      - ``make r30-check-utilisation`` (68.9%, at most 71%)
+
+Release 3.1 merge pause
+-----------------------
+
+The rule of release 3.1 (the merge pauses at three queued frees) was
+reviewed before its RTL patch by a reviewer who got only the requirements,
+the specification and the plan's sections on spare cells, the metal-only
+ECO and release 3.1. The reviewer worked five cases clock by clock: the
+highest occupancy with the cancel of the last entry that can fill, a command
+that reuses a key whose free waits, a memory test with frees queued, a core
+reset in mid-storm and the ager's rate. The occupancy bound of eight, the
+unreachable cancel of the eighth entry, the reset and the ager's rate held.
+Testbench runs are named as in the design file of release 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - \#
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A command that reuses its key 4 or more clocks after the completion,
+       while the key's free still waits behind a held head, got ``no_map``
+       by the R_Key map section and a mapping by Where requests meet.
+     - medium
+     - The R_Key map section counts the window in merge clocks: below four
+       the way is taken, from four on it reads as free however long the
+       free waits, and an insert into it cancels the free.
+     - ``+test=nvme,map_reuse`` (distances 3, 4, 6 and 9, own and other
+       command ID, 8 cases)
+   * - 2
+     - The four-clock rule had no reference clock for a free of the ager's,
+       whose visit never passes the merge.
+     - medium
+     - A retirement counts from the slot in which the ager visited, and the
+       Merge section gives when an insert holds the head and when a free
+       reaches the queue.
+     - ``+test=nvme,map_reuse`` (1 to 5 clocks after the visit's slot)
+   * - 3
+     - The specification did not say whether the ager goes on visiting while
+       a memory test waits for the pipeline.
+     - medium
+     - The test stops the ager. A visit in flight finishes, and open
+       exchanges, stale ones too, are lost without a record.
+     - ``+test=psn,mbist_traffic`` (start in each clock of a visit cycle,
+       and with ``rec_tready`` low)
+   * - 4
+     - Descriptors already in the input buffers at a test's start could be
+       passed, held or dropped.
+     - medium
+     - They pass the pipeline before the test.
+     - ``+test=psn,mbist_traffic`` (full buffers behind waiting
+       completions)
+   * - 5
+     - Where requests meet waited for the pipeline alone, the Memory test
+       section for the release queue too. Its test then showed that a start
+       behind full input buffers and a queue of eight runs to 2,596 clocks,
+       past the 2,590 stated since release 1.0.
+     - low
+     - Both sections wait for the queue. The run length is derived again:
+       2,564 clocks once empty, at most 2,620 with ``rec_tready`` high (the
+       limit of the requirements is 3,000).
+     - ``+test=psn,mbist_traffic`` (queue at eight, starts 1 to 16 clocks
+       after the last insert)
+   * - 6
+     - The Ager section said that the ager never adds a free while the queue
+       holds one, but a descriptor's free in flight at the visit can reach
+       the queue first.
+     - low
+     - The ager visits only while the queue is empty and adds at most one
+       free each time it empties.
+     - ``+test=collisions,release_meetings`` (descriptor's free 1 to 3
+       clocks ahead of the ager's)
+   * - 7
+     - The plan said that the function stays as in release 3.0, but a head
+       whose ``merge_hold`` limit runs out in a clock that release 3.0
+       paused now passes, so the merge order can differ for one input
+       timing.
+     - low
+     - The plan and the Merge section say that the rules stay and the order
+       can differ.
+     - every bench run checks the records of release 3.1 against the
+       reference model in its own merge order

@@ -2,11 +2,51 @@ Piave-XCOR integration notes
 ============================
 
 Piave-XCOR is a flat ASAP7 hard block of 204.12 by 103.14 um (189.00 by
-94.50 um in release 3.0). It holds about 45,000 logic cells and the 16 SRAM
+94.50 um in releases 3.0 and 3.1). It holds about 45,000 logic cells and the 16 SRAM
 macros of its tables, runs its core at 1.0625 GHz (1.2 GHz from release 2.0
 on) and has 792 signal pins on its west, east and south edges. The ports and registers are defined in the interface
 specification (Piave-XCOR interface), and the pipeline, test logic and
 floorplan in the design plan.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with one rule changed: the merge pauses while the
+R_Key map's release queue holds three frees, not two (interface
+specification, Merge). A free of the ager's that meets a descriptor's free
+behind a held queue head no longer pauses the merge, so the block passes one
+descriptor per clock under a storm of stale exchanges too, and the parser
+ahead of it needs no buffer for those pauses. The function, the register
+map, the latency and every other figure in clocks are those of release 3.0.
+The merge order, and with it the records, can still differ from release
+3.0's for the same input timing where a head passes on its
+``CTRL.merge_hold`` limit in a clock that release 3.0 paused.
+
+The change is made on the metal layers alone. It moves seven pins of three
+nets next to the queue's occupancy registers, adds, removes, moves and
+resizes no cell, and uses no spare cell, so every spare group of release 3.0
+is still free. The section Release 3.0 holds for release 3.1 unchanged, and
+its views are kept under ``views/3.1``.
+
+=========================================  ========================================================
+Item                                       Release 3.1 against release 3.0
+=========================================  ========================================================
+Masks that change                          M2 to M7 and V1 to V6, 12 layers, each with 0.001 to
+                                           3.6 um2 of shapes drawn or removed
+Masks that stay                            every base layer, V0, M1, V7, M8, V8 and M9
+LEF abstract, pin table, SDC of each mode  the same files, byte for byte
+Scan chain file, spare table               the same files, byte for byte
+Liberty, SS and FF                         new files, no figure more than 0.05 ps from release 3.0
+Netlist, SPEF, GDS                         new files (release notes give their checksums)
+Die, pins, grid, feed points, power        as release 3.0
+=========================================  ========================================================
+
+The memory test's run length is stated anew for every release: 2,564 clocks
+once the pipeline and the release queue are empty, and at most 2,620 clocks
+from the start with ``rec_tready`` high. Releases 1.0 to 3.0 stated 2,590,
+which a start behind full input buffers and a queue of seven or eight frees
+exceeds by up to five clocks. The requirements' 3,000 clocks hold in every
+release.
 
 Release 3.0
 -----------

@@ -1,6 +1,40 @@
 Piave-XCOR release notes
 ========================
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the merge pausing at three queued frees
+instead of two, so that an ager free meeting a descriptor's free behind a
+held queue head no longer pauses it. It is a metal-only ECO on the routed
+layout of release 3.0: seven pins of three nets move, no cell is added,
+removed, moved or resized, no spare cell is used, and only the masks M2 to M7
+and V1 to V6 change. The LEF, the SDC of each mode, the pin table, the scan
+chain file and the spare table are those of release 3.0 byte for byte, and
+the Liberty views differ by at most 0.05 ps. The integration notes (section
+Release 3.1) say what changes for the chip.
+
+==================================  ==============================  ==========  ================================================================
+File                                Written by                      Bytes       SHA-256
+==================================  ==============================  ==========  ================================================================
+``views/3.1/xcor.lef``              ``flow/views.tcl``              160,296     e865ef59732d73f4b819952392e2001769bed76e979d9b32c820963ca0dd9b7c
+``views/3.1/xcor_slow.lib``         ``flow/views.tcl``              1,786,066   f416d25de3515d3e60958212985442ef80ad72210bf807848c3f441ddcc9f727
+``views/3.1/xcor_fast.lib``         ``flow/views.tcl``              1,781,165   78546e5e9b998527f9cb7d89ec6645c86483b60238c7ab8400885cd048defce9
+``views/3.1/xcor_func.sdc``         ``flow/views.tcl``              374,655     68f08e1b2321f1d3c9f9d6f0f53d1f05213dc0d583d000ff452748c3fae8536b
+``views/3.1/xcor_mbist.sdc``        ``flow/views.tcl``              374,655     4dd0de9e2783bc1169a59a416942735c1394d54548f8e0ffaf146f04e1e53fef
+``views/3.1/xcor_shift.sdc``        ``flow/views.tcl``              373,092     02cb56c65bc31ff1291bd17b280123cdc04eec49dc9388e40b7cd603dcf7a793
+``views/3.1/xcor_pins.csv``         ``scripts/pin_order.tcl``       36,576      1ed7b16c8da81bf93a4f63921ba9fd8421a68564a6862da17bcfab3a63703bbc
+``views/3.1/xcor_scan_chains.txt``  ``scripts/scan_chain_file.py``  454,522     cba0c47ecb6f4a5c2de3cb4e76ddb27cb8a0421bf05d031648ead56fa958964b
+``views/3.1/xcor_spares.csv``       ``scripts/check_spares.py``     48,792      f42123b6b3945095b42d1b82db59d30e9a088f79e818f2eb4f57b5e1fd7e98a5
+``build/3v1/views/xcor.gds``        the flow's GDS merge            63,734,268  264c96533e7bf611abbbd83cebe04ce27b14f7752b8065ca052dd0ce5d8a0ea6
+``build/3v1/views/xcor.v``          ``flow/views.tcl``              5,752,240   f123de613debb141f46152f0ce82d0d27e7b687981c39a86cb5fb5cb749ddc01
+``build/3v1/views/xcor_slow.spef``  ``flow/views.tcl``              55,036,513  e2d5555e35e8a4aa37cca64ba9c019401c937de95c907dca01598fc6c2e0342c
+``build/3v1/views/xcor_fast.spef``  ``flow/views.tcl``              55,036,520  88e32dd660657d3cf7d763a7901b72f2da60acb28006b8ee214e4a9911e0117e
+==================================  ==============================  ==========  ================================================================
+
+You rebuild them with ``make signoff`` followed by ``make r31-handoff-views``,
+which prints the checksums of the views.
+
 Release 3.0
 -----------
 
