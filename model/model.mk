@@ -12,7 +12,11 @@ SHARED_RKEYS := -e 's/^  DISTINCT_RKEYS : true;/  DISTINCT_RKEYS : false;/'
 DEPTH_2 := -e 's/^  FORWARD_DEPTH : 3;/  FORWARD_DEPTH : 2;/'
 DEPTH_6 := -e 's/^  FORWARD_DEPTH : 3;/  FORWARD_DEPTH : 6;/'
 MERGE_HOLD := -e 's/^  HAZARD_HOLD : false;/  HAZARD_HOLD : true;/'
-RELEASE_1_0 := -e 's/^  AGER_QUIET : true;/  AGER_QUIET : false;/'
+RELEASE_3_0 := -e 's/^  PAUSE_THRESHOLD : 3;/  PAUSE_THRESHOLD : 2;/'
+RELEASE_1_0 := $(RELEASE_3_0) -e 's/^  AGER_QUIET : true;/  AGER_QUIET : false;/'
+QUEUE_REACH_1 := -e 's/^  QUEUE_REACH : 2;/  QUEUE_REACH : 1;/'
+OPEN_EXCHANGES := -e 's/^  WAYS : 2;/  WAYS : 3;/' -e 's/^  CID_COUNT : 2;/  CID_COUNT : 3;/' -e 's/^  RKEY_COUNT : 2;/  RKEY_COUNT : 4;/' \
+  -e 's/^  OPEN_AT_START : false;/  OPEN_AT_START : true;/' -e 's/^  OFFER_WRITES : true;/  OFFER_WRITES : false;/' -e 's/^  LONGEST_GAP : 6;/  LONGEST_GAP : 1;/'
 AGER_PAIR := -e 's/^  AGER_BUDGET : 1;/  AGER_BUDGET : 2;/'
 NO_DEADLOCK := --deadlock-detection off
 
@@ -74,11 +78,14 @@ model:
 # a map tag without the R_Key must trip the data check
 	$(call model_fail,messages_tag_without_rkey,xcor_messages,-e 's/^      if map_table\[w\].qp = q & map_table\[w\].rkey = rkey then/      if map_table[w].qp = q then/',$(ONE_THREAD),data credited to another)
 
-# pipeline model with the ager of release 1.1
+# pipeline model with the ager of release 1.1 and the pause of release 3.1
 	$(call model_pass,pipeline_depth_3,xcor_pipeline,,$(NO_DEADLOCK))
 	$(call model_pass,pipeline_depth_2_hold,xcor_pipeline,$(DEPTH_2) $(MERGE_HOLD),$(NO_DEADLOCK))
 	$(call model_pass,pipeline_depth_6,xcor_pipeline,$(DEPTH_6),$(NO_DEADLOCK))
 	$(call model_pass,pipeline_depth_6_ager_pair,xcor_pipeline,$(DEPTH_6) $(AGER_PAIR),$(NO_DEADLOCK))
+
+# pipeline model with the pause of releases 1.1 to 3.0
+	$(call model_pass,pipeline_release_3_0_depth_3,xcor_pipeline,$(RELEASE_3_0),$(NO_DEADLOCK))
 
 # pipeline model with the ager of release 1.0
 	$(call model_pass,pipeline_release_1_0_depth_3,xcor_pipeline,$(RELEASE_1_0),$(NO_DEADLOCK))
@@ -97,4 +104,22 @@ model:
 	$(call model_fail,pipeline_free_kept,xcor_pipeline,-e 's/^    result.free := true;/    result.free := false;/',$(NO_DEADLOCK),no map entry stays valid after its exchange closed)
 	$(call model_fail,pipeline_free_dropped,xcor_pipeline,-e 's/^    queue_pop := !(release_queue\[0\].live & blocked);/    queue_pop := true;/',$(NO_DEADLOCK),every decided free waits in the release queue until it reaches the map)
 	$(call model_fail,pipeline_ager_back_to_back,xcor_pipeline,$(AGER_PAIR) -e 's/^    if release_count > 0 | stage\[6\].kind = Ager | stage\[7\].kind = Ager then/    if release_count > 0 | stage[7].kind = Ager then/',$(NO_DEADLOCK),the release queue never holds two frees of the ager)
-	$(call model_fail,pipeline_pause_at_one,xcor_pipeline,-e 's/^  paused := release_count >= 2;/  paused := release_count >= 1;/',$(NO_DEADLOCK),merge paused longer than PAUSE_LIMIT clocks)
+	$(call model_fail,pipeline_pause_at_one,xcor_pipeline,-e 's/^  PAUSE_THRESHOLD : 3;/  PAUSE_THRESHOLD : 1;/',$(NO_DEADLOCK),merge paused longer than PAUSE_LIMIT clocks)
+
+# the highest queue count at this size, one below it under each pause threshold
+	$(call model_fail,pipeline_queue_reach,xcor_pipeline,$(QUEUE_REACH_1),$(NO_DEADLOCK),the release queue holds at most QUEUE_REACH frees)
+	$(call model_fail,pipeline_release_3_0_queue_reach,xcor_pipeline,$(RELEASE_3_0) $(QUEUE_REACH_1),$(NO_DEADLOCK),the release queue holds at most QUEUE_REACH frees)
+
+# three open exchanges fill a third entry, so the pause of release 3.1 is taken
+	$(call model_fail,pipeline_open_exchanges_reach,xcor_pipeline,$(OPEN_EXCHANGES),$(NO_DEADLOCK),the release queue holds at most QUEUE_REACH frees)
+
+# with the pause of release 3.0 the same setting holds the merge for two clocks
+	$(call model_fail,pipeline_release_3_0_open_exchanges,xcor_pipeline,$(RELEASE_3_0) $(OPEN_EXCHANGES) -e 's/^  QUEUE_REACH : 2;/  QUEUE_REACH : 8;/',$(NO_DEADLOCK),merge paused longer than PAUSE_LIMIT clocks)
+
+# the queue bound and the cancel limit stay far from binding at this size, so
+# these edits pull each limit within reach instead of breaking the pause
+	$(call model_fail,pipeline_bound_without_stages,xcor_pipeline,-e 's/^  release_count + inserts_behind_merge() <= PAUSE_THRESHOLD + INSERT_STAGES;/  release_count + inserts_behind_merge() <= PAUSE_THRESHOLD;/',$(NO_DEADLOCK),the release queue and the inserts behind the merge stay within the pause threshold and the insert stages)
+	$(call model_fail,pipeline_cancel_at_head,xcor_pipeline,-e 's/^            if release_queue\[i\].live & i >= PAUSE_THRESHOLD + 4 then/            if release_queue[i].live \& i >= 0 then/',$(NO_DEADLOCK),an insert cancelled a free in the last entry that the pause lets fill)
+
+# a replacement that frees the entry that it keeps lets an insert meet a free in its arrival clock
+	$(call model_fail,pipeline_kept_entry_freed,xcor_pipeline,-e 's/^        if !s.map.owned | !same_location.own.* then/        if true then/',$(ONE_THREAD) $(NO_DEADLOCK),an insert cancelled the free that joined the queue in its own clock)

@@ -3,16 +3,40 @@
 -- One queue pair with two command IDs and two R_Keys drives a PSN table of two
 -- entries, an R_Key map of two sets of two ways and an exchange table of one
 -- set of two ways, with at most DESCRIPTOR_BUDGET descriptors and AGER_BUDGET
--- ager visits in a run. The release queue has four entries instead of eight.
--- READ requests, PSNs ahead of a gap, full exchange sets, the record FIFO and
--- its credits, and the age test are left out, so a visit to an open way always
--- retires it.
+-- ager visits in a run. The release queue has the eight entries of the RTL,
+-- and a free that would overflow it is an error. READ requests, PSNs ahead of
+-- a gap, full exchange sets, the record FIFO and its credits, and the age test
+-- are left out, so a visit to an open way always retires it.
 
 -- For release 1.1, AGER_QUIET gives the ager's new visit rule (false gives
 -- release 1.0), a free waits a clock in its S8 register before it joins the
 -- release queue, and a cancelled entry stays queued until it is popped, as in
 -- the RTL. The shared mark is gone: a command that meets another command ID's
 -- entry writes nothing and opens with no_map, and data goes to the owner.
+
+-- For release 3.1, the merge pauses at PAUSE_THRESHOLD queued frees (2 gives
+-- releases 1.0 to 3.0). The bound of the interface specification (section
+-- Merge) is checked in the form that holds for any threshold: the queue count
+-- plus the commands that may still insert between the merge and the map write
+-- (S1 to S5) stays within PAUSE_THRESHOLD + INSERT_STAGES. No insert may cancel
+-- a live free in entry PAUSE_THRESHOLD + 4 (counted from 0) or beyond. The
+-- last entry fills in the clock of the last insert behind the merge, so an
+-- insert that meets the free joining the queue in its own clock is an error
+-- here, where the RTL would cancel it.
+
+-- At this size the queue holds at most two frees (QUEUE_REACH) under either
+-- threshold, and at FORWARD_DEPTH 3 only its head is ever cancelled. Under
+-- release 3.1 the sum of the bound reaches 4 against 8, the pause is never
+-- taken, and the checks also pass with the pause of release 3.0 removed.
+
+-- With OPEN_AT_START, three ways, three command IDs, four R_Keys, no WRITEs
+-- and gaps of one clock, an insert into an empty set can hold a live head, and
+-- the queue fills a third entry. The pause of release 3.1 is then taken for
+-- one clock, and a full run passes with at most three frees, but it takes over
+-- seven minutes on four threads, so make model only checks that the third
+-- entry fills. With the pause of release 3.0 the same setting holds the merge
+-- for two clocks in a row. In every setting the bound and the cancel limit
+-- are checked well short of where they bind.
 
 const
   FORWARD_DEPTH : 3;
@@ -32,8 +56,16 @@ const
   -- clocks after its write that a free still hides its way from lookups
   RELEASE_SPAN : 2;
 
-  -- descriptor stream
+  -- queue count at which the merge pauses, 2 before release 3.1
+  PAUSE_THRESHOLD : 3;
+
+  -- slots from the merge register to the map write (S1 to S5)
+  INSERT_STAGES : 5;
+
+  -- descriptor stream, from swept tables or behind one open exchange per command ID
   DESCRIPTOR_BUDGET : 4;
+  OPEN_AT_START : false;
+  OFFER_WRITES : true;
   AGER_BUDGET : 1;
   LONGEST_GAP : 6;
 
@@ -49,7 +81,10 @@ const
   WAYS : 2;
   CID_COUNT : 2;
   RKEY_COUNT : 2;
-  QUEUE_SIZE : 4;
+  QUEUE_SIZE : 8;
+
+  -- most frees that the release queue holds at this size
+  QUEUE_REACH : 2;
   BYTES_MAX : 2;
 
 type
@@ -798,6 +833,27 @@ begin
   return false;
 end;
 
+-- commands between the merge and the map write that may still insert
+function inserts_behind_merge() : 0..INSERT_STAGES;
+var
+  count : 0..INSERT_STAGES;
+begin
+  count := 0;
+  for k : stage_t do
+    if k < INSERT_STAGES & stage[k].kind = Command then
+      count := count + 1;
+    endif;
+  end;
+  if stage[INSERT_STAGES].kind = Command then
+    if stage[INSERT_STAGES].accept then
+      if stage[INSERT_STAGES].map.write then
+        count := count + 1;
+      endif;
+    endif;
+  endif;
+  return count;
+end;
+
 -- one clock of the pipeline
 
 procedure clock(incoming : slot_t; ager_choice : 0..WAYS);
@@ -820,7 +876,7 @@ var
   map_ways : map_ways_t;
   exchange_ways : exchange_ways_t;
 begin
-  paused := release_count >= 2;
+  paused := release_count >= PAUSE_THRESHOLD;
 
   -- writes presented in this clock
   undefine psn_now;
@@ -938,7 +994,8 @@ begin
 
   -- the hold spaces the slots too far apart for these
   cover "release queue head waited for an S5 write" HOLDING | (release_count > 0 & !queue_pop);
-  cover "merge paused on the release queue" HOLDING | paused;
+  cover "merge paused on the release queue" HOLDING | PAUSE_THRESHOLD > QUEUE_REACH | paused;
+  cover "release queue reached its most frees" HOLDING | release_count = QUEUE_REACH;
 
   -- read the tables before the edge, so a same-edge write returns old data
   alias s : stage[2] do
@@ -1007,6 +1064,9 @@ begin
       for i : queue_index_t do
         if i < release_count then
           if same_location(release_queue[i].location, map_now.location) then
+            if release_queue[i].live & i >= PAUSE_THRESHOLD + 4 then
+              error "an insert cancelled a free in the last entry that the pause lets fill";
+            endif;
             release_queue[i].live := false;
           endif;
         endif;
@@ -1022,9 +1082,12 @@ begin
     release_queue[release_count].location := arriving.location;
     release_queue[release_count].ager := arriving.ager;
     release_queue[release_count].live := true;
+
+    -- The last entry that a pause lets fill joins in the clock of the last
+    -- insert behind the merge, so only a cancel in that clock could reach it.
     if DROP_SUPERSEDED_FREE & map_now.valid then
       if map_now.insert & same_location(map_now.location, arriving.location) then
-        release_queue[release_count].live := false;
+        error "an insert cancelled the free that joined the queue in its own clock";
       endif;
     endif;
     release_count := release_count + 1;
@@ -1113,6 +1176,38 @@ begin
   endif;
 end;
 
+-- open one exchange for each command ID, each owning way 0 of its own map set
+
+procedure open_exchanges();
+var
+  way : 0..WAYS;
+  position : 0..RKEY_COUNT;
+begin
+  way := 0;
+  for c : cid_t do
+    position := 0;
+    for r : rkey_t do
+      if position = way then
+        exchange_memory[way].valid := true;
+        exchange_memory[way].cid := c;
+        exchange_memory[way].owns := true;
+        exchange_memory[way].location.set := r;
+        exchange_memory[way].location.way := 0;
+        exchange_memory[way].no_map := false;
+        exchange_memory[way].data_seen := false;
+        exchange_memory[way].bytes := 0;
+        map_memory[r][0].valid := true;
+        map_memory[r][0].rkey := r;
+        map_memory[r][0].cid := c;
+      endif;
+      position := position + 1;
+    end;
+    way := way + 1;
+  end;
+  reference_map := map_memory;
+  reference_exchange := exchange_memory;
+end;
+
 -- start after the init sweep
 
 startstate "swept"
@@ -1165,6 +1260,9 @@ begin
   end;
   undefine reference_free;
   reference_free.valid := false;
+  if OPEN_AT_START then
+    open_exchanges();
+  endif;
   budget := DESCRIPTOR_BUDGET;
   ager_budget := AGER_BUDGET;
   gap := LONGEST_GAP;
@@ -1237,7 +1335,7 @@ end;
 
 ruleset rkey : rkey_t; repeat : boolean; ager : 0..WAYS do
   rule "clock, offer a WRITE"
-    head.kind = Bubble & budget > 0 & ager_allowed(ager)
+    OFFER_WRITES & head.kind = Bubble & budget > 0 & ager_allowed(ager)
   ==>
   var
     offered : slot_t;
@@ -1331,3 +1429,9 @@ invariant "every decided free waits in the release queue until it reaches the ma
 
 invariant "the release queue never holds two frees of the ager"
   queued_ager_frees() < 2;
+
+invariant "the release queue and the inserts behind the merge stay within the pause threshold and the insert stages"
+  release_count + inserts_behind_merge() <= PAUSE_THRESHOLD + INSERT_STAGES;
+
+invariant "the release queue holds at most QUEUE_REACH frees"
+  release_count <= QUEUE_REACH;
