@@ -393,13 +393,15 @@ never low on both streams at once.
 
 Release 3.1 brought in the pause at three frees. Releases 1.0 to 3.0 pause
 the merge at two. The rules of the merge are otherwise the same, but a head
-that passes on its ``CTRL.merge_hold`` limit can now pass in a clock in which
-an earlier release paused, so the merge order, and with it the records, can
-differ from an earlier release's for the same input timing. Their queue holds at most seven frees and cancels a free
-only in the first six, and each meeting of an ager free with a descriptor's
-free behind a held head pauses their merge for one clock. Under the storm
-above they pass at least 997 descriptors per 1,000 clocks, and ``ready`` is
-never low on both streams for more than two clocks in a row.
+that passes on its ``CTRL.merge_hold`` limit can now pass in a clock in
+which an earlier release paused, so the merge order, and with it the
+records, can differ from an earlier release's for the same input timing.
+Their queue holds at most seven frees and cancels a free only in the first
+six, and each meeting of an ager free with a descriptor's free behind a held
+head pauses their merge for one clock, and for two where a third free joins
+while inserts still hold the head. Under the storm above they pass at least
+997 descriptors per 1,000 clocks, and ``ready`` is never low on both streams
+for more than two clocks in a row.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -427,7 +429,8 @@ Ager against the release queue               The ager visits only while the queu
                                              its own frees is in flight. Its free can still meet a
                                              descriptor's free behind an insert that holds the queue's
                                              head. Both wait in the queue, and the merge goes on
-                                             (releases 1.0 to 3.0 pause it for one clock).
+                                             (releases 1.0 to 3.0 pause it for one clock, or two
+                                             where a third free joins behind the held head).
 Two streams at one timestamp                 i2t first
 Register write against a core update         Control values apply from the clock after the register
                                              write completes. Counters are never written.
