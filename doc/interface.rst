@@ -398,8 +398,10 @@ which an earlier release paused, so the merge order, and with it the
 records, can differ from an earlier release's for the same input timing.
 Their queue holds at most seven frees and cancels a free only in the first
 six, and each meeting of an ager free with a descriptor's free behind a held
-head pauses their merge for one clock, and for two where a third free joins
-while inserts still hold the head. Under the storm above they pass at least
+head pauses their merge for as long as two frees wait. That is one clock
+where the head is written in the next clock, and longer where further frees
+join or inserts still hold the head (three clocks for three frees behind two
+holding inserts). Under the storm above they pass at least
 997 descriptors per 1,000 clocks, and ``ready`` is never low on both streams
 for more than two clocks in a row.
 
@@ -429,8 +431,8 @@ Ager against the release queue               The ager visits only while the queu
                                              its own frees is in flight. Its free can still meet a
                                              descriptor's free behind an insert that holds the queue's
                                              head. Both wait in the queue, and the merge goes on
-                                             (releases 1.0 to 3.0 pause it for one clock, or two
-                                             where a third free joins behind the held head).
+                                             (releases 1.0 to 3.0 pause it for as long as two
+                                             frees wait).
 Two streams at one timestamp                 i2t first
 Register write against a core update         Control values apply from the clock after the register
                                              write completes. Counters are never written.
