@@ -56,7 +56,7 @@
       "+test=registers,latency",
       "+test=nvme,map_reuse",
       "+test=psn,mbist_traffic",
-      "+test=collisions,release_meetings",
+      "+test=collisions,release_meetings,model_traces",
       "+test=ageing +ager_quiet",
       "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=mbist",
