@@ -12,7 +12,11 @@ removed, moved or resized, no spare cell is used, and only the masks M2 to M7
 and V1 to V6 change. The LEF, the SDC of each mode, the pin table, the scan
 chain file and the spare table are those of release 3.0 byte for byte, and
 the Liberty views differ by at most 0.05 ps. The integration notes (section
-Release 3.1) say what changes for the chip.
+Release 3.1) say what changes for the chip. ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit a80b068, with an
+empty build folder, rebuilt the six releases, gave SIGNOFF PASS for each
+with the release bars, and reproduced every checksum below and those of
+releases 1.0 to 3.0 (run record 27).
 
 ==================================  ==============================  ==========  ================================================================
 File                                Written by                      Bytes       SHA-256

@@ -8,10 +8,39 @@ ties RDMA transfers to their NVMe command through an R_Key map, and emits one
 is a flat ASAP7 block of about 38,000 synthesized cells and sixteen 1R1W
 128x64 SRAM macros, with memory BIST and scan, signed off in the func, mbist
 and shift modes: releases 1.0 and 1.1 at 1.0625 GHz, releases 2.0 and 2.1 at
-1.2 GHz in the same die and pins, and release 3.0 at 1.2 GHz in a die of 85%
-of that area. This is release 3.0.
+1.2 GHz in the same die and pins, release 3.0 at 1.2 GHz in a die of 85%
+of that area, and release 3.1, a metal-only ECO of release 3.0. This is
+release 3.1.
 
-![Routed layout of release 3.0, cells coloured by unit, macro pairs labelled by table](doc/images/layout_3_0.png)
+![Routed layout of release 3.1, cells coloured by unit, with the buffer that the ECO rewired and its net to the merge marked](doc/images/layout_3_1.png)
+
+## Release 3.1
+
+Release 3.1 removes the last pause of the merge. In release 3.0 the merge
+pauses while the R_Key map's release queue holds two frees, and a free of the
+ager's that meets a completion's, a replacement's or a dropped command's free
+behind a queue head held by an insert still paused it for one clock. Under a
+storm of stale exchanges that cost 1 to 3 descriptors per 1,000 clocks (997
+to 999 over seeds 1 to 20), which a tap at line rate would have to buffer
+ahead of the block. From release 3.1 the merge pauses at three frees. The
+queue then holds at most eight, its size, and a cancel reaches only the
+first seven (interface specification, Merge). The storm passes 1,000
+descriptors per 1,000 clocks at every seed from 1 to 20 and `ready` is
+never low on both streams at once, with the rules of every unit, the
+throughput and the latency of release 3.0 (record 25). The merge order can
+differ from release 3.0's only where a head passes on its merge hold limit
+in a clock that release 3.0 paused.
+
+The base layers of release 3.0 are treated as made. The RTL change is the
+patch `eco/release_pause_three.patch` and its tests the patch
+`eco/release_pause_three_tests.patch`, which make applies to copies under
+`build/3v1`. The ECO stage starts from the routed database of release 3.0
+and moves seven pins of three nets beside the queue: a repair buffer that
+carried the old pause to the merge now takes the third occupancy register,
+and its local loads keep the second (`flow/3v1/eco.mk`, record 26). No cell
+is added, removed, moved or resized, no spare is used, and only M2 to M7 and
+V1 to V6 change. Every sign-off figure of release 3.0 holds, the BIST
+status pins included.
 
 ## Release 3.0
 
@@ -102,40 +131,42 @@ The release 1.0 and 1.1 figures come from commit e2f2e63 (record 12) and
 were reproduced from an empty build folder at commit e1bc0c0 (record 13).
 The release 2.0 figures come from the release run of commit df33e14 (record
 16), and the release 2.1 figures from the release run of commit aa7d73d
-(record 20). The release 3.0 figures come from its sign-off run (records 21 to 23), and
-the release run of commit fa1af9b rebuilt and signed off all five releases
-from an empty build folder with the same figures (record 24), unless the
-source column names another run. Later commits add the release run's record
-and this README's update, and change nothing that `make signoff` builds. Macro
-figures rest on the macro's typical-only view and are estimates.
+(record 20). The release 3.0 figures come from its sign-off run (records 21
+to 23), and the release run of commit fa1af9b rebuilt and signed off all
+five releases from an empty build folder with the same figures (record 24).
+The release 3.1 figures come from its storm sweeps and bench (record 25) and
+its sign-off run (record 26), and the release run of commit a80b068 rebuilt
+and signed off all six releases with the same figures (record 27), unless
+the source column names another run.
+Macro figures rest on the macro's typical-only view and are estimates.
 
-| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Source |
-|---|---|---|---|---|---|---|
-| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0 to 3.0: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | setup +19.7 ps, hold +2.9 ps | setup +8.8 ps, hold +4.7 ps | sign-off slack |
-| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack |
-| `reg_clk` against `clk` | 2.0 to 3.0: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | constraints, sign-off slack |
-| `reg_clk` mean arrival | 2.0 to 3.0: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | +3.1 ps SS, -3.2 ps FF | +1.4 ps SS, +0.4 ps FF | `make check-clocks`, `make g2-checks`, `r30-checks` |
-| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | 1,000 | 1,000 | bench workload run |
-| Throughput, ager storm | at least 997 per 1,000 | 1.0: 996, 1.1: 999 | 999 | 999 | 999 | bench `ager_storm` |
-| Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
-| Synthesized cells | about 50,000 planned | 36,672 (1.0), 36,614 (1.1) | 37,898 | 37,898 | 37,898 | sign-off size check, figure `synth_cells`: every cell of the synthesized netlist, macros aside (37,842 of them neither buffer nor tie cell, its `cells` item) |
-| Placed cells, utilisation check | | 43,958 (1.1) | 45,135 | 46,606 | 46,435 | `check-utilisation`: every cell of the final DEF but macros, taps and fill (spares and tie cells included) |
-| Placed cells, cell check | | | 44,069 | 45,348 | 45,237 | `g2-check-cells`: every cell of the final database whose LEF class is plain CORE (tie cells, taps and fill aside; 1,152 and 792 spare gates and flops included) |
-| Placed cells, spare check | | | | 45,262 | 45,511 | spare check: as the utilisation check, spares aside |
-| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0, 2.1: those of 1.1; 3.0: die at most 17,895 um2, pin order of 2.1 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | the same die, pins and pin order (0 changes against 2.0), 58.1% final | die 189.00 x 94.50 um (17,860 um2), pin order of 2.1 (0 changes), 63.9% start, 68.9% final | sign-off frozen and goals, `check-utilisation` |
-| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | 1.29% VDD, 1.94% VSS at 92.1 mW | 1.91% VDD, 1.44% VSS at 91.7 mW | sign-off ir and power |
-| SLVT share | at most 35% | 3.1% final | 11.9% final | 11.4% final | 10.3% final | floorplan check, `g2-check-cells` |
-| Barred low-drive cells | none (2.0 to 3.0) | 1,277 in 1.0 | 0 | 0 | 0 | `g2-check-cells` |
-| Slew, capacitance at SS | 5% margin (2.0 to 3.0) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | slew 257.5 of 320 ps (19.5%), load 59.9% margin | slew 249.0 of 320 ps (22.2%), load 49.5% margin | sign-off electrical, `g2-check-cells` |
-| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | 632 to 633 flops, no spare flop on them | 632 to 633 flops, no spare flop on them | `scan-chain-file`, `scan-sim` |
-| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | the same | the same | `mbist-sim` |
-| MBIST macros at once | at most 8 | 8 | 8 | 8 | 8 | `mbist-sim` |
-| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | PSN +311.7, R_Key +121.2, exchange +145.3 ps | PSN +286.3, R_Key +135.4, exchange +147.3 ps | path classes |
-| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | 57.9% free, 48.3% in the worst region | 55.5% free, 37.5% in the worst region | route usage |
-| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | sign-off drc and lvs |
-| Spare groups | 2.1, 3.0: at least 48, 1% to 3% of logic area, every logic cell within 20 um | none | none | 96 groups, 1.94%, 17.93 um (19.63 um to a group's farthest cell) | 66 groups, 1.34%, 17.31 um (18.41 um) | `r21-check-spares`, `r30-check-spares` |
-| Status pins, flow against sign-off | within 5 ps (2.1, 3.0) | n/a | 14.5 ps setup, 8.1 ps hold | 0.3, 0.1 ps (status timing) | 0.2, 0.2 ps (port timing) | records 18 and 22 |
-| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | the RTL of 1.1 | the RTL of 1.1 | sign-off coverage and mutants |
+| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 3.1 | Source |
+|---|---|---|---|---|---|---|---|
+| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0 to 3.0: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | setup +19.7 ps, hold +2.9 ps | setup +8.8 ps, hold +4.7 ps | setup +8.8 ps, hold +4.7 ps | sign-off slack |
+| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack |
+| `reg_clk` against `clk` | 2.0 to 3.0: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | constraints, sign-off slack |
+| `reg_clk` mean arrival | 2.0 to 3.0: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | +3.1 ps SS, -3.2 ps FF | +1.4 ps SS, +0.4 ps FF | +1.4 ps SS, +0.4 ps FF | `make check-clocks`, `make g2-checks`, `r30-checks`, `r31-checks` |
+| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | 1,000 | 1,000 | 1,000 | bench workload run |
+| Throughput, ager storm | at least 997 per 1,000, 3.1: 1,000 with `ready` never low on both streams | 1.0: 996, 1.1: 999 | 999 | 999 | 999 (997 to 999 at seeds 1 to 20) | 1,000 at seeds 1 to 20, both streams never held | bench `ager_storm`, `make storm-sweep` |
+| Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
+| Synthesized cells | about 50,000 planned | 36,672 (1.0), 36,614 (1.1) | 37,898 | 37,898 | 37,898 | 37,469 (the patched RTL; the layout keeps the 3.0 cells) | sign-off size check, figure `synth_cells`: every cell of the synthesized netlist, macros aside (37,842 of them neither buffer nor tie cell, its `cells` item) |
+| Placed cells, utilisation check |  | 43,958 (1.1) | 45,135 | 46,606 | 46,435 | 46,435 | `check-utilisation`: every cell of the final DEF but macros, taps and fill (spares and tie cells included) |
+| Placed cells, cell check |  |  | 44,069 | 45,348 | 45,237 | 45,237 | `g2-check-cells`: every cell of the final database whose LEF class is plain CORE (tie cells, taps and fill aside; 1,152 and 792 spare gates and flops included) |
+| Placed cells, spare check |  |  |  | 45,262 | 45,511 | 45,511 | spare check: as the utilisation check, spares aside |
+| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0, 2.1: those of 1.1; 3.0: die at most 17,895 um2, pin order of 2.1; 3.1: base layers, pins and outline of 3.0 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | the same die, pins and pin order (0 changes against 2.0), 58.1% final | die 189.00 x 94.50 um (17,860 um2), pin order of 2.1 (0 changes), 63.9% start, 68.9% final | those of 3.0 (0 changes), base layers unchanged, 68.9% final | sign-off frozen and goals, `check-utilisation` |
+| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | 1.29% VDD, 1.94% VSS at 92.1 mW | 1.91% VDD, 1.44% VSS at 91.7 mW | 1.91% VDD, 1.44% VSS at 91.7 mW | sign-off ir and power |
+| SLVT share | at most 35% | 3.1% final | 11.9% final | 11.4% final | 10.3% final | 10.3% final | floorplan check, `g2-check-cells` |
+| Barred low-drive cells | none (2.0 to 3.0) | 1,277 in 1.0 | 0 | 0 | 0 | 0 | `g2-check-cells` |
+| Slew, capacitance at SS | 5% margin (2.0 to 3.0) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | slew 257.5 of 320 ps (19.5%), load 59.9% margin | slew 249.0 of 320 ps (22.2%), load 49.5% margin | slew 249.0 of 320 ps (22.2%), load 49.5% margin | sign-off electrical, `g2-check-cells` |
+| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | 632 to 633 flops, no spare flop on them | 632 to 633 flops, no spare flop on them | 632 to 633 flops, no spare flop on them | `scan-chain-file`, `scan-sim` |
+| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | the same | the same | the same | `mbist-sim` |
+| MBIST macros at once | at most 8 | 8 | 8 | 8 | 8 | 8 | `mbist-sim` |
+| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | PSN +311.7, R_Key +121.2, exchange +145.3 ps | PSN +286.3, R_Key +135.4, exchange +147.3 ps | PSN +286.3, R_Key +135.7, exchange +147.3 ps | path classes |
+| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | 57.9% free, 48.3% in the worst region | 55.5% free, 37.5% in the worst region | 55.3% free, 37.5% in the worst region | route usage |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | sign-off drc and lvs |
+| Spare groups | 2.1, 3.0: at least 48, 1% to 3% of logic area, every logic cell within 20 um | none | none | 96 groups, 1.94%, 17.93 um (19.63 um to a group's farthest cell) | 66 groups, 1.34%, 17.31 um (18.41 um) | 66 groups free, none used by the ECO | `r21-check-spares`, `r30-check-spares`, `r31-check-spares` |
+| Status pins, flow against sign-off | within 5 ps (2.1, 3.0) | n/a | 14.5 ps setup, 8.1 ps hold | 0.3, 0.1 ps (status timing) | 0.2, 0.2 ps (port timing) | 0.2, 0.2 ps (port timing) | records 18, 22 and 26 |
+| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | the RTL of 1.1 | the RTL of 1.1 | 100%, 100%, 29 of 30, 19 of 20 (patched RTL) | sign-off coverage and mutants |
 
 Slack by mode and corner in the sign-off runs (ns):
 
@@ -145,10 +176,12 @@ Slack by mode and corner in the sign-off runs (ns):
 | func, mbist | 2.0 | +0.013 | +0.019 | +0.022 | +0.014 | +0.009 | +0.006 |
 | func, mbist | 2.1 | +0.020 | +0.024 | +0.027 | +0.010 | +0.006 | +0.003 |
 | func, mbist | 3.0 | +0.009 | +0.017 | +0.020 | +0.014 | +0.008 | +0.005 |
+| func, mbist | 3.1 | +0.009 | +0.017 | +0.020 | +0.014 | +0.008 | +0.005 |
 | shift | 1.1 | +1.600 | +1.834 | +1.878 | +0.022 | +0.013 | +0.006 |
 | shift | 2.0 | +1.569 | +1.802 | +1.863 | +0.014 | +0.009 | +0.006 |
 | shift | 2.1 | +1.576 | +1.809 | +1.863 | +0.010 | +0.006 | +0.003 |
 | shift | 3.0 | +1.537 | +1.792 | +1.855 | +0.014 | +0.008 | +0.005 |
+| shift | 3.1 | +1.536 | +1.791 | +1.855 | +0.014 | +0.008 | +0.005 |
 
 ## RTL freeze
 
@@ -164,30 +197,43 @@ changes the RTL only by its patch.
 
 Release 1.0 is commit 3c7bb36, release 1.1 is commit e2f2e63, release 2.0
 is commit df33e14, release 2.1 is commit aa7d73d and release 3.0 is commit
-fa1af9b. Release 3.0 is signed off by `signoff/xcor_3v0.toml`
-(`xcor-3v0`): its sign-off run gave SIGNOFF PASS with nothing pending and its
-12 faults caught, `[frozen]` found no change to the pin order of release
-2.1, the die goal of at most 17,895 um2 holds (17,860 um2), and every own
-check of its final design passed, the spare check and the port timing among
-them (record 23). `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of fa1af9b, with an empty build folder and an empty home folder,
-gave SIGNOFF PASS for all five configurations with the release bars and
-nothing pending, every own check of the five final designs, and all 62
-checksums of the release notes, those of releases 1.0 to 2.1 unchanged
-(record 24). After the release 3.0 changes, `make drill` ran again on the
-release 2.1 layout with the figures of record 19 (10 spares used, 23 nets
-rerouted, no cell added, moved or resized, router DRC count 0). The drill's sign-off configuration
-(`signoff/xcor_2v1_drill.toml`) passed its logic, layout, timing and decks
-checks on the drill's layout of release 2.1 (record 19); it is a test of the
-ECO procedure and is not a release. `signoff/pending` is empty, so it is not
-kept. The block is flat, so its flat timing is its own timing.
+fa1af9b. Release 3.1 is signed off by `signoff/xcor_3v1.toml` (`xcor-3v1`):
+its sign-off run gave SIGNOFF PASS with nothing pending and its 13 faults
+caught, `[frozen]` found no change to the base layers, pins, pin order,
+outline and grid layers of release 3.0 (0 cells added, removed, resized or
+moved, 3 nets rerouted), both goals of 1,000 per 1,000 clocks hold, and
+every own check of its final design passed (record 26). The storm over
+seeds 1 to 20 gives 1,000 at every seed on the release 3.1 RTL and 997 to
+999 on that of release 3.0 (record 25). Release 3.1 is commit a80b068:
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it, with an
+empty build folder and an empty home folder, gave SIGNOFF PASS for all six
+configurations with the release bars and nothing pending, every own check
+of the six final designs, the storm sweep, and all 75 checksums of the
+release notes, those of releases 1.0 to 3.0 unchanged (record 27). The
+later commits replay the pipeline model's traces in the bench and correct
+the documents; their bench, coverage, mutants and gate-level runs pass, and
+the full run was not repeated after them.
+
+Release 3.0 is signed off by `signoff/xcor_3v0.toml` (`xcor-3v0`) with the
+die goal of at most 17,895 um2 (17,860 um2, record 23), and `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of fa1af9b gave SIGNOFF PASS
+for the five configurations of releases 1.0 to 3.0 (record 24). `make
+drill` runs on the release 2.1 layout with the figures of record 19 (10
+spares used, 23 nets rerouted, no cell added, moved or resized, router DRC
+count 0), also after the release 3.1 changes to the ECO stage, which gave
+the same DEF, GDS, netlist and SPEF byte for byte. The drill's sign-off
+configuration (`signoff/xcor_2v1_drill.toml`) passed its logic, layout,
+timing and decks checks on the drill's layout (record 19); it is a test of
+the ECO procedure and is not a release. `signoff/pending` is empty, so it
+is not kept. The block is flat, so its flat timing is its own timing.
 
 The hand-off views are in `views/` for release 1.0 and in `views/1.1/`,
-`views/2.0/`, `views/2.1/` and `views/3.0/` for the later releases (LEF,
+`views/2.0/`, `views/2.1/`, `views/3.0/` and `views/3.1/` for the later releases (LEF,
 Liberty at SS and FF, SDC per mode, pin order with coordinates, scan chains,
 and from release 2.1 on the spare table). The GDS, the netlist and the SPEF
 are rebuilt by `make handoff-views`, `make eco1-handoff-views`, `make
-g2-handoff-views`, `make r21-spare-views` and `make r30-spare-views`, and
+g2-handoff-views`, `make r21-spare-views`, `make r30-spare-views` and `make
+r31-handoff-views`, and
 their checksums are in [doc/release_notes.rst](doc/release_notes.rst). The
 integration notes are [doc/integration.rst](doc/integration.rst).
 
@@ -210,8 +256,9 @@ Known weaknesses, each open:
   plan's start plus 7 points, the rule of release 1.0). Its central band
   ends at 70.0% fill. The number of hold buffers in each pin channel was not
   counted.
-- In release 3.0, 12 logic cells have only one complete spare group within
-  the ECO stage's 30 um reach, and the drill was run on release 2.1 only.
+- In releases 3.0 and 3.1, 12 logic cells have only one complete spare group
+  within the ECO stage's 30 um reach. The binding of spares has run only in
+  the drill on release 2.1, since the release 3.1 change needed none.
 - The congestion map of record 21 is drawn by the open global router run
   again on the flow's DEF, whose base for a tile's share differs from the
   flow's router, so the map shows where the routing is dense and the
@@ -220,7 +267,9 @@ Known weaknesses, each open:
   endpoints and to check its patch (sign-off's equivalence check is the
   proof), maps gate by gate without minimising, stops on an existing
   register whose clock enable changes, and cannot change a value inside a
-  wide multiplexer (a new register read bit took 144 spares). Its hold
+  wide multiplexer (a new register read bit took 144 spares). Its rewire
+  without spares serves only a patch whose changed endpoints read one
+  register or port in place of another. Its hold
   repair by spare buffers, the feedback select for a register whose enable
   has no clock gate, and the rewiring of a spare flop to the `reg_clk` tree
   have never run, and the drill's sign-off DRC sampled one window at the
@@ -236,14 +285,35 @@ Known weaknesses, each open:
   against the 320 ps limit, and the layout holds 1,277 cells of the barred
   low-drive kinds, placed by the floorplan stage's repair. Mending them
   would change the released layouts. Release 2.0 has none of the three.
-- A free of the ager's can still meet a descriptor's free behind a queue
-  head that an insert holds, which pauses the merge for one clock. Under a
-  storm of stale exchanges this costs 1 to 3 descriptors per 1,000 clocks
-  (seeds 1 to 11), so the storm figure is 997 and not 1,000.
-- The release queue never uses its eighth entry, and its seventh is filled
-  only after the last insert that could cancel it, so the cancel of entries 6
-  and 7 is unreachable. The cancel of a free in the clock it arrives never
-  fired in any run.
+- In releases 1.1 to 3.0 a free of the ager's can still meet a
+  descriptor's free behind a queue head that an insert holds, which pauses
+  the merge for one clock. Under a storm of stale exchanges this costs 1 to 3
+  descriptors per 1,000 clocks (997 to 999 at seeds 1 to 20). Release 3.1
+  removes it on metal and needs no new base layers.
+- Release 3.1 still pauses the merge when a third free arrives behind a
+  held head, which needs inserts into the head's way in two clocks while
+  frees arrive in both. The pipeline model found such a sequence (two
+  replacements and a retirement, record 25). No storm seed from 1 to 20
+  showed one.
+- The release queue of releases 1.1 to 3.0 never uses its eighth entry, and
+  release 3.1 fills it only after the last insert that could cancel it, so
+  the cancel of the last entry is unreachable in both. The cancel of a free
+  in the clock it arrives never fired in any run.
+- The memory test's run length was stated as at most 2,590 clocks since
+  release 1.0. A start behind full input buffers and a deep release queue
+  takes up to 2,596 (3.1) and 2,595 (3.0). The specification now derives at
+  most 2,620 clocks with `rec_tready` high, within the 3,000 of the
+  requirements, but the bench holds the runs without traffic ahead to the
+  old 2,590.
+- The release 3.1 ECO moved the merge pause onto a register that drives
+  five more loads, so that path lost 35.6 ps at SS (161.3 ps left). The ECO
+  stage's hold repair with spare buffers and its binding of spares have
+  still not run on release 3.0 or 3.1, and sign-off's DRC deck sampled 38 of
+  190 windows without a check that one covers the rerouted nets.
+- The workload run reports completions up to 15 clocks to their records
+  where descriptors of the other stream passed the merge ahead of them. The
+  bench counts them as uncontended but checks the 13-clock bound only in the
+  latency run, where nothing is ahead.
 - The release 1.1 ECO copies the new cones whole instead of reusing nets
   that compute the same function, so it adds 221 cells where a smaller patch
   might do.
@@ -252,8 +322,12 @@ Known weaknesses, each open:
   the collar bypass word only in the first clock after `test_mode` rises;
   the capture-mode case of the registers run cannot time a lookup to that
   clock from the ports, so they survive.
-- The pipeline model is small (one exchange set of two ways, a four-entry
+- The pipeline model is small (one exchange set of two ways, the eight-entry
   queue, four descriptors) and cannot show the long pause of release 1.0.
+  At that size the queue holds at most two frees, so the release 3.1 pause
+  is taken only in a larger setting whose full run (436 s) is left out of
+  `make model`, and the queue bound and cancel limit are checked well short
+  of where they bind.
 - The equivalence checks hold `scan_en` at 0. Shift mode is covered by the
   scan shift simulation, which checks function, not timing.
 - The sign-off DRC deck samples 47 of the 231 windows in a run. Seven draws
@@ -268,11 +342,11 @@ Known weaknesses, each open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0 and 1.1, the bench of release 2.0, the flow of releases 1.0, 2.0, 2.1 and 3.0 through placement, floorplan checks, the spare checks, early sign-off and equivalence |
+| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0, 1.1 and 3.1, the bench of release 2.0, the flow of releases 1.0, 2.0, 2.1 and 3.0 through placement, floorplan checks, the spare checks, early sign-off and equivalence |
 | `make bench` | Lock, design, testbench, coverage and mutants checks of the sign-off command |
 | `make place`, `make final`, `make eco` | The flow through placement, through the final report, and the ECO stage on the routed design |
 | `make eco-case` | The ECO on a copy of the routed design with its worst paths slowed |
-| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1 and releases 2.0, 2.1 and 3.0, each with its own (`signoff-1.0`, `signoff-1.1`, `signoff-2.0`, `signoff-2.1`, `signoff-3.0`) |
+| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1, releases 2.0, 2.1 and 3.0 and the ECO of release 3.1, each with its own (`signoff-1.0` to `signoff-3.1`) |
 | `make bench-1.1`, `make storm-1v0` | The sign-off bench of the patched RTL, and the ager storm on the release 1.0 RTL |
 | `make eco1-rtl`, `eco1-synth`, `eco1-layout` | The patched RTL, its synthesis and the layout ECO from the release 1.0 routed design |
 | `make eco1-checks`, `eco1-sims`, `eco1-equiv`, `eco1-handoff-views` | The own checks, gate-level simulations, equivalence and views of release 1.1 |
@@ -288,7 +362,10 @@ Known weaknesses, each open:
 | `make r30-checks`, `r30-check-spares`, `r30-port-timing` | The own checks, the spare check, and every port group timed as sign-off reads it, one corner and mode a session |
 | `scripts/region_fill.py DEF`, `scripts/port_group_slack.py DIR` | Cell fill by floorplan region, and the worst port slack by group from a sign-off run's timing folder |
 | `make drill`, `drill-signoff` | The metal-only ECO drill on the release 2.1 routed design, and its sign-off run |
-| `make model` | The Murphi models (outside CI, about 24 minutes on 4 threads; no setting runs past 5) |
+| `make r31-rtl`, `r31-tb`, `r31-patch`, `r31-final`, `r31-handoff-views` | Release 3.1: the patched RTL and bench, the pin moves found on the release 3.0 routed design, the ECO stage, and its views with the spare table |
+| `make r31-checks`, `r31-sims`, `r31-equiv`, `r31-check-spares`, `r31-port-timing`, `r31-masks` | The own checks of release 3.0 on the release 3.1 layout, its equivalence with the patched RTL, and the GDS layers that differ from release 3.0 |
+| `make bench-3.1`, `make storm-sweep STORM_RELEASE=3.1` (or `3.0`) | The sign-off bench, coverage and mutants of the patched RTL, and the ager storm over seeds 1 to 20 against a release's bars |
+| `make model` | The Murphi models (outside CI, about 27 minutes on 4 threads; no setting runs past 5) |
 
 The project needs the sign-off command `signoff`, which judges every check,
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
