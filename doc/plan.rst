@@ -1379,10 +1379,11 @@ scan input of the next flop on its chain. The ECO gives the buffer the third
 occupancy register's output instead, and moves the six local loads onto the
 second register's own output. Seven pins change on three nets, no cell is
 added, and no spare is used. The pause keeps its buffer and its long wire,
-so its path keeps its timing. The local loads lose the buffer's delay, which
-can only help their setup. The scan input of the next flop loses it too, so
-its shift hold shrinks, and the stage delays it with spare buffers if it
-misses. The chains and their order stay as they are.
+but the third register now drives five more loads, so the pause path loses
+35.6 ps at SS and keeps 161.3 ps. The local loads lose the buffer's delay,
+which helps their setup. The scan input of the next flop keeps 39.6 ps of
+shift hold at FF, so the stage's hold repair with spare buffers is not
+needed. The chains and their order stay as they are.
 
 The stage finds this rewiring itself. It looks for a routed cell whose
 output, with one input moved to another routed net, carries a value of the
