@@ -14,13 +14,25 @@ Release 3.1
 Release 3.1 is release 3.0 with one rule changed: the merge pauses while the
 R_Key map's release queue holds three frees, not two (interface
 specification, Merge). A free of the ager's that meets a descriptor's free
-behind a held queue head no longer pauses the merge, so the block passes one
-descriptor per clock under a storm of stale exchanges too, and the parser
-ahead of it needs no buffer for those pauses. The function, the register
-map, the latency and every other figure in clocks are those of release 3.0.
+behind a held queue head no longer pauses the merge, and the storm runs of
+seeds 1 to 20 passed one descriptor per clock. A third free that joins them
+behind the same head still pauses the merge, for up to 14 clocks at the
+ports, so the parser ahead of the block must still be able to wait while
+``ready`` is low. The function, the register map, the latency and every
+other figure in clocks are those of release 3.0.
 The merge order, and with it the records, can still differ from release
 3.0's for the same input timing where a head passes on its
 ``CTRL.merge_hold`` limit in a clock that release 3.0 paused.
+
+The specification now also bounds the record of a completion that finds
+descriptors ahead of it in the input buffers: 18 clocks with no backpressure
+on the records, plus one for each older i2t descriptor accepted after it and
+each clock in which the merge pauses (interface specification, Latency and
+order). The bound holds for every release, since the merge is the same. Note
+that while both streams offer in every clock the input buffers stay full,
+and nearly every record then comes 18 clocks after its completion (1,656 of
+1,681 in the bench's workload), later than the 13 clocks for which the
+trigger block's capture ring holds.
 
 The change is made on the metal layers alone. It moves seven pins of three
 nets next to the queue's occupancy registers, adds, removes, moves and

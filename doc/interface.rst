@@ -344,6 +344,31 @@ in which their completions and ager visits passed the pipeline. The record
 FIFO holds 12 records. While it is full, ``rec_tready`` low holds back
 completions at the input, so the pipeline never drops a record.
 
+Descriptors that pass the merge ahead of a completion delay it by a clock
+each. Count a, the t2i descriptors, and b, the i2t descriptors, that still
+wait ahead of it in the input buffers in the clock after it is accepted. With
+no backpressure on the records it then shows on ``rec_tvalid`` at most
+10 + max(a, ``CTRL.merge_hold``) + b clocks after it is accepted. A hold does
+not add to the wait behind the t2i descriptors, because a lone head is held
+only while the i2t buffer is empty, for at most ``CTRL.merge_hold`` clocks
+from its own acceptance, and each t2i descriptor behind it was accepted at
+least a clock after the one ahead of it.
+
+When the completion is accepted, its own buffer holds at most four other
+descriptors and the i2t buffer at most five (see Merge). The merge passes one
+of these nine in that clock unless it pauses, which the second item below
+counts, or holds a lone head. A lone head means that the other buffer was
+empty, so that a is 0 or b is at most 1. In every case a + b is at most 8
+and b at most 5, and with ``CTRL.merge_hold`` at most 3 a completion with
+descriptors ahead of it shows on ``rec_tvalid`` at most 18 clocks after it is
+accepted, with no backpressure on the records. Two things add to both
+bounds, one clock each:
+
+* an i2t descriptor accepted after the completion with a timestamp at or
+  before its own, which passes the merge ahead of it, and
+* a clock, from the one in which the completion is accepted until it passes
+  the merge, in which the merge pauses (see Merge).
+
 Merge
 -----
 
@@ -384,12 +409,14 @@ at the ports.
 The ager visits only while the queue is empty (see Ager), so a run of
 retirements cannot hold the pause. A free of the ager's can still meet a
 completion's, a replacement's or a dropped command's free behind a held
-head. The two frees then wait in the queue, and the merge goes on. A pause
-needs a third free, which arrives only while inserts into the head's way
-hold it in a second clock. While every way of the exchange table holds a
-stale mapped exchange and both streams offer the workload's mix in every
-clock, the merge passes 1,000 descriptors per 1,000 clocks, and ``ready`` is
-never low on both streams at once.
+head. The two frees then wait in the queue, and the merge goes on. A third
+free that joins them still pauses the merge, and it arrives only while
+inserts into the head's way hold it in a second clock (two replacements and
+a retirement, for example). With every way of the exchange table holding a
+stale mapped exchange and both streams offering the workload's mix in every
+clock, the storm runs of seeds 1 to 20 passed 1,000 descriptors per 1,000
+clocks with ``ready`` never low on both streams at once, but this is
+measured, not guaranteed.
 
 Release 3.1 brought in the pause at three frees. Releases 1.0 to 3.0 pause
 the merge at two. The rules of the merge are otherwise the same, but a head

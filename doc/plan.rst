@@ -1330,11 +1330,12 @@ Release 3.1 merge pause
 -----------------------
 
 Release 3.1 is a metal-only ECO on the routed layout of release 3.0. It
-removes the last merge pause of the ager storm. In release 3.0 the merge
-pauses while the map's release queue holds two frees. The ager adds a free
-only to an empty queue, but its free can still meet a completion's, a
-replacement's or a dropped command's free while an insert into the same way
-holds the queue head. Each such meeting pauses the merge for one clock, and
+keeps a free of the ager's that meets a descriptor's free from pausing the
+merge, and a third free behind the same held head still pauses it. In
+release 3.0 the merge pauses while the map's release queue holds two frees.
+The ager adds a free only to an empty queue, but its free can still meet a
+completion's, a replacement's or a dropped command's free while an insert
+into the same way holds the queue head. Each such meeting pauses the merge for one clock, and
 the storm of the interface specification loses 1 to 3 descriptors per 1,000
 clocks (997 to 999 over seeds 1 to 20).
 

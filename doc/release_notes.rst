@@ -6,7 +6,8 @@ Release 3.1
 
 Release 3.1 is release 3.0 with the merge pausing at three queued frees
 instead of two, so that an ager free meeting a descriptor's free behind a
-held queue head no longer pauses it. It is a metal-only ECO on the routed
+held queue head no longer pauses it. A third free behind the same head still
+pauses the merge. It is a metal-only ECO on the routed
 layout of release 3.0: seven pins of three nets move, no cell is added,
 removed, moved or resized, no spare cell is used, and only the masks M2 to M7
 and V1 to V6 change. The LEF, the SDC of each mode, the pin table, the scan

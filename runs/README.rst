@@ -34,6 +34,7 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 25 3.1 rule, storm sweep  simulation     n/a          n/a         n/a         n/a       n/a    n/a
 26 release 3.1 ECO        sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
 27 release 3.1 run        sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
+28 3.1 bench bounds       simulation     n/a          n/a         n/a         n/a       n/a    n/a
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
 Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of
@@ -48,11 +49,12 @@ drill on the release 2.1 layout, which is not a release. Runs 21 to 24 are
 of release 3.0, the grade with spare cells in a smaller die: run 21 gives
 the flow's own figures of its chosen floorplan at global route (its detailed
 route's DRC count beside them), and run 22 compares the flow's reading of
-every port budget with sign-off's on releases 2.1 and 3.0. Runs 25 to 27
+every port budget with sign-off's on releases 2.1 and 3.0. Runs 25 to 28
 are of release 3.1, the metal-only ECO of release 3.0: run 25 gives the
 storm over seeds 1 to 20 and the tests of the new rule, run 26 the ECO on
-the routed database and its sign-off, and run 27 the release run of all
-six releases from a clean checkout. ``signoff.csv`` holds the
+the routed database and its sign-off, run 27 the release run of all
+six releases from a clean checkout, and run 28 the bench's bounds on the
+latency behind other descriptors and on the memory test length. ``signoff.csv`` holds the
 figures of the last full sign-off run of each configuration (``xcor`` for
 release 1.0, ``xcor-eco1`` for release 1.1, ``xcor-1g2`` for release 2.0,
 ``xcor-2v1`` for release 2.1, ``xcor-3v0`` for release 3.0, ``xcor-3v1``

@@ -16,15 +16,18 @@ release 3.1.
 
 ## Release 3.1
 
-Release 3.1 removes the last pause of the merge. In release 3.0 the merge
-pauses while the R_Key map's release queue holds two frees, and a free of the
-ager's that meets a completion's, a replacement's or a dropped command's free
-behind a queue head held by an insert still paused it for one clock. Under a
-storm of stale exchanges that cost 1 to 3 descriptors per 1,000 clocks (997
-to 999 over seeds 1 to 20), which a tap at line rate would have to buffer
-ahead of the block. From release 3.1 the merge pauses at three frees. The
-queue then holds at most eight, its size, and a cancel reaches only the
-first seven (interface specification, Merge). The storm passes 1,000
+Release 3.1 keeps a free of the ager's that meets a descriptor's free from
+pausing the merge. In release 3.0 the merge pauses while the R_Key map's
+release queue holds two frees, and a free of the ager's that meets a
+completion's, a replacement's or a dropped command's free behind a queue
+head held by an insert still paused it for one clock. Under a storm of stale
+exchanges that cost 1 to 3 descriptors per 1,000 clocks (997 to 999 over
+seeds 1 to 20), which a tap at line rate would have to buffer ahead of the
+block. From release 3.1 the merge pauses at three frees, so two frees that
+meet wait in the queue while the merge goes on. A third free behind the same
+held head still pauses it, as the pipeline model showed (known weaknesses
+below). The queue holds at most eight, its size, and a cancel reaches only
+the first seven (interface specification, Merge). The storm passes 1,000
 descriptors per 1,000 clocks at every seed from 1 to 20 and `ready` is
 never low on both streams at once, with the rules of every unit, the
 throughput and the latency of release 3.0 (record 25). The merge order can
@@ -149,6 +152,7 @@ Macro figures rest on the macro's typical-only view and are estimates.
 | Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | 1,000 | 1,000 | 1,000 | bench workload run |
 | Throughput, ager storm | at least 997 per 1,000, 3.1: 1,000 with `ready` never low on both streams | 1.0: 996, 1.1: 999 | 999 | 999 | 999 (997 to 999 at seeds 1 to 20) | 1,000 at seeds 1 to 20, both streams never held | bench `ager_storm`, `make storm-sweep` |
 | Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
+| Completion to record, descriptors ahead | 18 clocks (specification) | not checked | not checked | not checked | not checked | 18 | bench workload run |
 | Synthesized cells | about 50,000 planned | 36,672 (1.0), 36,614 (1.1) | 37,898 | 37,898 | 37,898 | 37,469 (the patched RTL; the layout keeps the 3.0 cells) | sign-off size check, figure `synth_cells`: every cell of the synthesized netlist, macros aside (37,842 of them neither buffer nor tie cell, its `cells` item) |
 | Placed cells, utilisation check |  | 43,958 (1.1) | 45,135 | 46,606 | 46,435 | 46,435 | `check-utilisation`: every cell of the final DEF but macros, taps and fill (spares and tie cells included) |
 | Placed cells, cell check |  |  | 44,069 | 45,348 | 45,237 | 45,237 | `g2-check-cells`: every cell of the final database whose LEF class is plain CORE (tie cells, taps and fill aside; 1,152 and 792 spare gates and flops included) |
@@ -212,7 +216,11 @@ of the six final designs, the storm sweep, and all 75 checksums of the
 release notes, those of releases 1.0 to 3.0 unchanged (record 27). The
 later commits replay the pipeline model's traces in the bench and correct
 the documents; their bench, coverage, mutants and gate-level runs pass, and
-the full run was not repeated after them.
+the full run was not repeated after them. The bench then came to hold every
+workload completion to the specification's 18 clocks behind other
+descriptors and a memory test with nothing ahead to 2,564 clocks (record
+28); its bench, coverage and mutants pass, and its gate-level runs were not
+repeated.
 
 Release 3.0 is signed off by `signoff/xcor_3v0.toml` (`xcor-3v0`) with the
 die goal of at most 17,895 um2 (17,860 um2, record 23), and `make signoff
@@ -303,17 +311,28 @@ Known weaknesses, each open:
   release 1.0. A start behind full input buffers and a deep release queue
   takes up to 2,596 (3.1) and 2,595 (3.0). The specification now derives at
   most 2,620 clocks with `rec_tready` high, within the 3,000 of the
-  requirements, but the bench holds the runs without traffic ahead to the
-  old 2,590.
+  requirements. The bench of release 3.1 holds a run with nothing ahead to
+  2,564 and one behind traffic to 2,620, but the gate-level memory test
+  simulation still holds `BIST_CYCLES` to 2,590.
 - The release 3.1 ECO moved the merge pause onto a register that drives
   five more loads, so that path lost 35.6 ps at SS (161.3 ps left). The ECO
   stage's hold repair with spare buffers and its binding of spares have
   still not run on release 3.0 or 3.1, and sign-off's DRC deck sampled 38 of
   190 windows without a check that one covers the rerouted nets.
-- The workload run reports completions up to 15 clocks to their records
-  where descriptors of the other stream passed the merge ahead of them. The
-  bench counts them as uncontended but checks the 13-clock bound only in the
-  latency run, where nothing is ahead.
+- A completion with descriptors ahead of it takes up to 18 clocks to its
+  record (interface specification, Latency and order), and the workload run
+  holds every completion without backpressure to that bound, which it
+  reaches. The bench cannot see a merge pause at the ports and counts a clock
+  with `ready` low on both streams instead, which stands for a pause only
+  while both streams offer in every clock, as they do there. No run reaches
+  the bound's extra clocks for a pause or for an older i2t descriptor
+  accepted later. The bench's uncontended latency figure still includes
+  completions with t2i descriptors ahead (up to 15 clocks in the workload),
+  and the 13-clock assertion of the latency run rests on that label.
+- The 13-clock record limit of the requirements holds for a completion
+  without contention. While both streams offer in every clock, the input
+  buffers stay full and 1,656 of the workload's 1,681 completions take 18
+  clocks, longer than the trigger block's capture ring holds.
 - The release 1.1 ECO copies the new cones whole instead of reusing nets
   that compute the same function, so it adds 221 cells where a smaller patch
   might do.
