@@ -19,6 +19,8 @@ include flow/2v1/checks.mk
 include flow/3v0/port_timing.mk
 include flow/2v1/drill.mk
 include flow/3v1/eco.mk
+include atpg/atpg.mk
+-include tools/atpg_sim.mk
 
 CONFIG := signoff/xcor.toml
 SIGNOFF := signoff run $(CONFIG)
@@ -72,7 +74,7 @@ early-3.0: r30-early-def
 # Checks of every landing
 ci: bench bench-1.1 bench-2.0 design-2.1 place check-floorplan early equiv g2-place g2-check-placed early-2.0 g2-equiv-placed \
 	r21-place r21-check-placed r21-check-spares-placed early-2.1 design-3.0 r30-place r30-check-placed r30-check-spares-placed early-3.0 \
-	bench-3.1
+	bench-3.1 atpg-unit
 	@echo "ci: all checks passed"
 
 # Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout, then the 1.2 GHz grade
@@ -124,3 +126,10 @@ signoff-3.1: r30-final-def r31-rtl r31-tb r31-final-def r31-gds r31-handoff r31-
 	$(R31_SIGNOFF) $(R31_SIGNOFF_FLAGS)
 	$(MAKE) r31-checks r31-sims r31-equiv r31-check-spares r31-port-timing
 	$(MAKE) storm-sweep STORM_RELEASE=3.1
+	$(MAKE) signoff-3.2
+
+# Release 3.2 adds the stuck-at patterns of the release 3.1 netlist, their gate-level checks and the engine's unit tests.
+.PHONY: signoff-3.2
+signoff-3.2: r31-final-netlist
+	$(MAKE) atpg atpg-views atpg-stil
+	$(MAKE) atpg-sim atpg-faults atpg-unit
