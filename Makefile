@@ -122,14 +122,15 @@ signoff-3.0: r21-final-def r30-early-def r30-final-def r30-gds r30-handoff r30-f
 R31_SIGNOFF_FLAGS ?= --release
 
 # The frozen start of release 3.1 is the final layout of release 3.0, and the storm runs over seeds 1 to 20.
-signoff-3.1: r30-final-def r31-rtl r31-tb r31-final-def r31-gds r31-handoff r31-final-netlist r31-scan-chains r31-check-spares
+signoff-3.1: r30-final-def r31-rtl r31-tb r31-final-def r31-gds r31-handoff r31-final-netlist r31-scan-chains r31-check-spares \
+	atpg-views atpg-stil
 	$(R31_SIGNOFF) $(R31_SIGNOFF_FLAGS)
 	$(MAKE) r31-checks r31-sims r31-equiv r31-check-spares r31-port-timing
 	$(MAKE) storm-sweep STORM_RELEASE=3.1
 	$(MAKE) signoff-3.2
 
-# Release 3.2 adds the stuck-at patterns of the release 3.1 netlist, their gate-level checks and the engine's unit tests.
+# Release 3.2 adds the stuck-at patterns of the release 3.1 netlist, which the release 3.1 sign-off holds with its
+# coverage view and planted faults. Their gate-level checks and the engine's unit tests follow it.
 .PHONY: signoff-3.2
-signoff-3.2: r31-final-netlist
-	$(MAKE) atpg atpg-views atpg-stil
+signoff-3.2: atpg-views atpg-stil
 	$(MAKE) atpg-sim atpg-faults atpg-unit

@@ -387,7 +387,9 @@ class Frame:
         function = self.misread.get(base)
         if function is None:
             return program
-        self.notes.append(f"{cell_name} read as '{function}' (planted)")
+        note = f"{cell_name} read as '{function}' (planted)"
+        if note not in self.notes:
+            self.notes.append(note)
         return compile_expression(function, names)
 
     def order_gates(self):

@@ -99,36 +99,47 @@ class Classifier:
                 if self.reach_unknown[out]:
                     self.reach_unknown[node] = True
 
-    # The register or port that each node reaches first, by the frame's order
+    # The register or port that each node reaches through the fewest gates
     def nearest_register(self):
         frame = self.frame
-        label = [None] * len(frame.node_name)
+        count = len(frame.node_name)
+        label = [None] * count
+        distance = [count] * count
         for name, node in zip(frame.scan_cells, frame.capture_nodes):
             label[node] = register_group(name)
+            distance[node] = 0
         for port, node in zip(frame.outputs, frame.po_nodes):
             label[node] = "port " + register_group(port)
+            distance[node] = 0
         for gate_index in reversed(frame.order):
             out, inputs = frame.gates[gate_index][:2]
             if label[out] is None:
                 continue
             for node in inputs:
-                if label[node] is None:
+                if distance[out] + 1 < distance[node]:
+                    distance[node] = distance[out] + 1
                     label[node] = label[out]
         self.register = label
+        self.gate_register = {}
+        for name in frame.scan_cells:
+            for gate in frame.clock_sinks[name][1]:
+                self.gate_register.setdefault(gate, register_group(name))
 
     def register_of(self, instance, pin):
         frame = self.frame
-        net = instance.pins.get(pin)
-        node = frame.net_node.get(net) if net is not None else None
         if instance.name in frame.scan_set:
             return register_group(instance.name)
-        if node is not None and self.register[node]:
-            return self.register[node]
+        if instance.name in self.gate_register:
+            return self.gate_register[instance.name]
         cell = frame.cell_of(instance)
         for out_pin in cell.outputs:
             out = instance.pins.get(out_pin)
             if out in frame.net_node and self.register[frame.net_node[out]]:
                 return self.register[frame.net_node[out]]
+        net = instance.pins.get(pin)
+        node = frame.net_node.get(net) if net is not None else None
+        if node is not None and self.register[node]:
+            return self.register[node]
         return "none"
 
     # Cells that carry shift data: from each scan input back to a scan cell or a port
@@ -215,21 +226,33 @@ class Classifier:
                             reaches = True
             self.tree_reaches_scan[net] = reaches
 
-    # Clock nets that reach scan cells or lockup latches
+    # Clock nets that reach scan flops, lockup latches or macros
+    # A lockup latch whose clock sticks at its open level passes data as in shift and is unknown in capture, so
+    # that stuck value is untestable. open_value gives, for a net below which only lockups are clocked, the value
+    # that holds them all open.
     def clock_reach(self):
         frame = self.frame
         lockups = self.lockups()
         self.clock_scan = {}
         self.clock_macro = {}
+        self.open_value = {}
         nets = list(frame.clock_nets)
+
+        def merge(values):
+            values = set(values)
+            return values.pop() if len(values) == 1 else "mixed"
 
         def visit(net, seen):
             if net in self.clock_scan:
                 return
-            scan = macro = False
+            flop = macro = False
+            opens = []
             for instance, pin in frame.loads.get(net, []):
-                if instance.name in frame.scan_set or instance.name in lockups:
-                    scan = True
+                if instance.name in frame.scan_set:
+                    flop = True
+                elif instance.name in lockups:
+                    enable = frame.cell_of(instance).latch["enable"].replace(" ", "")
+                    opens.append(0 if enable.startswith("!") else 1)
                 elif instance.cell in frame.macros:
                     macro = True
                 elif instance.name in frame.clock_cells:
@@ -241,16 +264,29 @@ class Classifier:
                     if out and out not in seen:
                         seen.add(out)
                         visit(out, seen)
-                        scan = scan or self.clock_scan.get(out, False)
+                    if out:
+                        flop = flop or self.clock_scan.get(out, False)
                         macro = macro or self.clock_macro.get(out, False)
-            self.clock_scan[net] = scan
+                        below = self.open_value.get(out)
+                        if below is not None:
+                            inverted = not cell.icg and next(iter(cell.outputs.values())).replace(" ", "").startswith("!")
+                            if below == "mixed" or (cell.icg and below == 1):
+                                opens.append("mixed")
+                            else:
+                                opens.append(1 - below if inverted else below)
+            self.clock_scan[net] = flop or bool(opens)
             self.clock_macro[net] = macro
+            if opens and not flop:
+                self.open_value[net] = merge(opens)
 
         sys.setrecursionlimit(100000)
         for net in nets:
             visit(net, {net})
 
-    def classify_clock(self, net):
+    def classify_clock(self, net, value):
+        """Class of a clock net stuck at value."""
+        if value is not None and self.open_value.get(net) == value:
+            return "AU", "lockup latch clock held open"
         if self.clock_scan.get(net):
             return "DI", "clock network"
         if self.clock_macro.get(net):
@@ -270,14 +306,25 @@ class Classifier:
             if cell.icg and pin in (cell.icg_pins["enable"], cell.icg_pins["test"]):
                 out = instance.pins.get(cell.icg_pins["out"])
                 if not self.clock_scan.get(out):
-                    return self.classify_clock(out)[0], "clock gate enable to macros"
+                    return self.classify_clock(out, None)[0], "clock gate enable to macros"
                 if pin == cell.icg_pins["test"] and value == 0:
                     return "ND", "clock gate test enable stuck at 0, shift only"
                 return None, "clock gate enable"
+            # The output's stuck value: an inverter flips an input fault, and a clock gate's output follows a clock
+            # input stuck at 0 but not one stuck at 1
             out_pin = cell.icg_pins["out"] if cell.icg else next(iter(cell.outputs))
-            return self.classify_clock(instance.pins.get(out_pin))[0], "clock network"
+            out_value = value
+            if not is_output:
+                if cell.icg:
+                    out_value = 0 if value == 0 else None
+                elif next(iter(cell.outputs.values())).replace(" ", "").startswith("!"):
+                    out_value = 1 - value
+            return self.classify_clock(instance.pins.get(out_pin), out_value)
 
         if name in self.lockups():
+            enable = cell.latch["enable"].replace(" ", "")
+            if pin == enable.lstrip("!") and value == (0 if enable.startswith("!") else 1):
+                return "AU", "lockup latch clock held open"
             return "DI", "lockup latch"
 
         if name in frame.scan_set:
@@ -641,7 +688,8 @@ def write_summary(frame, faults, collapsed, patterns_path, path, seconds, argume
     pattern_count = sum(1 for line in open(patterns_path) if line.startswith("pattern "))
     length = max(chain["length"] for chain in frame.chains)
     shift_ns = 4.0
-    cycles = (pattern_count + 1) * length + 3 * pattern_count
+    # Set-up cycle, chain test load, one load per pattern with the unload before it, three capture cycles, last unload
+    cycles = 1 + (pattern_count + 2) * length + 3 * pattern_count
     digest = hashlib.sha256(open(patterns_path, "rb").read()).hexdigest()
     lines = [
         f"faults {total}",

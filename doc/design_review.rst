@@ -710,3 +710,69 @@ Testbench runs are named as in the design file of release 3.1.
        can differ.
      - every bench run checks the records of release 3.1 against the
        reference model in its own merge order
+
+Release 3.2 stuck-at test
+-------------------------
+
+The fault model and test protocol of the stuck-at engine were reviewed
+against the release 3.1 netlist and its chain file by a reviewer who had no
+part in the engine, with a netlist reader, a three-valued capture simulator
+and a shift simulator of the reviewer's own. The reviewer worked six cases
+on named instances: a fault on the macro read data side of a collar bypass
+mux (all 1,024 muxes built alike, AU as they should be), faults on the
+lockup latches, on ``scan_en`` buffers of both polarities (every scan flop
+and clock gate sees ``scan_en`` without inversion), a path from a ``reg_clk``
+flop to a ``clk`` flop in capture (``u_regs.age_limit[10]`` to
+``u_exch.s6_age_base[10]``, safe by +43.1 ps of hold in the shift mode at
+FF), the tied inputs of the spare cells (all unused) and the inverting scan
+path. A shift simulation of the netlist matched every strobe of the STIL for
+the chain test, two pattern loads and the last unload, pad bits included,
+and the capture simulation matched the engine's expected values for five
+patterns and its classes for 300 detected and 60 possibly detected faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - \#
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The 474 clock gate test inputs stuck at 0 are counted as not
+       detected, but each gate has a shift cycle with its enable low and a
+       gated flop due to change, and a shift simulation of ``clockgate$_1``
+       saw 127 strobes of pattern 0's unload differ.
+     - low
+     - None in this release. The engine does not simulate shift, so the
+       faults stay not detected, 0.14 points of test coverage.
+     - ``make atpg-faults`` injects a sample of them into the gate-level
+       simulation and reports where the chain test shows them
+   * - 2
+     - A lockup latch clock stuck at its open level (``scan_lockup_0_0``
+       ``CLK`` at 0, and the 6 clock buffers that drive only lockups) was
+       counted as detected by the chain test, but the open latch shifts as a
+       good one does.
+     - low
+     - These 20 faults are ATPG untestable (lockup latch clock held open).
+     - ``make atpg-unit`` (case ``lockup``), ``make atpg-faults``
+   * - 3
+     - The register named beside a fault was the first one found, not the
+       nearest, so ``_52830_`` ``B1`` stuck at 1 was put toward the bypass
+       register though it shows only at ``u_exch.s7_read_entry``, and clock
+       gate pins toward a register that the gate does not clock.
+     - low
+     - Each fault is put toward the register or port that its cell's
+       output reaches through the fewest gates, and a clock gate's pins
+       toward the flops behind it.
+     - ``make atpg-views``, held by sign-off against
+       ``views/3.2/xcor_atpg_summary.txt``
+   * - 4
+     - 442 buffers and inverters stand between the collars' taps and the
+       macro pins (``wdata_in`` among them), so their 1,768 faults reach only
+       the macros.
+     - low
+     - None in this release. The run record names taking the bypass
+       register and observe flops after those buffers as a design change.
+     - ``make atpg``, structure "reaches only macros or non-scan cells"

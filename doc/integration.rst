@@ -603,10 +603,52 @@ the chains, and the write mask is tied high. The macros are not tested by
 scan, only by the memory test, and since their outputs are not observed in
 test mode an ATPG tool can treat them as black boxes.
 
-No ATPG pattern set and no fault coverage figure are delivered. They need a
-stuck-at ATPG tool, such as the open tool Fault, run on the final netlist
-with the chain file. No ATPG tool is installed on the build machine, so none
-was run on this block.
+Stuck-at patterns
+-----------------
+
+Release 3.2 delivers a stuck-at pattern set for the release 3.1 netlist, in
+STIL (``xcor.stil``, whose checksum the release notes give). The project's
+own engine (``atpg/``) writes it, and ``make atpg atpg-stil`` rebuilds it
+byte for byte. Apply it as ``views/3.2/xcor_test_protocol.rst`` says: with
+``test_mode`` high, shift at 250 MHz with ``scan_en`` high, then force the
+inputs, measure the outputs and pulse both clock ports once with ``scan_en``
+low. One instance takes 2,078,443 tester cycles, 8.314 ms, for 3,266
+patterns and the chain test.
+
+==========================  ===================================================
+Figure                      Value
+==========================  ===================================================
+Faults                      374,818 stuck-at faults on every pin of every cell
+                            but the macros (288,969 after collapsing)
+Test coverage               96.251% (98% required, see below)
+Fault coverage              89.267%
+Patterns                    3,266, and the chain test
+Test time, one instance     8.314 ms at 250 MHz
+==========================  ===================================================
+
+``views/3.2/xcor_atpg_summary.txt`` gives the faults by class and by the
+register that each reaches. Test coverage counts detected faults and half the
+possibly detected ones over all faults but the undetectable ones (unused,
+tied, blocked by a tie cell or redundant). The 1.75 points that the block
+misses against the 98% of the target are almost all in the memory collars.
+While ``test_mode`` is high, the collar's bypass register loads the macro
+write data in every clock and the bypass mux passes that register, so the
+register's hold path, the macro read data side of the mux and the logic that
+feeds only the macros cannot be tested by scan (11,798 faults). The other
+263 of the 12,061 faults that are ATPG untestable under the protocol are
+the ``test_mode`` inputs of the ``scan_out`` gates and the lockup latches'
+clocks held open. The memory test reads the macros through the same mux and
+covers its read data side, which the figures do not count. The
+run record of release 3.2 names the design change that would recover the
+rest.
+
+The patterns test neither the macros nor delay faults nor bridges. The
+memory test covers the macros. Capture runs at the 250 MHz of shift, so no
+transition or path delay test is possible as delivered. An at-speed test
+would need launch and capture pulses at the core clock from the chip's clock
+controller on both clock ports, with ``scan_en`` timed to settle between the
+last shift and the launch pulse, and a transition fault model in the pattern
+generation.
 
 Limits of the correlation
 -------------------------

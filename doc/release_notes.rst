@@ -1,6 +1,29 @@
 Piave-XCOR release notes
 ========================
 
+Release 3.2
+-----------
+
+Release 3.2 is the design of release 3.1 with a stuck-at pattern set. Its
+GDS, netlist, SPEF and the views of ``views/3.1`` are those of release 3.1
+byte for byte, and the files below are new. The patterns (3,266 and the
+chain test, 8.314 ms per instance at 250 MHz) reach 96.251% test coverage,
+short of the 98% of the target (run record 29), and every one of them gives
+the expected values in a gate-level simulation of the netlist (run record
+30). The integration notes (section Stuck-at patterns) say how to apply
+them and what they do not test.
+
+=====================================  ================================  ==========  ================================================================
+File                                   Written by                        Bytes       SHA-256
+=====================================  ================================  ==========  ================================================================
+``views/3.2/xcor_atpg_summary.txt``    ``atpg/xcor_atpg.py``             18,576      0e79147f9184beaa29f6ecd9575491ad81d440d7eeed371839f18cca1d5324e3
+``views/3.2/xcor_test_protocol.rst``   written by hand                   3,467       d7b068d6c1b290b5e51672379411b682bd580dc9f55a79326a57880d58f3119d
+``build/atpg_sim/xcor.stil``           ``atpg/stil.py``                  71,642,503  a79f88059aba5b5729fe0352549920172e010961a568cca989b6caa6936d5463
+=====================================  ================================  ==========  ================================================================
+
+You rebuild the pattern file with ``make atpg atpg-stil``, which ``make
+signoff`` runs too.
+
 Release 3.1
 -----------
 

@@ -35,6 +35,8 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 26 release 3.1 ECO        sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
 27 release 3.1 run        sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
 28 3.1 bench bounds       simulation     n/a          n/a         n/a         n/a       n/a    n/a
+29 3.2 stuck-at patterns  patterns       n/a          n/a         n/a         n/a       n/a    n/a
+30 3.2 pattern checks     simulation     n/a          n/a         n/a         n/a       n/a    n/a
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
 Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of

@@ -1,5 +1,6 @@
 # Piave-XCOR release 3.1 sign-off configuration
 # Metal-only ECO on the routed design of release 3.0: the merge pauses at three queued frees
+# It also holds the stuck-at patterns of release 3.2, which test this design, with their coverage view and faults.
 include = "signoff/xcor_3v0.limits.toml"
 name = "xcor-3v1"
 design = "flow/3v1/design.json"
@@ -88,6 +89,11 @@ built = "build/3v1/views/*.csv"
 [[rebuilt]]
 committed = "views/3.1/*.txt"
 built = "build/3v1/views/*.txt"
+
+# Stuck-at coverage of release 3.2, which the patterns of the release 3.1 netlist give
+[[rebuilt]]
+committed = "views/3.2/*.txt"
+built = "build/atpg/views/*.txt"
 
 # Feed points on the 40 um M9 grid of each rail
 # Those of release 3.0, whose grid the ECO keeps. Copied from build/3v0/power_sources.toml, which the power grid
@@ -188,3 +194,20 @@ fails = "bench:run/test=ager_storm"
 name = "pause_at_two"
 patch = "tests/faults/r31_pause_at_two.patch"
 fails = "bench:run/test=ager_storm"
+
+# Stuck-at patterns of release 3.2
+# A pattern file with one expected bit flipped must fail the gate-level check of every pattern.
+[[fault]]
+name = "atpg_expected_bit"
+build = "python3 tests/cases/bad_atpg_expect.py build/atpg_sim/xcor.stil build/atpg_sim/xcor.stil"
+command = "make atpg-sim CHECK_ONLY=1"
+says = "atpg: FAIL"
+needs = ["build/atpg_sim/xcor.stil", "build/atpg_sim/cells.v", "build/3v1/xcor_final.v"]
+
+# The engine reads the function of NAND2x1 as that of an AND2, and the gate-level check must fail its patterns.
+[[fault]]
+name = "atpg_misread_cell"
+build = "make atpg-misread ATPG_MISREAD='NAND2x1=A * B' && make atpg-stil"
+command = "make atpg-sim CHECK_ONLY=1"
+says = "atpg: FAIL"
+needs = ["build/3v1/xcor_final.v", "build/atpg/engine", "build/atpg_sim/cells.v"]

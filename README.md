@@ -10,9 +10,25 @@ is a flat ASAP7 block of about 38,000 synthesized cells and sixteen 1R1W
 and shift modes: releases 1.0 and 1.1 at 1.0625 GHz, releases 2.0 and 2.1 at
 1.2 GHz in the same die and pins, release 3.0 at 1.2 GHz in a die of 85%
 of that area, and release 3.1, a metal-only ECO of release 3.0. This is
-release 3.1.
+release 3.2, the design of release 3.1 with a stuck-at pattern set.
 
 ![Routed layout of release 3.1, cells coloured by unit, with the buffer that the ECO rewired and its net to the merge marked](doc/images/layout_3_1.png)
+
+## Release 3.2
+
+Release 3.2 adds the stuck-at test of the release 3.1 netlist: a STIL
+pattern file, the test protocol and the coverage by class and structure
+(`views/3.2`). The GDS, netlist, SPEF and the views of `views/3.1` stay byte
+for byte. The project's own engine (`atpg/`, `make atpg`) reads the final
+netlist, the chain file and the kit's Liberty, and writes 3,266 patterns
+that take 8.314 ms per instance at 250 MHz shift. They reach 96.251% test
+coverage and 89.267% fault coverage of 374,818 uncollapsed faults (288,969
+collapsed), short of the 98% target, because the memory collars keep their
+bypass and observe registers loading and the macros unseen while
+`test_mode` is high (record 29). Every pattern, shifted through the 16
+chains in an independent gate-level simulation of the netlist, gives the
+expected values, and 500 injected faults agree with the engine's classes
+(record 30).
 
 ## Release 3.1
 
@@ -170,6 +186,7 @@ Macro figures rest on the macro's typical-only view and are estimates.
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | sign-off drc and lvs |
 | Spare groups | 2.1, 3.0: at least 48, 1% to 3% of logic area, every logic cell within 20 um | none | none | 96 groups, 1.94%, 17.93 um (19.63 um to a group's farthest cell) | 66 groups, 1.34%, 17.31 um (18.41 um) | 66 groups free, none used by the ECO | `r21-check-spares`, `r30-check-spares`, `r31-check-spares` |
 | Status pins, flow against sign-off | within 5 ps (2.1, 3.0) | n/a | 14.5 ps setup, 8.1 ps hold | 0.3, 0.1 ps (status timing) | 0.2, 0.2 ps (port timing) | 0.2, 0.2 ps (port timing) | records 18, 22 and 26 |
+| Stuck-at test coverage (3.2) | at least 98% | n/a | n/a | n/a | n/a | 96.251% (89.267% fault coverage, 3,266 patterns, 8.314 ms), not met | `make atpg`, record 29 |
 | Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | the RTL of 1.1 | the RTL of 1.1 | 100%, 100%, 29 of 30, 19 of 20 (patched RTL) | sign-off coverage and mutants |
 
 Slack by mode and corner in the sign-off runs (ns):
@@ -352,7 +369,20 @@ Known weaknesses, each open:
 - The sign-off DRC deck samples 47 of the 231 windows in a run. Seven draws
   of release 1.0 covered different windows, all clean, and releases 2.0 and
   2.1 have the draws of their own sign-off runs only.
-- No ATPG pattern set or fault coverage figure is delivered.
+- The stuck-at test coverage is 96.251%, against the 98% of the target
+  (record 29). Of the 12,061 faults untestable under the protocol, 6,592 sit
+  in the collars' bypass and observe registers and fail flags, 2,836 on the
+  macro read data side of the bypass muxes and 2,360 in logic that reaches
+  only the macros. Three attempts on the engine left every fault decided, so
+  the limit is the design's test structure. One control point per collar
+  (16 scan flops and 16 AND2 cells) would recover up to 6,029 faults, to
+  about 97.98%; release 3.2 makes no design change.
+- The engine does not simulate shift, so the 474 clock gate test inputs
+  stuck at 0, which change only shift, count as not detected. Lockup latches
+  and spare flops are unknown in capture, which turns a few detections into
+  possible ones.
+- The memory test reads the macros through the bypass muxes, but the stuck-at
+  figures do not count what it covers.
 - The grade's cell check reads the timer's limits and applies no library
   default to input pins, so the macro inputs are not held to a slew bound by
   it (the sign-off electrical check reads them).
@@ -361,11 +391,11 @@ Known weaknesses, each open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0, 1.1 and 3.1, the bench of release 2.0, the flow of releases 1.0, 2.0, 2.1 and 3.0 through placement, floorplan checks, the spare checks, early sign-off and equivalence |
+| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0, 1.1 and 3.1, the bench of release 2.0, the flow of releases 1.0, 2.0, 2.1 and 3.0 through placement, floorplan checks, the spare checks, early sign-off and equivalence, and the stuck-at engine's unit tests |
 | `make bench` | Lock, design, testbench, coverage and mutants checks of the sign-off command |
 | `make place`, `make final`, `make eco` | The flow through placement, through the final report, and the ECO stage on the routed design |
 | `make eco-case` | The ECO on a copy of the routed design with its worst paths slowed |
-| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1, releases 2.0, 2.1 and 3.0 and the ECO of release 3.1, each with its own (`signoff-1.0` to `signoff-3.1`) |
+| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1, releases 2.0, 2.1 and 3.0, the ECO of release 3.1 and the patterns of release 3.2, each with its own (`signoff-1.0` to `signoff-3.2`) |
 | `make bench-1.1`, `make storm-1v0` | The sign-off bench of the patched RTL, and the ager storm on the release 1.0 RTL |
 | `make eco1-rtl`, `eco1-synth`, `eco1-layout` | The patched RTL, its synthesis and the layout ECO from the release 1.0 routed design |
 | `make eco1-checks`, `eco1-sims`, `eco1-equiv`, `eco1-handoff-views` | The own checks, gate-level simulations, equivalence and views of release 1.1 |
@@ -385,10 +415,13 @@ Known weaknesses, each open:
 | `make r31-checks`, `r31-sims`, `r31-equiv`, `r31-check-spares`, `r31-port-timing`, `r31-masks` | The own checks of release 3.0 on the release 3.1 layout, its equivalence with the patched RTL, and the GDS layers that differ from release 3.0 |
 | `make bench-3.1`, `make storm-sweep STORM_RELEASE=3.1` (or `3.0`) | The sign-off bench, coverage and mutants of the patched RTL, and the ager storm over seeds 1 to 20 against a release's bars |
 | `make model` | The Murphi models (outside CI, about 27 minutes on 4 threads; no setting runs past 5) |
+| `make atpg`, `atpg-views`, `atpg-stil` | Release 3.2: the stuck-at patterns and fault classes of the release 3.1 netlist, the coverage view, and the STIL file |
+| `make atpg-sim`, `atpg-faults`, `atpg-unit` | The gate-level check of every pattern, the injected fault check, and the engine's unit tests on small circuits |
 
 The project needs the sign-off command `signoff`, which judges every check,
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-KLayout, Verilator, Yosys and rumur. The synthesis, layout, simulation and
+KLayout, Verilator, Yosys, rumur, and g++ with the CaDiCaL SAT library
+(Debian's `libcadical-dev`) for the stuck-at engine. The synthesis, layout, simulation and
 equivalence tools and the steps that each runs are listed in
 [tools/README.rst](tools/README.rst). Make `build/` a link to a scratch
 folder if you want builds outside the checkout.
