@@ -107,6 +107,7 @@ xcor-3v1,bench_cycles,10323
 xcor-3v1,bench_mbist_cycles,2574
 xcor-3v1,bench_model_trace_pauses,1
 xcor-3v1,bench_record_latency,10
+xcor-3v1,bench_record_latency_ahead_max,18
 xcor-3v1,bench_record_latency_max,13
 xcor-3v1,bench_release_meeting_pauses,0
 xcor-3v1,bench_release_meetings,28
