@@ -11,7 +11,13 @@ chain test, 8.314 ms per instance at 250 MHz) reach 96.251% test coverage,
 short of the 98% of the target (run record 29), and every one of them gives
 the expected values in a gate-level simulation of the netlist (run record
 30). The integration notes (section Stuck-at patterns) say how to apply
-them and what they do not test.
+them and what they do not test. ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of commit 3b79baf, with an empty build folder, rebuilt the
+six releases and the patterns, gave SIGNOFF PASS for releases 1.0 to 3.0,
+and failed release 3.1 only on a missing row of the figure table. With the
+row added (commit e57770a) the release 3.1 sign-off and the checks of the
+patterns passed in the same clone, and every checksum below and those of
+releases 1.0 to 3.1 were reproduced (run record 31).
 
 =====================================  ================================  ==========  ================================================================
 File                                   Written by                        Bytes       SHA-256

@@ -37,6 +37,7 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 28 3.1 bench bounds       simulation     n/a          n/a         n/a         n/a       n/a    n/a
 29 3.2 stuck-at patterns  patterns       n/a          n/a         n/a         n/a       n/a    n/a
 30 3.2 pattern checks     simulation     n/a          n/a         n/a         n/a       n/a    n/a
+31 release 3.2 run        sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
 Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of

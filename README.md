@@ -156,7 +156,9 @@ five releases from an empty build folder with the same figures (record 24).
 The release 3.1 figures come from its storm sweeps and bench (record 25) and
 its sign-off run (record 26), and the release run of commit a80b068 rebuilt
 and signed off all six releases with the same figures (record 27), unless
-the source column names another run.
+the source column names another run. The release 3.2 figures come from the
+engine run of record 29, which the release run of commit 3b79baf repeated
+(record 31).
 Macro figures rest on the macro's typical-only view and are estimates.
 
 | Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 3.1 | Source |
@@ -215,6 +217,24 @@ releases. The planned size of about 50,000 cells is corrected to about
 changes the RTL only by its patch.
 
 ## Status
+
+Release 3.2 adds the stuck-at patterns of the release 3.1 netlist, held by
+the sign-off configuration of release 3.1 with their coverage view and two
+planted faults (a flipped expected bit and the engine reading NAND2x1 as an
+AND2, each caught by the gate-level check). The stuck-at test coverage of
+96.251% is open against the 98% of the target (record 29). The gate-level
+check of every pattern and 500 injected faults agree with the engine
+(record 30), and the engine's unit tests run in CI. Release 3.2 is commit
+3b79baf with the sign-off figure table of e57770a: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 3b79baf, with an empty build
+folder and an empty home folder, gave SIGNOFF PASS for the five
+configurations of releases 1.0 to 3.0 and failed `xcor-3v1` only because a
+figure of the release 3.1 bench had no row in `runs/signoff.csv`. With the
+row added (e57770a), `make signoff-3.1` in the same clone gave SIGNOFF PASS
+for `xcor-3v1` with the release bars, its 15 faults caught, and every own
+check of release 3.1 and of the patterns of release 3.2. All 78 checksums of
+the release notes equal the rebuilt files, those of releases 1.0 to 3.1
+unchanged (record 31).
 
 Release 1.0 is commit 3c7bb36, release 1.1 is commit e2f2e63, release 2.0
 is commit df33e14, release 2.1 is commit aa7d73d and release 3.0 is commit
@@ -383,6 +403,11 @@ Known weaknesses, each open:
   possible ones.
 - The memory test reads the macros through the bypass muxes, but the stuck-at
   figures do not count what it covers.
+- The injected fault check starts its flops from random values, not from X,
+  and loads the patterns after the first into the flops directly, so it sees
+  a scan path fault only in the chain test and the first pattern. It draws
+  500 of the 374,818 faults. No STIL reader other than the project's own has
+  read the pattern file.
 - The grade's cell check reads the timer's limits and applies no library
   default to input pins, so the macro inputs are not held to a slew bound by
   it (the sign-off electrical check reads them).
