@@ -63,6 +63,13 @@ All 78 checksums of the release notes equal the files of the clone: the 75
 of releases 1.0 to 3.1 unchanged, and the coverage view, the protocol and
 the STIL file of release 3.2.
 
+After the run, the gate-level memory test bench
+(``tests/mbist/xcor_mbist_tb.sv``) was tightened from the old 2,590 clocks of
+``BIST_CYCLES`` to the specification's 2,564. Its five runs (the memory test
+and its four fault runs) on the final netlists of all six releases in the
+same clone gave 2,564 and passed, 30 runs in all, and with the limit set to
+2,563 the first run failed (``BIST_CYCLES 2564, expected 2560 to 2563``).
+
 Not done: the whole run was not repeated from an empty build folder after
 commit e57770a. Its first pass had rebuilt every release from an empty
 folder, and the second changed only the figure table that the record check

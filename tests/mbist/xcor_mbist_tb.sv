@@ -10,7 +10,7 @@ module xcor_mbist_tb;
   localparam int RESET_CYCLES = 8;
   localparam int ACTIVE_LIMIT = 8;
   localparam int RUN_LIMIT = 3000;
-  localparam int CYCLES_LIMIT = 2590;
+  localparam int CYCLES_LIMIT = 2564;
   localparam int RECORD_LIMIT = 13;
   localparam int HANDSHAKE_LIMIT = 64;
   localparam int SWEEP_LIMIT = 1000;

@@ -349,8 +349,8 @@ Known weaknesses, each open:
   takes up to 2,596 (3.1) and 2,595 (3.0). The specification now derives at
   most 2,620 clocks with `rec_tready` high, within the 3,000 of the
   requirements. The bench of release 3.1 holds a run with nothing ahead to
-  2,564 and one behind traffic to 2,620, but the gate-level memory test
-  simulation still holds `BIST_CYCLES` to 2,590.
+  2,564 and one behind traffic to 2,620, and the gate-level memory test
+  simulation now holds `BIST_CYCLES` to 2,564 (record 31).
 - The release 3.1 ECO moved the merge pause onto a register that drives
   five more loads, so that path lost 35.6 ps at SS (161.3 ps left). The ECO
   stage's hold repair with spare buffers and its binding of spares have
