@@ -70,6 +70,10 @@ and its four fault runs) on the final netlists of all six releases in the
 same clone gave 2,564 and passed, 30 runs in all, and with the limit set to
 2,563 the first run failed (``BIST_CYCLES 2564, expected 2560 to 2563``).
 
+CI passed on a clean clone of e57770a in 888 s with the machine to itself,
+and in 1,550 s and 1,435 s on clones of 3b79baf and e57770a beside the
+release run.
+
 Not done: the whole run was not repeated from an empty build folder after
 commit e57770a. Its first pass had rebuilt every release from an empty
 folder, and the second changed only the figure table that the record check
