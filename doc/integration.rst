@@ -326,10 +326,10 @@ integration it changes the following:
   stale exchanges the block accepts at least 997 descriptors per 1,000 clocks,
   and ``ready`` is never low on both streams for more than two clocks in a
   row. Release 1.0 could hold ``ready`` low for up to about 512 clocks.
-* The ager retires at most one exchange every five clocks, so 512 stale
-  mapped exchanges take about 512 x (4 + 1/p) clocks with a share p of free
-  slots, at most 8,000 clocks with the workload's mix. Aged records leave at
-  least five clocks apart.
+* The ager retires at most one exchange every four clocks, and one with a map
+  entry every five, so 512 stale mapped exchanges take about 512 x (4 + 1/p)
+  clocks with a share p of free slots, at most 8,000 clocks with the
+  workload's mix. Aged records leave at least four clocks apart.
 * ``AGER_WAIT`` now also counts the clocks in which the ager waits for the
   release queue or for its own visits in flight, so it counts more than in
   release 1.0 for the same traffic.
@@ -400,7 +400,8 @@ can assert them in any order, alone or together.
 A core reset alone discards the descriptors in flight and the records in the
 record FIFO, clears the event counters, and aborts a running memory test with
 its results. After it, the init sweep clears every table in 256 clocks, and
-the first descriptor can be accepted on the 257th clock after the reset ends.
+the first descriptor can be accepted at the 257th ``clk`` edge after the one
+at which ``rst_n`` is first sampled high.
 The control registers and the register port are not disturbed. A register
 reset alone returns the control registers to their reset values and drops an
 AXI4-Lite transaction in progress without a response, while the core keeps

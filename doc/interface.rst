@@ -24,8 +24,9 @@ The frequencies are those of releases 1.0 and 1.1, and section 1.2 GHz grade
 gives those of release 2.0 and the window that it allows between the two
 edges. ``reg_clk`` is ``clk`` divided by two, and each of its rising edges
 coincides with a rising edge of ``clk``. Both resets are sampled once by a
-register on their own clock before they reach any logic, so a reset acts one
-clock after it is first seen low and ends one clock after it is first seen
+register on their own clock before they reach any logic. Counted in edges of
+its own clock, a reset acts from the edge after the one at which it is first
+sampled low, and ends at the edge after the one at which it is first sampled
 high.
 
 Minimum reset lengths:
@@ -45,8 +46,9 @@ What a core reset alone does
   the pipeline, and records in the record FIFO, are discarded.
 * Every table entry is cleared by the init sweep. The sweep starts when the
   reset ends and lasts 256 clocks, and both ``*_ready`` outputs stay low
-  during it. The first descriptor can be accepted on the 257th clock after the
-  reset ends (``STATUS.busy`` reads 0 from then on).
+  during it. The first descriptor can be accepted at the 257th ``clk``
+  edge after the one at which ``rst_n`` is first sampled high
+  (``STATUS.busy`` reads 0 from then on).
 * All event counters read 0.
 * A memory test that is running is aborted, and its results are cleared
   (``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES`` read 0).
@@ -62,9 +64,11 @@ What a register reset alone does
   cycle at which the reset acts until it ends. A transaction in progress is
   dropped without a response.
 * The control registers return to their reset values (table below). The core
-  uses the new values from the next clock on.
+  uses the new values from the next clock on. A write whose response is taken
+  at the ``reg_clk`` edge at which the reset acts is not applied, so a start
+  written then starts no test.
 * ``mbist_done`` and ``mbist_fail`` are low during the reset and show the
-  core's BIST status again on the second ``reg_clk`` cycle after it ends.
+  core's BIST status again from the edge at which the reset ends.
 * The core is not disturbed: descriptors, records, tables, counters and a
   memory test in progress continue. A register reset never starts a test.
 
@@ -207,7 +211,9 @@ descriptor's. The same R_Key on two queue pairs is therefore two entries.
   of another command ID already matches, or the set is full, nothing is
   inserted, the exchange is opened without a mapping (record status
   ``no_map``) and ``MAP_MISSING`` counts it. A command with length zero
-  inserts nothing and is not counted.
+  does not use the map: it inserts and keeps nothing, its record never has
+  ``no_map``, ``MAP_MISSING`` does not count it, and the entry of an
+  exchange that it replaces is freed.
 * A command whose queue pair and R_Key match a valid entry that holds its own
   command ID keeps that entry, and inserts nothing. This is the case of a
   command ID reused after its completion was lost ahead of the tap. If the
@@ -394,17 +400,19 @@ The release queue holds eight frees and writes one a clock into the map.
 Counted from the clock in which a descriptor passes the merge, a command's
 insert can hold the queue head four clocks later, and a free of the
 descriptor's reaches the queue seven clocks later and waits there from the
-eighth. An ager visit takes the slot of a descriptor that leaves the table
-free, and its free keeps that slot's timing. The queue grows only in a clock
-in which a free arrives while a command's insert into the same way holds its
-head back. Once it holds three, the merge stops, and
-only the five descriptors already between the merge and the map's insert can
-still hold the head, so the queue never holds more than eight. Each clock in
-which it grows uses up one of those inserts, so the eighth entry is filled
-only after the last insert that could cancel it, and a free is cancelled
-(see Limits of the correlation) only in the first seven. The longest pause,
-behind eight frees while the last inserts still hold the head, is 14 clocks
-at the ports.
+eighth. Counted in the same way, the merge pauses in each clock that comes
+two clocks after one in which the queue holds three or more frees, a free
+counting from the clock in which it reaches the queue. An ager visit takes
+the slot of a descriptor that leaves the table free, and its free keeps that
+slot's timing. The queue grows only in a clock in which a free arrives while
+a command's insert into the same way holds its head back. Once it holds
+three, the merge stops, and only the five descriptors already between the
+merge and the map's insert can still hold the head, so the queue never holds
+more than eight. Each clock in which it grows uses up one of those inserts,
+so the eighth entry is filled only after the last insert that could cancel
+it, and a free is cancelled (see Limits of the correlation) only in the
+first seven. The longest pause, behind eight frees while the last inserts
+still hold the head, is 14 clocks at the ports.
 
 The ager visits only while the queue is empty (see Ager), so a run of
 retirements cannot hold the pause. A free of the ager's can still meet a
@@ -487,7 +495,7 @@ Offset   Name                        Type  Reset          Fields
 0x004    ``CTRL``                    RW    0x00040201     [0] enable, [9:8] merge_hold, [18:16] pmtu
 0x008    ``AGE_LIMIT``               RW    0              Age limit in ticks, 0 stops the ager
 0x00C    ``PSN_REWIND``              RW    0x001000       [23:0] duplicate distance behind E
-0x010    ``BIST_CTRL``               WO    0              [0] start: write 1 to start a memory test
+0x010    ``BIST_CTRL``               WO    0              [0] start: write 1 to start a memory test, reads 0
 0x014    ``BIST_STATUS``             RO    0              [0] done, [1] running, [2] fail
 0x018    ``BIST_FAIL``               RO    0              [15:0] one bit for each macro (table below)
 0x01C    ``BIST_CYCLES``             RO    0              Core clocks from start to done
@@ -507,6 +515,7 @@ Offset   Name                        Type  Reset          Fields
 0x070    ``AGER_WAIT``               RO    0              Clocks in which the ager waited for a slot
 =======  ==========================  ====  =============  ====================================================
 
+Bits that the table does not name read 0, and writes to them are ignored.
 ``CTRL.pmtu`` selects 256, 512, 1024, 2048 or 4096 bytes with the codes 0 to 4,
 and codes 5 to 7 also select 4096. The counters are 32 bits wide, wrap, and
 are cleared only by a core reset. A core value is read as it was in the core

@@ -209,3 +209,31 @@ proc add_test_modes {} {
     set_mode func
     flow_note "modes: [join [lmap scene [sta::scenes] { $scene name }] {, }]"
 }
+
+# Count the violations in a router report
+proc route_report_violations {report} {
+    set count 0
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $handle
+    return $count
+}
+
+# Route the ECO's nets, pass again where violations are left, and stop on any that remain
+# As in the main route, a further pass starts from the routed wiring and reroutes only the nets around the markers.
+proc eco_detailed_route {route_args report} {
+    detailed_route {*}$route_args
+    set count [route_report_violations $report]
+    set passes 1
+    while {$count && $passes < 3} {
+        detailed_route {*}$route_args
+        incr passes
+        set count [route_report_violations $report]
+    }
+    flow_note "eco: router left $count violations after $passes passes"
+    if {$count} {
+        utl::error FLW 961 "the ECO route left $count violations, see [file tail $report]"
+    }
+}

@@ -100,7 +100,7 @@ while {[tcl::mathop::+ {*}[dict values $found]] && $round < 3} {
     foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
         if {[info exists ::env($variable)] && $::env($variable) ne ""} { lappend route_args $option $::env($variable) }
     }
-    detailed_route {*}$route_args
+    eco_detailed_route $route_args $::env(REPORTS_DIR)/eco_route_drc.rpt
 
     # Fill the rows again and join the supplies
     filler_placement $::env(FILL_CELLS)
