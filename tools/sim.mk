@@ -91,8 +91,8 @@ storm-1v0: $(STORM_1V0_BUILD)/obj/bench
 	else echo "storm-1v0: MISS, the 1.0 RTL fails the storm's bars as expected, log in $(STORM_1V0_BUILD)/sim.log"; fi
 
 # Ager storm over seeds 1 to 20, each seed's figures against the release's bars
-# STORM_RELEASE=3.1 runs the patched RTL and bench of release 3.1 against its bars, and STORM_RELEASE=3.0 the RTL of
-# releases 1.1 to 3.0 with the locked bench against theirs.
+# STORM_RELEASE=3.1 runs the patched RTL and bench of release 3.1 against its bars, STORM_RELEASE=3.3 those of release
+# 3.3 with its dense mix too, and STORM_RELEASE=3.0 the RTL of releases 1.1 to 3.0 with the locked bench against theirs.
 STORM_RELEASE ?= 3.1
 STORM_FIRST ?= 1
 STORM_LAST ?= 20
@@ -101,6 +101,10 @@ STORM_3.1_RTL = $(R31_RTL_SOURCES)
 STORM_3.1_BENCH = $(R31_TB_SOURCES)
 STORM_3.1_BARS := --min-milli 1000 --max-low 0
 STORM_3.1_NEEDS := r31-rtl r31-tb
+STORM_3.3_RTL = $(R33_RTL_SOURCES)
+STORM_3.3_BENCH = $(R33_TB_SOURCES)
+STORM_3.3_BARS := --min-milli 1000 --max-low 0 --dense
+STORM_3.3_NEEDS := r33-rtl r33-tb
 STORM_3.0_RTL = $(ECO1_RTL_SOURCES)
 STORM_3.0_BENCH := $(STORM_1V0_BENCH)
 STORM_3.0_BARS := --min-milli 997 --max-low 2
