@@ -19,6 +19,9 @@ include flow/2v1/checks.mk
 include flow/3v0/port_timing.mk
 include flow/2v1/drill.mk
 include flow/3v1/eco.mk
+include flow/3v3/flow.mk
+include flow/3v3/checks.mk
+include flow/select_timing.mk
 include atpg/atpg.mk
 -include tools/atpg_sim.mk
 
@@ -74,7 +77,7 @@ early-3.0: r30-early-def
 # Checks of every landing
 ci: bench bench-1.1 bench-2.0 design-2.1 place check-floorplan early equiv g2-place g2-check-placed early-2.0 g2-equiv-placed \
 	r21-place r21-check-placed r21-check-spares-placed early-2.1 design-3.0 r30-place r30-check-placed r30-check-spares-placed early-3.0 \
-	bench-3.1 atpg-unit
+	bench-3.1 atpg-unit bench-3.3 r33-place r33-check-placed r33-check-spares-placed early-3.3 r33-equiv-placed
 	@echo "ci: all checks passed"
 
 # Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout, then the 1.2 GHz grade
@@ -84,7 +87,7 @@ ci: bench bench-1.1 bench-2.0 design-2.1 place check-floorplan early equiv g2-pl
 # The faults of the sign-off run plant their bad cases in the placed and final layouts, the final netlist, the stitch
 # report and the views, so every one of these is built first, also from an empty build folder.
 .PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1
-signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1
+signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.3
 
 signoff-1.0: early-def final-def gds views final-netlist pin-order scan-chain-file $(FLOW_BUILD)/scan_chains.txt
 	$(SIGNOFF) $(SIGNOFF_FLAGS)

@@ -6,7 +6,7 @@ FLOW_BUILD := build/flow
 ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/xcor/base
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
-CONSTRAINTS := $(filter-out constraints/xcor_1g2_%,$(sort $(wildcard constraints/*.tcl constraints/*.sdc)))
+CONSTRAINTS := $(filter-out constraints/xcor_1g2_% constraints/xcor_3v3_%,$(sort $(wildcard constraints/*.tcl constraints/*.sdc)))
 PLACED_DEF := $(FLOW_BUILD)/xcor_placed.def
 
 # Flop and latch kinds without a scan twin stay out, as do the platform's slow and crowded cells.

@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 MIXES = (("storm", "workload mix"), ("storm_light", "light mix"))
+DENSE_MIX = ("storm_dense", "dense mix")
 FIGURES = ("throughput_milli", "ready_low_max", "retire_clocks")
 FIGURE_LINE = re.compile(r"^FIGURE (\S+) (\S+)\s*$")
 LOW_LINE = re.compile(r"ager storm, (.+?): longest ready low on i2t (\S+), on t2i (\S+), on both at once (\S+) clocks")
@@ -35,7 +36,7 @@ def read_log(log):
     return figures, lows
 
 
-def judge(seed, code, log, limits):
+def judge(seed, code, log, limits, mixes):
     """Return the row of figures and the list of faults of one seed."""
     figures, lows = read_log(log)
     faults = []
@@ -44,7 +45,7 @@ def judge(seed, code, log, limits):
         faults.append(f"seed {seed}: the bench exited with {code}")
 
     # read each mix's figures and its longest ready low on each stream
-    for tag, mix in MIXES:
+    for tag, mix in mixes:
         for name in FIGURES:
             key = f"{tag}_{name}"
             text = figures.get(key)
@@ -76,22 +77,24 @@ def cell(value):
     return "-" if value is None else str(value)
 
 
-def row_text(row):
+def row_text(row, mixes):
     parts = [f"{row['seed']:>5}"]
-    for tag, _ in MIXES:
+    for tag, _ in mixes:
         i2t, t2i, _ = row[f"{tag}_low"]
         parts += [f"{cell(row[f'{tag}_throughput_milli']):>6}", f"{cell(row[f'{tag}_ready_low_max']):>5}",
                   f"{cell(row[f'{tag}_retire_clocks']):>7}", f"{cell(i2t):>4}", f"{cell(t2i):>4}"]
     return " ".join(parts)
 
 
-HEADER = ("         ----------- workload mix ------------ ------------- light mix -------------\n"
-          " seed  milli  both  retire  i2t  t2i  milli  both  retire  i2t  t2i")
+def header(mixes):
+    first = "      " + " ".join(f" {mix} ".center(37, "-") for _, mix in mixes)
+    second = " seed" + "  milli  both  retire  i2t  t2i" * len(mixes)
+    return first + "\n" + second
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run the ager storm of a built bench over a range of seeds and check its figures. "
-                                                 "Both mixes are held to --min-milli and --max-low.")
+                                                 "Every mix is held to --min-milli and --max-low.")
     parser.add_argument("bench", type=pathlib.Path, help="built bench executable")
     parser.add_argument("--first", type=int, default=1, help="first seed (1)")
     parser.add_argument("--last", type=int, default=11, help="last seed (11)")
@@ -102,7 +105,9 @@ def main():
                         help="most clocks in a row with ready low on both streams (0)")
     parser.add_argument("--seed-plusarg", default="+verilator+seed+{seed}",
                         help="the executable's own seed option, {seed} replaced (%(default)s)")
+    parser.add_argument("--dense", action="store_true", help="also hold the dense mix of release 3.3 to the bars")
     limits = parser.parse_args()
+    mixes = MIXES + (DENSE_MIX,) if limits.dense else MIXES
 
     if not limits.bench.is_file():
         print(f"storm sweep: no bench at {limits.bench}")
@@ -121,18 +126,20 @@ def main():
         futures = [pool.submit(run_seed, limits.bench.resolve(), seed, limits.logs, limits.seed_plusarg) for seed in seeds]
         for done, future in enumerate(concurrent.futures.as_completed(futures), 1):
             seed, code, log = future.result()
-            row, seed_faults = judge(seed, code, log, limits)
+            row, seed_faults = judge(seed, code, log, limits, mixes)
             rows[seed] = row
             faults += seed_faults
             verdict = "fail" if seed_faults else "pass"
             print(f"storm sweep: seed {seed} done ({done} of {len(seeds)}), {verdict}: storm {cell(row['storm_throughput_milli'])} "
                   f"per 1,000 clocks, both low {cell(row['storm_ready_low_max'])}, light {cell(row['storm_light_throughput_milli'])}, "
-                  f"both low {cell(row['storm_light_ready_low_max'])}", flush=True)
+                  f"both low {cell(row['storm_light_ready_low_max'])}"
+                  + (f", dense {cell(row['storm_dense_throughput_milli'])}, both low {cell(row['storm_dense_ready_low_max'])}"
+                     if limits.dense else ""), flush=True)
 
     # print the figures by seed
-    print(HEADER)
+    print(header(mixes))
     for seed in seeds:
-        print(row_text(rows[seed]))
+        print(row_text(rows[seed], mixes))
     for fault in sorted(faults, key=lambda text: int(text.split()[1].rstrip(":"))):
         print(f"storm sweep: {fault}")
     if faults:

@@ -11,6 +11,12 @@ g2_needs = $(if $(CHECK_ONLY),,$(1))
 # Settings files that the floorplan check reads, in order
 G2_CHECK_CONFIG := flow/config.mk
 
+# Constraints of each mode
+# A release with constraints of its own passes them on the sub-make's command line.
+G2_MODE_SDC_func ?= constraints/xcor_1g2_func.sdc
+G2_MODE_SDC_mbist ?= constraints/xcor_1g2_mbist.sdc
+G2_MODE_SDC_shift ?= constraints/xcor_1g2_shift.sdc
+
 # Hand-off views, each corner in a session of its own, from constraints that name no driving cell
 G2_VIEWS := $(G2_BUILD)/views
 G2_VIEW_SDC_DIR := $(G2_VIEWS)/constraints
@@ -24,14 +30,14 @@ $(G2_VIEWS)/xcor.gds: $(G2_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(G2_VIEW_SDC_DIR)/xcor_1g2_func.sdc: $(CONSTRAINTS) $(G2_CONSTRAINTS)
+$(G2_VIEW_SDC_DIR)/$(notdir $(G2_MODE_SDC_func)): $(CONSTRAINTS) $(G2_CONSTRAINTS)
 	@mkdir -p $(@D)
 	cp $(CONSTRAINTS) $(G2_CONSTRAINTS) $(@D)
 	sed -i '/set_driving_cell/d' $(@D)/xcor_ports.tcl
 
-$(G2_VIEWS)/xcor_%.lib: $(G2_BUILD)/eco.done $(G2_VIEW_SDC_DIR)/xcor_1g2_func.sdc flow/views.tcl
+$(G2_VIEWS)/xcor_%.lib: $(G2_BUILD)/eco.done $(G2_VIEW_SDC_DIR)/$(notdir $(G2_MODE_SDC_func)) flow/views.tcl
 	@echo "grade: views, $* corner"
-	VIEW_CORNER=$* VIEW_SDC=$(G2_VIEW_SDC_DIR)/xcor_1g2_func.sdc $(G2_VIEW_RUN) > $(G2_VIEWS)/views_$*.log 2>&1 \
+	VIEW_CORNER=$* VIEW_SDC=$(G2_VIEW_SDC_DIR)/$(notdir $(G2_MODE_SDC_func)) $(G2_VIEW_RUN) > $(G2_VIEWS)/views_$*.log 2>&1 \
 		|| { tail -20 $(G2_VIEWS)/views_$*.log; exit 1; }
 	@grep -h "^views:" $(G2_VIEWS)/views_$*.log
 
@@ -40,7 +46,7 @@ $(G2_VIEWS)/xcor.lef $(G2_VIEWS)/xcor.v $(G2_VIEWS)/xcor_slow.spef: $(G2_VIEWS)/
 $(G2_VIEWS)/xcor_fast.spef: $(G2_VIEWS)/xcor_fast.lib
 
 $(VIEW_MODES:%=$(G2_VIEWS)/xcor_%.sdc): $(G2_VIEWS)/xcor_%.sdc: $(G2_VIEWS)/xcor_slow.lib $(G2_CONSTRAINTS) flow/views.tcl
-	VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=constraints/xcor_1g2_$*.sdc $(G2_VIEW_RUN) > $(G2_VIEWS)/views_$*.log 2>&1 \
+	VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(G2_MODE_SDC_$*) $(G2_VIEW_RUN) > $(G2_VIEWS)/views_$*.log 2>&1 \
 		|| { tail -20 $(G2_VIEWS)/views_$*.log; exit 1; }
 	@grep -h "^views:" $(G2_VIEWS)/views_$*.log
 
@@ -108,7 +114,7 @@ g2-path-classes: $(PATH_MODES:%=$(G2_CHECKS)/paths_%.txt)
 
 $(G2_CHECKS)/paths_%.txt: $(call g2_needs,$(G2_BUILD)/eco.done $(G2_VIEWS)/xcor_slow.lib) FORCE
 	@mkdir -p $(@D)
-	PATH_MODE=$* PATH_SDC=constraints/xcor_1g2_$*.sdc PATH_ODB=$(G2_FINAL_ODB) PATH_SPEF=$(G2_VIEWS)/xcor_slow.spef \
+	PATH_MODE=$* PATH_SDC=$(G2_MODE_SDC_$*) PATH_ODB=$(G2_FINAL_ODB) PATH_SPEF=$(G2_VIEWS)/xcor_slow.spef \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) scripts/path_classes.tcl > $@.log 2>&1 \
 		|| { grep "^paths:" $@.log; tail -5 $@.log; exit 1; }
 	mv $@.log $@

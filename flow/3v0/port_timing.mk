@@ -10,7 +10,8 @@ PORT_VIEWS ?= $(PORT_BUILD)/views
 PORT_DIR ?= $(PORT_BUILD)/checks/ports
 PORT_NEEDS ?= r30-final r30-views
 
-# A bad case replaces every mode's constraints
+# Constraints of each mode, and a bad case that replaces every mode's
+PORT_MODE_SDCS ?= func:constraints/xcor_1g2_func.sdc mbist:constraints/xcor_1g2_mbist.sdc shift:constraints/xcor_1g2_shift.sdc
 PORT_CASE_SDC ?=
 
 .PHONY: r30-port-timing
@@ -19,9 +20,10 @@ r30-port-timing: $(call g2_needs,$(PORT_NEEDS))
 	@status=0; \
 	for run in $(PORT_RUNS); do \
 		mode=$${run%%:*}; corner=$${run#*:}; log=$(PORT_DIR)/$${mode}_$$corner.log; \
+		sdc=$$(for entry in $(PORT_MODE_SDCS); do [ $${entry%%:*} = $$mode ] && echo $${entry#*:}; done); \
 		echo "ports: timing $$mode at $$corner"; \
 		PORT_MODE=$$mode PORT_CORNER=$$corner PORT_DIR=$(PORT_DIR) PORT_ODB=$(PORT_ODB) \
-		PORT_SPEF=$(PORT_VIEWS)/xcor_$$corner.spef PORT_SDC=$(or $(PORT_CASE_SDC),constraints/xcor_1g2_$$mode.sdc) \
+		PORT_SPEF=$(PORT_VIEWS)/xcor_$$corner.spef PORT_SDC=$(or $(PORT_CASE_SDC),$$sdc) \
 		PLATFORM_DIR=$(CHECK_PLATFORM) $(LAYOUT) flow/3v0/port_timing.tcl > $$log 2>&1; result=$$?; \
 		grep -h -E "^ports: .*(stated|budgets from|FAIL|met)" $$log; \
 		if [ $$result -ne 0 ]; then \
