@@ -135,6 +135,47 @@ xcor-3v1,setup_slack_ns,0.008784
 xcor-3v1,synth_cells,37469
 xcor-3v1,timed_endpoints,57223
 xcor-3v1,wire_length_um,330478
+xcor-3v3,bench_ager_slot_placements,10
+xcor-3v3,bench_cycles,10323
+xcor-3v3,bench_mbist_cycles,2574
+xcor-3v3,bench_mbist_wait_cycles_max,2601
+xcor-3v3,bench_model_trace_pauses,0
+xcor-3v3,bench_record_latency,10
+xcor-3v3,bench_record_latency_ahead_max,18
+xcor-3v3,bench_record_latency_max,13
+xcor-3v3,bench_release_any_way_pauses,0
+xcor-3v3,bench_release_meeting_pauses,0
+xcor-3v3,bench_release_meetings,28
+xcor-3v3,bench_release_queue_max,11
+xcor-3v3,bench_small_io_held_clocks,0
+xcor-3v3,bench_small_io_window_min,1000
+xcor-3v3,bench_storm_dense_idle_permille,326
+xcor-3v3,bench_storm_dense_ready_low_max,0
+xcor-3v3,bench_storm_dense_retire_clocks,4851
+xcor-3v3,bench_storm_dense_throughput_milli,1000
+xcor-3v3,bench_storm_idle_permille,151
+xcor-3v3,bench_storm_light_idle_permille,817
+xcor-3v3,bench_storm_light_ready_low_max,0
+xcor-3v3,bench_storm_light_retire_clocks,2696
+xcor-3v3,bench_storm_light_throughput_milli,1000
+xcor-3v3,bench_storm_ready_low_max,0
+xcor-3v3,bench_storm_retire_clocks,6746
+xcor-3v3,bench_storm_throughput_milli,1000
+xcor-3v3,bench_throughput_milli,1000
+xcor-3v3,bench_workload_end_ns,7714
+xcor-3v3,bench_workload_start_ns,1050
+xcor-3v3,cell_area_um2,7226.81
+xcor-3v3,core_area_um2,17053.4
+xcor-3v3,die_area_um2,17860.5
+xcor-3v3,excepted_endpoints,0
+xcor-3v3,exceptions,8
+xcor-3v3,hold_slack_ns,0.00188
+xcor-3v3,period_ns,0.83333
+xcor-3v3,power_mw,92.0195
+xcor-3v3,setup_slack_ns,0.011764
+xcor-3v3,synth_cells,38177
+xcor-3v3,timed_endpoints,57485
+xcor-3v3,wire_length_um,327708
 xcor-eco1,bench_cycles,10323
 xcor-eco1,bench_mbist_cycles,2574
 xcor-eco1,bench_record_latency,10
