@@ -776,3 +776,102 @@ patterns and its classes for 300 detected and 60 possibly detected faults.
      - None in this release. The run record names taking the bypass
        register and observe flops after those buffers as a design change.
      - ``make atpg``, structure "reaches only macros or non-scan cells"
+
+Release 3.3 repairs
+-------------------
+
+The three changes of release 3.3 (the ager's N, the insert's way with the
+release queue of eleven, and the collar select left free in mbist) were
+reviewed against the specification, the plan, the RTL patches and the
+constraints by a reviewer who had no part in them. The reviewer ran the
+bench's memory test, queue and ager runs, rebuilt a copy of the RTL in which
+a free names only a way of its own set, and checked the memory test's wait
+with an abstract model of the queue and merge timing outside the project
+(1.44 million reachable states). Every fault was in the documents: the RTL
+matched the intent in each case worked. The reviewer found the ager's
+carried flag and timestamp, the queue bound of eleven, the 14-clock pause,
+the cancels in the first ten entries, the latency bounds and the select's
+paths as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - \#
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Eleven replacements back to back, each freeing way 0 of its own map
+       set while new R_Keys go to empty sets. A free names a way number in
+       any set, so the inserts avoid way 0 and the merge never pauses. A
+       copy in which a free names only a way of its own set paused it for 8
+       clocks. The specification said "the lowest way that no free names"
+       and left the set open, and R_Key map left out the arriving free.
+     - medium
+     - R_Key map and Merge say that a free names a way number, whatever its
+       set, because each way is one macro with one write port, and name the
+       free that arrives in the clock of the lookup.
+     - ``+test=release_any_way`` (eleven replacements), fault
+       ``lowest_way`` of ``xcor-3v3``
+   * - 2
+     - The plan's section Map frees still gave a queue of eight that pauses
+       at two frees, and nothing of the choice of way, its logic or its
+       timing at S4.
+     - medium
+     - Map frees derives the queue of eleven and the 14-clock pause, and
+       gives the choice at S4 and its slack on the release 3.3 layout.
+     - run record 33
+   * - 3
+     - A memory test started as the queue reaches six, with every slot in
+       flight and every buffered descriptor a replacement whose only free
+       way is the head's: the wait is 41 clocks, a run of 2,605. The
+       specification's terms (ten descriptors, 14 clocks, eight clocks)
+       added to 2,596, not to its 2,620, and left out the descriptor that
+       leaves the merge in the start clock and the queue's tail.
+     - low
+     - Memory test derives 2,605 clocks for release 3.3 from its terms and
+       keeps the bound of 2,620 for every release.
+     - ``+test=psn,mbist_traffic`` (a start in the clock the queue
+       reaches six)
+   * - 4
+     - The same case on releases 1.0 to 3.0 pauses the merge twice, 28
+       clocks in all, and takes 2,612 clocks, not "up to five clocks" over
+       the 2,590 that they stated.
+     - low
+     - Memory test gives 2,612 for releases 1.0 to 3.0.
+     - the reviewer's model only, no run of the project
+   * - 5
+     - A t2i descriptor at 5,000,000, a core reset, then an i2t command at
+       4,000,000 with ``AGE_LIMIT`` 500,000: the design clears N at the
+       reset and retires nothing, which the specification did not say.
+     - low
+     - Ager says that N starts from 0 at a core reset and is kept through
+       a memory test.
+     - ``+test=ageing,ager_slot_time`` (a visit after a core reset that
+       follows a newer timestamp)
+   * - 6
+     - The head written in the clock of a lookup still counts as named, so
+       an insert can fall back to a way that the next head names, though a
+       free way was no longer named.
+     - low
+     - Merge says that the queue as it stands in the clock of the lookup
+       counts, the head written then included. It costs throughput only.
+     - ``+test=ager_storm`` (dense mix), ``make storm-sweep
+       STORM_RELEASE=3.3``
+   * - 7
+     - Release 3.2 carries the design of release 3.1, but the documents
+       said "releases 1.0 to 3.1" for the old N and the held select.
+     - low
+     - The documents say releases 1.0 to 3.2.
+     - none needed
+   * - 8
+     - The select's reset value puts the collars on the test path, so it
+       rises at every core reset, in function, with the write enable and
+       row 0 of group A. The func constraints said that it never switches
+       in function, and the plan named only the sweep's end and a test.
+     - low
+     - The constraints and the plan name the reset too. Its paths are
+       those of the rise at a test's start, timed in mbist.
+     - ``make r33-select-timing``, sign-off slack in mbist

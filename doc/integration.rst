@@ -2,11 +2,47 @@ Piave-XCOR integration notes
 ============================
 
 Piave-XCOR is a flat ASAP7 hard block of 204.12 by 103.14 um (189.00 by
-94.50 um in releases 3.0 and 3.1). It holds about 45,000 logic cells and the 16 SRAM
+94.50 um in releases 3.0, 3.1 and 3.3). It holds about 45,000 logic cells and the 16 SRAM
 macros of its tables, runs its core at 1.0625 GHz (1.2 GHz from release 2.0
 on) and has 792 signal pins on its west, east and south edges. The ports and registers are defined in the interface
 specification (Piave-XCOR interface), and the pipeline, test logic and
 floorplan in the design plan.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.1 with two repairs of its function and the memory
+test's select timed at speed, in new base layers. Its outline, pins, pin
+order and feed points are those of release 3.0, and its LEF abstract and pin
+table are those of release 3.0 byte for byte, so a chip can take it in place
+of release 3.0 or 3.1, with its own netlist, GDS, SPEF, Liberty, SDC and
+scan chain file (``views/3.3``). The register map, the latency and every
+other figure in clocks are those of release 3.1.
+
+An aged record's event time and the ager's age compare now use the newest
+timestamp among the descriptors that passed the merge in or ahead of the
+visit's slot (interface specification, Ager). Releases 1.0 to 3.2 could
+retire an exchange whose completion had already passed the merge a clock
+behind the visit, so that its record was lost and ``UNMATCHED_COMPLETION``
+counted the completion. The storm of stale exchanges takes a little longer
+to retire them (6,182 to 6,924 clocks at seeds 1 to 20).
+
+The merge no longer pauses under ordinary traffic. In releases 3.1 and 3.2,
+with both streams offering in every clock, sustained small NVMe I/Os passed
+991 to 997 descriptors in their worst 1,000 clocks, so the parser ahead of
+the block had to buffer. Release 3.3 passes one descriptor a clock in those
+runs and in the storms of the bench, but six waiting frees still pause the
+merge, for up to 14 clocks at the ports, so the parser must still be able to
+wait while ``ready`` is low.
+
+The memory test select of releases 1.0 to 3.2 was never timed at speed. On
+the layouts of releases 2.0 to 3.1 it misses setup by up to 57 ps at the
+slow corner, and the first write of group A could then fail a good die's
+memory test at 1.2 GHz there (run record 32). If you use one of those
+releases at the slow corner, run its memory test with ``clk`` at most 1.12
+GHz (890 ps), which covers the worst miss by the flow's parasitics. Release
+3.3 meets it at 1.2 GHz, and its ``views/3.3/xcor_mbist.sdc`` leaves the
+select free.
 
 Release 3.1
 -----------

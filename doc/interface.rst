@@ -207,7 +207,10 @@ A lookup matches a valid entry whose queue pair and R_Key both equal the
 descriptor's. The same R_Key on two queue pairs is therefore two entries.
 
 * An accepted command with a length other than zero inserts its queue pair,
-  R_Key and command ID into the lowest free way of its set. If a valid entry
+  R_Key and command ID into a free way of its set: the lowest whose way
+  number no free names that waits in the release queue or reaches it in the
+  clock of the lookup, in whatever set, and the lowest free way where every
+  free way is so named (see Merge). If a valid entry
   of another command ID already matches, or the set is full, nothing is
   inserted, the exchange is opened without a mapping (record status
   ``no_map``) and ``MAP_MISSING`` counts it. A command with length zero
@@ -269,25 +272,30 @@ that misses the map, like other data that misses, is unmatched.
 Ager
 ~~~~
 
-The ager walks the 128 sets in order with its own pointer. It may visit a set
-in a clock whose descriptor does not use the exchange table (a bubble, a
+The ager walks the 128 sets in order with its own pointer. It may visit a
+set in a clock whose descriptor does not use the exchange table (a bubble, a
 duplicate, a SEND first or middle, an ``other`` opcode, or data that missed
 the map), only while a record credit is free, and only while the map's
 release queue is empty and none of its earlier visits is still in flight. A
 visit is in flight for three clocks, and for a fourth if it retired an
 exchange, and the free of a retired map entry joins the release queue four
-clocks after the visit. The ager therefore never visits while the queue holds
-a free, and it adds at most one free each time the queue empties, so its
-frees cannot keep the merge paused. Descriptors' frees can still reach the
-queue ahead of the ager's. In a visit, the lowest way
-whose exchange is older than ``AGE_LIMIT`` is retired: an aged record is
-emitted, the exchange is closed, its map entry is freed and ``AGED`` counts it.
-Age is measured as (N - command time) mod 2^32, where N is the low 32 bits of
-the newest timestamp that the merge has passed, and an exchange is older when
-its age is greater than ``AGE_LIMIT``. At most one exchange is retired in each
-visit, and the pointer moves to the next set after every visit. ``AGE_LIMIT``
-of 0 stops the ager. ``AGER_WAIT`` counts the clocks in which the ager was
-enabled and did not visit.
+clocks after the visit. The ager therefore never visits while the queue
+holds a free, and it adds at most one free each time the queue empties, so
+its frees cannot keep the merge paused. Descriptors' frees can still reach
+the queue ahead of the ager's. In a visit, the lowest way whose exchange is
+older than ``AGE_LIMIT`` is retired: an aged record is emitted, the exchange
+is closed, its map entry is freed and ``AGED`` counts it. Age is measured as
+(N - command time) mod 2^32 on the low 32 bits, where N is the newest
+timestamp among the descriptors that passed the merge in or ahead of the
+visit's slot, and an exchange is older when its age is greater than
+``AGE_LIMIT``. A descriptor that passes the merge behind the slot never
+counts, even where it has passed by the time the visit reads the table.
+N starts from 0 at a core reset and is kept through a memory test. Releases
+1.0 to 3.2 take N in the clock in which the visit reads the table, so it
+also counts up to four descriptors behind the slot. At most one
+exchange is retired in each visit, and the pointer moves to the next set
+after every visit. ``AGE_LIMIT`` of 0 stops the ager. ``AGER_WAIT`` counts
+the clocks in which the ager was enabled and did not visit.
 
 These rules set the ager's rate. With every slot free of the exchange table,
 the ager visits once every three clocks while it retires nothing, every four
@@ -302,7 +310,8 @@ about 512 x (4 + 1/p) clocks. With the workload's mix and both streams
 offering in every clock, p is about 0.11, and the table takes about 6,600
 clocks. The bound of 8,000 clocks that the storm test holds needs p of
 0.086 or more, which nothing above guarantees, so it is a measured bound. In
-release 3.1 the storm runs of seeds 1 to 20 took 6,310 to 7,278 clocks.
+release 3.3 the storm runs of seeds 1 to 20 took 6,182 to 6,924 clocks, and in
+release 3.1 6,310 to 7,278.
 
 Release 1.0 lets the ager visit in every free slot, whatever the release
 queue holds. While descriptors still in the pipeline add frees of their own,
@@ -324,8 +333,8 @@ Bits       Field
 167:160    Queue pair
 183:168    Command ID
 191:184    Status (below)
-239:192    Event time: the completion's timestamp, or for an aged record the newest
-           timestamp that the merge had passed
+239:192    Event time: the completion's timestamp, or for an aged record N of its
+           visit (see Ager)
 255:240    0
 =========  ======================================================================
 
@@ -390,55 +399,73 @@ one descriptor, and the heads are chosen as follows:
 3. A completion passes only when a record credit is free, and holds the
    other head back while it waits if it is older.
 
-The merge also pauses while the map's release queue holds three or more
+The merge also pauses while the map's release queue holds six or more
 entries, and, with ``FORWARD_DEPTH`` below 3, for one clock in front of a
 descriptor that would otherwise meet an update outside the forwarding window.
 With the plan's parameters the merge passes one descriptor per clock while
-both streams offer, and also while only one stream offers.
+both streams offer, and also while only one stream offers, unless six frees
+wait in the release queue as described below.
 
-The release queue holds eight frees and writes one a clock into the map.
+The release queue holds eleven frees and writes one a clock into the map.
 Counted from the clock in which a descriptor passes the merge, a command's
 insert can hold the queue head four clocks later, and a free of the
 descriptor's reaches the queue seven clocks later and waits there from the
 eighth. Counted in the same way, the merge pauses in each clock that comes
-two clocks after one in which the queue holds three or more frees, a free
+two clocks after one in which the queue holds six or more frees, a free
 counting from the clock in which it reaches the queue. An ager visit takes
 the slot of a descriptor that leaves the table free, and its free keeps that
 slot's timing. The queue grows only in a clock in which a free arrives while
 a command's insert into the same way holds its head back. Once it holds
-three, the merge stops, and only the five descriptors already between the
+six, the merge stops, and only the five descriptors already between the
 merge and the map's insert can still hold the head, so the queue never holds
-more than eight. Each clock in which it grows uses up one of those inserts,
-so the eighth entry is filled only after the last insert that could cancel
+more than eleven. Each clock in which it grows uses up one of those inserts,
+so the eleventh entry is filled only after the last insert that could cancel
 it, and a free is cancelled (see Limits of the correlation) only in the
-first seven. The longest pause, behind eight frees while the last inserts
+first ten. The longest pause, behind eleven frees while the last inserts
 still hold the head, is 14 clocks at the ports.
 
-The ager visits only while the queue is empty (see Ager), so a run of
-retirements cannot hold the pause. A free of the ager's can still meet a
-completion's, a replacement's or a dropped command's free behind a held
-head. The two frees then wait in the queue, and the merge goes on. A third
-free that joins them still pauses the merge, and it arrives only while
-inserts into the head's way hold it in a second clock (two replacements and
-a retirement, for example). With every way of the exchange table holding a
-stale mapped exchange and both streams offering the workload's mix in every
-clock, the storm runs of seeds 1 to 20 passed 1,000 descriptors per 1,000
-clocks with ``ready`` never low on both streams at once, but this is
-measured, not guaranteed.
+A command inserts into the lowest free way of its set whose way number no
+free in the queue names, nor the free that reaches the queue in the clock of
+its lookup, whatever the free's set, since each way is one macro with one
+write port. It takes the lowest free way only where every free way is named.
+The queue as it stands in the clock of the lookup counts, the head written
+in that clock included, so an insert can still meet the next head. An insert
+and a waiting free otherwise meet on one way only where the insert's set has
+no other free way. The queue grows past a few frees only where such inserts
+follow each other while frees keep arriving, as in a map whose sets are full
+but for the ways that frees have just released. The ager visits only while
+the queue is empty (see Ager), so a run of retirements cannot hold the
+pause, and a free of the ager's that meets a completion's, a replacement's
+or a dropped command's free behind a held head waits in the queue while the
+merge goes on. Six waiting frees still pause the merge, so one descriptor
+per clock is measured, not guaranteed. With both streams offering in every
+clock, these runs passed 1,000 descriptors in every 1,000 clocks with
+``ready`` never low on both streams at once:
 
-Release 3.1 brought in the pause at three frees. Releases 1.0 to 3.0 pause
-the merge at two. The rules of the merge are otherwise the same, but a head
-that passes on its ``CTRL.merge_hold`` limit can now pass in a clock in
-which an earlier release paused, so the merge order, and with it the
-records, can differ from an earlier release's for the same input timing.
-Their queue holds at most seven frees and cancels a free only in the first
-six, and each meeting of an ager free with a descriptor's free behind a held
-head pauses their merge for as long as two frees wait. That is one clock
-where the head is written in the next clock, and longer where further frees
-join or inserts still hold the head (three clocks for three frees behind two
-holding inserts). Under the storm above they pass at least
-997 descriptors per 1,000 clocks, and ``ready`` is never low on both streams
-for more than two clocks in a row.
+* sustained small NVMe I/Os, each a command with a length and a fresh R_Key,
+  at most one data descriptor and a completion;
+* the storm with every way of the exchange table holding a stale mapped
+  exchange and the workload's mix, at seeds 1 to 20;
+* the same storm with 60% commands on i2t and 60% completions on t2i, at
+  seeds 1 to 20.
+
+Release 3.3 brought in the choice of way and the queue of eleven. In
+releases 3.1 and 3.2 a command inserts into the lowest free way, and the
+queue holds eight frees and pauses the merge from three. The inserts and the
+frees of a mostly empty map then meet on way 0, whose macro has one write
+port, and ordinary traffic pauses the merge: three completions followed by
+three commands into empty map sets pause it for a clock, the sustained small
+I/Os above passed 991 to 997 descriptors in their worst 1,000 clocks at
+seeds 1 to 20, with ``ready`` low on both streams in 9 to 26 of 8,000
+clocks, and the storm's dense mix passed 996 to 999 per 1,000 clocks.
+Releases 1.0 to 3.0 pause the merge at two frees. A head that passes on its
+``CTRL.merge_hold`` limit can pass in a clock in which an earlier release
+paused, so the merge order, and with it the records, can differ from an
+earlier release's for the same input timing. The queue of releases 1.0 to
+3.0 holds at most seven frees and cancels a free only in the first six, and
+each meeting of an ager free with a descriptor's free behind a held head
+pauses their merge for as long as two frees wait. Under the storm with the
+workload's mix they pass at least 997 descriptors per 1,000 clocks.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -525,28 +552,33 @@ Memory test
 -----------
 
 Writing 1 to ``BIST_CTRL.start`` starts a March C- test of every macro, on
-both ports, unless a core reset, the init sweep or a test is in progress. The
-test closes both inputs and stops the ager. Descriptors already accepted
+both ports, unless a core reset, the init sweep or a test is in progress.
+The test closes both inputs and stops the ager. Descriptors already accepted
 and an ager visit in flight pass the pipeline, and the test waits until the
-pipeline and the release queue are empty. It then runs two groups in turn: group A (the eight exchange macros)
-and group B (the four PSN and the four R_Key macros). The clocks of the other
-group are stopped, so at most eight macros are enabled in any clock. Each
-read and each write takes one clock, and each row's read and write finish
-before the next row is read. The run ends with every row at zero, the state
-that the init sweep leaves, so the tables are empty afterwards.
+pipeline and the release queue are empty. It then runs two groups in turn:
+group A (the eight exchange macros) and group B (the four PSN and the four
+R_Key macros). The clocks of the other group are stopped, so at most eight
+macros are enabled in any clock. Each read and each write takes one clock,
+and each row's read and write finish before the next row is read. The run
+ends with every row at zero, the state that the init sweep leaves, so the
+tables are empty afterwards.
 
 ``BIST_STATUS.running`` is 1 during the run. At the end ``done`` is set,
-``fail`` is the OR of ``BIST_FAIL``, and ``BIST_CYCLES`` holds the run length,
-counted from the clock at which the start is seen to the clock at which done
-is set. Once the pipeline and the release queue are empty, a run of both
-groups takes 2,564 clocks. The wait before it passes the ten descriptors that
-the input buffers can hold, with the merge's pauses behind the release queue
-(14 clocks at the most, see Merge), and eight more clocks empty the pipeline.
-With ``rec_tready`` high a run therefore takes at most 2,620 clocks, and
-while a completion waits for a record credit the wait grows by that time.
-Releases 1.0 to 3.0 stated 2,590 clocks, which a start behind full input
-buffers and a deep release queue exceeds by up to five clocks. A new start
-clears the previous results.
+``fail`` is the OR of ``BIST_FAIL``, and ``BIST_CYCLES`` holds the run
+length, counted from the clock at which the start is seen to the clock at
+which done is set. Once the pipeline and the release queue are empty, a run
+of both groups takes 2,564 clocks. Before it, the wait passes the descriptor
+that leaves the merge in the start clock and the ten that the input buffers
+can hold, with the merge's pauses behind the release queue, and then waits
+until the pipeline and the queue are empty. In release 3.3 the worst case is
+a 14-clock pause (see Merge), eleven descriptors, nine clocks until the last
+of their frees reaches the queue and seven more until the queue is empty, 41
+clocks in all, so with ``rec_tready`` high a run takes at most 2,605 clocks.
+While a completion waits for a record credit the wait grows by that time.
+The specification holds every release to 2,620 clocks with ``rec_tready``
+high. In releases 1.0 to 3.0, whose merge pauses at two frees, the worst
+case pauses the merge twice and takes up to 2,612 clocks, more than the
+2,590 that they stated. A new start clears the previous results.
 
 ========  ==========================================
 Bits      Macros

@@ -77,16 +77,37 @@ Map frees
 ~~~~~~~~~
 
 Map frees are decided at S7 (completion, retirement, replacement, or a
-command dropped for a full set) and wait in an 8-entry release queue. The
-queue writes its head into the map in any clock in which the S5 insert does
-not write the same way. Every lookup at S4 treats a way named by a free as
-free and not matching from the clock in which the free arrives at S8 until
-two clocks after it has been written, so a free is seen by every descriptor
-that passed the merge four or more clocks after the one that decided it. An
-insert into a way whose free still waits cancels that free. The merge pauses
-while the queue holds two or more entries, which leaves room for the slots
-in flight behind it. The testbench's storm of frees fills 7 of the 8
-entries.
+command dropped for a full set) and reach the release queue from S8. The
+queue writes one free a clock into the map, in any clock in which the S5
+insert does not write the same way, since each way is one macro with one
+write port. Every lookup at S4 treats a way named by a free as free and not
+matching from the clock in which the free arrives at S8 until two clocks
+after it has been written, so a free is seen by every descriptor that passed
+the merge four or more clocks after the one that decided it. An insert into
+a location whose free still waits cancels that free.
+
+From release 3.3 the queue holds eleven frees and the merge pauses while it
+holds six. The queue grows only in a clock in which a free arrives while the
+S5 insert holds its head. Once it holds six, only the five slots between the
+merge and S5 can still insert, so it holds at most 6 + 5 = 11. The longest
+pause at the ports, 14 clocks, is the five clocks in which those inserts
+hold the head while frees arrive, three in which frees still in flight
+arrive, and the six writes that bring the queue from eleven back to five.
+Releases 3.1 and 3.2 hold eight and pause at three, and releases 1.0 to 3.0
+pause at two.
+
+Also from release 3.3, a command takes the lowest free way of its set whose
+way number no waiting or arriving free names, whatever the free's set, and
+the lowest free way only where every free way is named. A mostly empty map
+then sends its inserts and its frees to different macros. The choice is made
+at S4 from registered values: the ways named by the queue, five encoders of
+the preferred way (one for each way the S5 insert may write into the same
+set, and one for none), and a late select by the S5 insert. It adds no logic
+to the hit and command ID paths, and its path to ``s5_map_location`` keeps
+138 ps at SS on the release 3.3 layout (265 ps in release 3.1). With the
+dense storm of the testbench the queue held at most four frees, and a run of
+replacements that sends every insert to the head's way fills all eleven (run
+record 33).
 
 Units
 -----
@@ -122,8 +143,9 @@ Ingress to the pipeline, registered at S1: ``s1_valid``, ``s1_dir`` (0 i2t,
 1 t2i), ``s1_class[2:0]``, ``s1_ts[47:0]``, ``s1_qp[7:0]``, ``s1_psn[23:0]``,
 ``s1_cid[15:0]``, ``s1_rkey[31:0]``, ``s1_length[23:0]``. The classes are 0
 none, 1 command, 2 completion, 3 SEND first or middle, 4 WRITE, 5 READ
-request, 6 READ response, 7 other. The ingress also gives ``newest_ts[47:0]``
-(the newest timestamp that the merge passed), ``credit_free`` (at least one
+request, 6 READ response, 7 other. The ingress also gives ``s1_newer`` (the S1
+slot's descriptor raised the newest timestamp that the merge passed; releases
+1.0 to 3.2 give that timestamp itself, ``newest_ts[47:0]``), ``credit_free`` (at least one
 record credit is left after this clock's merge), ``ingress_idle`` and the
 accept pulses ``accept_i2t`` and ``accept_t2i``. It takes ``close`` (memory
 test or sweep), ``release_hold`` (from the map), the S3 slot's table use
@@ -151,8 +173,11 @@ Ager and exchange table: the ager gives ``ager_set[6:0]`` and
 ``ager_enable``, and the exchange table returns ``ager_take`` (the S5 slot
 does not use the table and a credit is free) combinationally. The ager moves
 its pointer on ``ager_take`` and counts ``event_ager_wait`` when it is
-enabled and gets no slot. The age limit and ``newest_ts`` go to the exchange
-table, which compares ages at S7.
+enabled and gets no slot. The age limit goes to the exchange table, which
+compares ages at S7. The exchange table carries ``s1_newer`` with the slot to
+S5 and keeps the timestamp of the last slot that raised it, so that a visit's
+N is the newest timestamp in or ahead of its own slot (interface
+specification, Ager). Releases 1.0 to 3.2 take ``newest_ts`` at S5 instead.
 
 Exchange table to the record builder, registered at S8: ``s8_record_valid``,
 ``s8_aged``, ``s8_qp``, ``s8_cid``, ``s8_event_ts[47:0]``, and the entry's
@@ -252,9 +277,23 @@ one ``clk`` period, 941 ps, from a ``clk`` edge to the next ``reg_clk`` edge.
 Mode      Periods       Held by case analysis
 ========  ============  ==========================================================
 func      941, 1882 ps  ``test_mode`` 0, ``scan_en`` 0, ``bist_select`` 0
-mbist     941, 1882 ps  ``test_mode`` 0, ``scan_en`` 0, ``bist_select`` 1
+mbist     941, 1882 ps  ``test_mode`` 0, ``scan_en`` 0, ``bist_select`` 1, and
+                        free from release 3.3 on
 shift     4, 4 ns       ``test_mode`` 1. ``scan_en`` is timed with its buffer tree
 ========  ============  ==========================================================
+
+The collar select switches at speed when a core reset starts the init sweep,
+when the sweep ends, and when a memory test starts or ends. At a reset and
+in the clock in which a test's drain ends, it rises with the write enable
+and address 0 of group A, which the collars must deliver to the macros and
+their clock gates by the next edge. The func mode holds it at the function,
+where it stays between those events. From release 3.3 the mbist mode leaves
+it free, so its paths through the collar muxes to the macros, their clock
+gates and the read flags must meet the period, and the muxes' functional
+legs are timed there under the same constraints as in func. Releases 1.0 to
+3.2 hold it in both at-speed modes, so their switch was timed only in shift,
+at 4 ns. Timed at speed on their final layouts, the 1.2 GHz releases miss
+setup at the slow corner (run record 32).
 
 Every mode carries 28 ps of setup and 8 ps of hold uncertainty, 5% derates on
 cells and nets, and 10% on the macro, whose timing view is typical only. Its

@@ -1,6 +1,38 @@
 Piave-XCOR release notes
 ========================
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.1 with two repairs of its function, the ager's age
+time and the merge pauses behind the R_Key map's release queue, and with the
+memory test's select timed at speed, laid out anew in the outline, pins and
+pin order of release 3.0. The LEF abstract, the pin table and the spare
+table are those of release 3.0 byte for byte, and every other file below is
+new. The integration notes (section Release 3.3) say what changes for the
+chip. Its sign-off run with the release bars gave SIGNOFF PASS, and its own
+checks and storm sweep passed (run record 33).
+
+==================================  ==============================  ==========  ================================================================
+File                                Written by                      Bytes       SHA-256
+==================================  ==============================  ==========  ================================================================
+``views/3.3/xcor.lef``              ``flow/views.tcl``              160,296     e865ef59732d73f4b819952392e2001769bed76e979d9b32c820963ca0dd9b7c
+``views/3.3/xcor_slow.lib``         ``flow/views.tcl``              1,748,571   6ab90ff0f8c8f8de84b8c3c69209d9d30e12c4b9511608c941f433ca93ae58de
+``views/3.3/xcor_fast.lib``         ``flow/views.tcl``              1,751,117   8f21d98720860cdfb0abb6b92ea39113b1a82afa9f872ab6ec674ac1f95f416c
+``views/3.3/xcor_func.sdc``         ``flow/views.tcl``              369,207     c9d7a7c02be027d24ddacac1dfe552ae2ab389f4bf44e69a009c3ae816382982
+``views/3.3/xcor_mbist.sdc``        ``flow/views.tcl``              369,143     58429ecb54e4721b231cfd1be3a54862dd0632d103720ddfe30c94b8cfd6059a
+``views/3.3/xcor_shift.sdc``        ``flow/views.tcl``              367,644     b16d8a21575c3256bf42fadd6cbcb5b7c371f4ed653f22e7eb463fe2b6a4888e
+``views/3.3/xcor_pins.csv``         ``scripts/pin_order.tcl``       36,576      1ed7b16c8da81bf93a4f63921ba9fd8421a68564a6862da17bcfab3a63703bbc
+``views/3.3/xcor_scan_chains.txt``  ``scripts/scan_chain_file.py``  458,118     c627766ad825e8942ccdca325a050767fc9b31969c3f07b66335bb91d447edbc
+``views/3.3/xcor_spares.csv``       ``scripts/check_spares.py``     48,792      f42123b6b3945095b42d1b82db59d30e9a088f79e818f2eb4f57b5e1fd7e98a5
+``build/3v3/views/xcor.gds``        the flow's GDS merge            64,109,836  c44e5874e17722e538d5be4625ecfc5cc054cfd3ce806287ee21da39e254465c
+``build/3v3/views/xcor.v``          ``flow/views.tcl``              5,822,573   84c2c1836454c5bca2a508f05d3bfba98729c662b1ea90eb48aca45751ac2b52
+``build/3v3/views/xcor_slow.spef``  ``flow/views.tcl``              55,739,386  729433c87e4bf3d13215a89231b6b77023f6af4512e0b9dfaede19d81251bb21
+``build/3v3/views/xcor_fast.spef``  ``flow/views.tcl``              55,739,412  1dd06548b87da2fba243cfc16f9318f790d2cd95bc492135bd3215411e18df4e
+==================================  ==============================  ==========  ================================================================
+
+You rebuild them with ``make signoff-3.3`` followed by ``make r33-spare-views``.
+
 Release 3.2
 -----------
 

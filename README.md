@@ -9,10 +9,56 @@ is a flat ASAP7 block of about 38,000 synthesized cells and sixteen 1R1W
 128x64 SRAM macros, with memory BIST and scan, signed off in the func, mbist
 and shift modes: releases 1.0 and 1.1 at 1.0625 GHz, releases 2.0 and 2.1 at
 1.2 GHz in the same die and pins, release 3.0 at 1.2 GHz in a die of 85%
-of that area, and release 3.1, a metal-only ECO of release 3.0. This is
-release 3.2, the design of release 3.1 with a stuck-at pattern set.
+of that area, release 3.1, a metal-only ECO of release 3.0, and release 3.2,
+the design of release 3.1 with a stuck-at pattern set. This is release 3.3,
+a new layout of release 3.1 in the die and pins of release 3.0, with repairs
+of the ager's age time, of the merge pauses behind the R_Key map's release
+queue and of the memory test select's timing at speed.
 
-![Routed layout of release 3.1, cells coloured by unit, with the buffer that the ECO rewired and its net to the merge marked](doc/images/layout_3_1.png)
+![Routed layout of release 3.3, cells coloured by unit](doc/images/layout_3_3.png)
+
+## Release 3.3
+
+Release 3.3 repairs four faults of release 3.1 and is laid out anew from
+synthesis, at 1.2 GHz in the outline, pins and pin order of release 3.0,
+so a chip can take either. It has no new feature.
+
+- An ager visit now ages exchanges against, and gives its aged record the
+  event time of, the newest timestamp among the descriptors that passed the
+  merge in or ahead of its own slot (interface specification, Ager). Release
+  3.1 took the newest timestamp in the clock of the visit, which counts up
+  to four descriptors behind the slot, so a visit just ahead of a
+  completion could retire its exchange and lose its record. The patch
+  `eco/ager_slot_time.patch` carries a flag with the slot and keeps the
+  timestamp of the last slot that raised it (53 flops).
+- A command now inserts into the lowest free way of its R_Key map set whose
+  way number no waiting free names, and the release queue holds eleven frees
+  and pauses the merge from six (`eco/release_any_way.patch`). In release
+  3.1 the inserts and frees of a mostly empty map met on way 0, whose macro
+  has one write port, and ordinary traffic paused the merge: sustained small
+  I/Os passed 991 to 997 descriptors in their worst 1,000 clocks. Release
+  3.3 passes 1,000 in every 1,000-clock window of that run, in the storm
+  with the workload's mix and in the storm with a dense mix of commands and
+  completions at seeds 1 to 20, with `ready` never low on both streams
+  (record 33). Six waiting frees still pause the merge, so one descriptor
+  per clock is measured, not guaranteed.
+- The collar select is left free in the mbist mode
+  (`constraints/xcor_3v3_mbist.sdc`), so its switch at a reset and at the
+  start and end of a memory test is timed and repaired at speed. Releases
+  1.0 to 3.2 hold it in both at-speed modes. Timed on their layouts, the
+  1.2 GHz releases miss it by 30 to 57 ps at SS (record 32). Release 3.3
+  meets it with +28.5 ps at SS.
+- The ECO stages of releases 1.0 to 3.0 now stop on any violation that the
+  router leaves, as the main route does. The rebuilt ECO routes of releases
+  2.0 (one round, 360 nets) and 2.1 (three rounds) left none, and every view
+  of releases 1.0 to 3.1 came out byte for byte as released (record 32).
+
+The tests of the repairs are the patch `eco/repairs_3_3_tests.patch` of the
+bench, and each fails on release 3.1. The RTL patches apply after those of
+release 3.1 to a copy under `build/3v3`, and `flow/3v3/` runs the flow of
+release 3.0 on it. Release 3.3 passes sign-off with +11.8 ps of setup and
++1.9 ps of hold, against +8.8 and +4.7 ps for release 3.1, at 92.0 mW
+against 91.7 mW and 69.4% utilisation against 68.9% (record 33).
 
 ## Release 3.2
 
@@ -158,38 +204,39 @@ its sign-off run (record 26), and the release run of commit a80b068 rebuilt
 and signed off all six releases with the same figures (record 27), unless
 the source column names another run. The release 3.2 figures come from the
 engine run of record 29, which the release run of commit 3b79baf repeated
-(record 31).
+(record 31). The release 3.3 figures come from its sign-off run, its own
+checks and its storm sweep (record 33).
 Macro figures rest on the macro's typical-only view and are estimates.
 
-| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 3.1 | Source |
-|---|---|---|---|---|---|---|---|
-| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0 to 3.0: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | setup +19.7 ps, hold +2.9 ps | setup +8.8 ps, hold +4.7 ps | setup +8.8 ps, hold +4.7 ps | sign-off slack |
-| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | sign-off slack |
-| `reg_clk` against `clk` | 2.0 to 3.0: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | constraints, sign-off slack |
-| `reg_clk` mean arrival | 2.0 to 3.0: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | +3.1 ps SS, -3.2 ps FF | +1.4 ps SS, +0.4 ps FF | +1.4 ps SS, +0.4 ps FF | `make check-clocks`, `make g2-checks`, `r30-checks`, `r31-checks` |
-| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | 1,000 | 1,000 | 1,000 | bench workload run |
-| Throughput, ager storm | at least 997 per 1,000, 3.1: 1,000 with `ready` never low on both streams | 1.0: 996, 1.1: 999 | 999 | 999 | 999 (997 to 999 at seeds 1 to 20) | 1,000 at seeds 1 to 20, both streams never held | bench `ager_storm`, `make storm-sweep` |
-| Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
-| Completion to record, descriptors ahead | 18 clocks (specification) | not checked | not checked | not checked | not checked | 18 | bench workload run |
-| Synthesized cells | about 50,000 planned | 36,672 (1.0), 36,614 (1.1) | 37,898 | 37,898 | 37,898 | 37,469 (the patched RTL; the layout keeps the 3.0 cells) | sign-off size check, figure `synth_cells`: every cell of the synthesized netlist, macros aside (37,842 of them neither buffer nor tie cell, its `cells` item) |
-| Placed cells, utilisation check |  | 43,958 (1.1) | 45,135 | 46,606 | 46,435 | 46,435 | `check-utilisation`: every cell of the final DEF but macros, taps and fill (spares and tie cells included) |
-| Placed cells, cell check |  |  | 44,069 | 45,348 | 45,237 | 45,237 | `g2-check-cells`: every cell of the final database whose LEF class is plain CORE (tie cells, taps and fill aside; 1,152 and 792 spare gates and flops included) |
-| Placed cells, spare check |  |  |  | 45,262 | 45,511 | 45,511 | spare check: as the utilisation check, spares aside |
-| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0, 2.1: those of 1.1; 3.0: die at most 17,895 um2, pin order of 2.1; 3.1: base layers, pins and outline of 3.0 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | the same die, pins and pin order (0 changes against 2.0), 58.1% final | die 189.00 x 94.50 um (17,860 um2), pin order of 2.1 (0 changes), 63.9% start, 68.9% final | those of 3.0 (0 changes), base layers unchanged, 68.9% final | sign-off frozen and goals, `check-utilisation` |
-| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | 1.29% VDD, 1.94% VSS at 92.1 mW | 1.91% VDD, 1.44% VSS at 91.7 mW | 1.91% VDD, 1.44% VSS at 91.7 mW | sign-off ir and power |
-| SLVT share | at most 35% | 3.1% final | 11.9% final | 11.4% final | 10.3% final | 10.3% final | floorplan check, `g2-check-cells` |
-| Barred low-drive cells | none (2.0 to 3.0) | 1,277 in 1.0 | 0 | 0 | 0 | 0 | `g2-check-cells` |
-| Slew, capacitance at SS | 5% margin (2.0 to 3.0) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | slew 257.5 of 320 ps (19.5%), load 59.9% margin | slew 249.0 of 320 ps (22.2%), load 49.5% margin | slew 249.0 of 320 ps (22.2%), load 49.5% margin | sign-off electrical, `g2-check-cells` |
-| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | 632 to 633 flops, no spare flop on them | 632 to 633 flops, no spare flop on them | 632 to 633 flops, no spare flop on them | `scan-chain-file`, `scan-sim` |
-| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | the same | the same | the same | `mbist-sim` |
-| MBIST macros at once | at most 8 | 8 | 8 | 8 | 8 | 8 | `mbist-sim` |
-| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | PSN +311.7, R_Key +121.2, exchange +145.3 ps | PSN +286.3, R_Key +135.4, exchange +147.3 ps | PSN +286.3, R_Key +135.7, exchange +147.3 ps | path classes |
-| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | 57.9% free, 48.3% in the worst region | 55.5% free, 37.5% in the worst region | 55.3% free, 37.5% in the worst region | route usage |
-| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | sign-off drc and lvs |
-| Spare groups | 2.1, 3.0: at least 48, 1% to 3% of logic area, every logic cell within 20 um | none | none | 96 groups, 1.94%, 17.93 um (19.63 um to a group's farthest cell) | 66 groups, 1.34%, 17.31 um (18.41 um) | 66 groups free, none used by the ECO | `r21-check-spares`, `r30-check-spares`, `r31-check-spares` |
-| Status pins, flow against sign-off | within 5 ps (2.1, 3.0) | n/a | 14.5 ps setup, 8.1 ps hold | 0.3, 0.1 ps (status timing) | 0.2, 0.2 ps (port timing) | 0.2, 0.2 ps (port timing) | records 18, 22 and 26 |
-| Stuck-at test coverage (3.2) | at least 98% | n/a | n/a | n/a | n/a | 96.251% (89.267% fault coverage, 3,266 patterns, 8.314 ms), not met | `make atpg`, record 29 |
-| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | the RTL of 1.1 | the RTL of 1.1 | 100%, 100%, 29 of 30, 19 of 20 (patched RTL) | sign-off coverage and mutants |
+| Target | Limit | Releases 1.0 and 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 3.1 | Release 3.3 | Source |
+|---|---|---|---|---|---|---|---|---|
+| Clock `clk` | 1.0625 GHz (941.18 ps), 2.0 to 3.3: 1.2 GHz (833.33 ps), at SS | setup +28.9 ps, hold +6.2 ps | setup +13.1 ps, hold +5.6 ps | setup +19.7 ps, hold +2.9 ps | setup +8.8 ps, hold +4.7 ps | setup +8.8 ps, hold +4.7 ps | setup +11.8 ps, hold +1.9 ps | sign-off slack |
+| Modes | func, mbist, shift | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF, the collar select timed in mbist | sign-off slack |
+| `reg_clk` against `clk` | 2.0 to 3.3: 20 ps either way at the pins | exact alignment asked of the chip | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | timed with the 20 ps window | constraints, sign-off slack |
+| `reg_clk` mean arrival | 2.0 to 3.3: within 10 ps of `clk` at SS and FF | +31.0 ps SS, +9.7 ps FF | +3.7 ps SS, +2.2 ps FF | +3.1 ps SS, -3.2 ps FF | +1.4 ps SS, +0.4 ps FF | +1.4 ps SS, +0.4 ps FF | +2.9 ps SS, +2.0 ps FF | `make check-clocks`, `make g2-checks`, `r30-checks`, `r31-checks` |
+| Throughput, workload | 1,000 per 1,000 clocks | 1,000 | 1,000 (1.2 G descriptors per second) | 1,000 | 1,000 | 1,000 | 1,000 | bench workload run |
+| Throughput, ager storm | at least 997 per 1,000, 3.1: 1,000 with `ready` never low on both streams | 1.0: 996, 1.1: 999 | 999 | 999 | 999 (997 to 999 at seeds 1 to 20) | 1,000 at seeds 1 to 20, both streams never held | 1,000 at seeds 1 to 20 in the workload, light and dense mixes, both streams never held | bench `ager_storm`, `make storm-sweep` |
+| Completion to record | 13 clocks | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | 10, 13 at merge hold 3 | bench latency run |
+| Completion to record, descriptors ahead | 18 clocks (specification) | not checked | not checked | not checked | not checked | 18 | 18 | bench workload run |
+| Synthesized cells | about 50,000 planned | 36,672 (1.0), 36,614 (1.1) | 37,898 | 37,898 | 37,898 | 37,469 (the patched RTL; the layout keeps the 3.0 cells) | 38,177 | sign-off size check, figure `synth_cells`: every cell of the synthesized netlist, macros aside (37,842 of them neither buffer nor tie cell, its `cells` item) |
+| Placed cells, utilisation check |  | 43,958 (1.1) | 45,135 | 46,606 | 46,435 | 46,435 | 46,689 | `check-utilisation`: every cell of the final DEF but macros, taps and fill (spares and tie cells included) |
+| Placed cells, cell check |  |  | 44,069 | 45,348 | 45,237 | 45,237 | 45,491 | `g2-check-cells`: every cell of the final database whose LEF class is plain CORE (tie cells, taps and fill aside; 1,152 and 792 spare gates and flops included) |
+| Placed cells, spare check |  |  |  | 45,262 | 45,511 | 45,511 | 45,765 | spare check: as the utilisation check, spares aside |
+| Outline, pins | 2:1, 53% start, die at most 21,053 um2; 2.0, 2.1: those of 1.1; 3.0: die at most 17,895 um2, pin order of 2.1; 3.1: base layers, pins and outline of 3.0; 3.3: outline, pins and pin order of 3.0 | die 204.12 x 103.14 um, 56.9% final | the same die, pins and pin order (0 changes), 57.4% final | the same die, pins and pin order (0 changes against 2.0), 58.1% final | die 189.00 x 94.50 um (17,860 um2), pin order of 2.1 (0 changes), 63.9% start, 68.9% final | those of 3.0 (0 changes), base layers unchanged, 68.9% final | those of 3.0 (0 changes), 69.4% final | sign-off frozen and goals, `check-utilisation` |
+| Static IR drop | 3% per rail | 1.34% VDD, 1.71% VSS at 80.7 mW | 1.34% VDD, 1.94% VSS at 91.4 mW | 1.29% VDD, 1.94% VSS at 92.1 mW | 1.91% VDD, 1.44% VSS at 91.7 mW | 1.91% VDD, 1.44% VSS at 91.7 mW | 1.91% VDD, 1.55% VSS at 92.0 mW | sign-off ir and power |
+| SLVT share | at most 35% | 3.1% final | 11.9% final | 11.4% final | 10.3% final | 10.3% final | 13.6% final | floorplan check, `g2-check-cells` |
+| Barred low-drive cells | none (2.0 to 3.3) | 1,277 in 1.0 | 0 | 0 | 0 | 0 | 0 | `g2-check-cells` |
+| Slew, capacitance at SS | 5% margin (2.0 to 3.3) | slew 318.3 of 320 ps | slew 226.5 of 320 ps (29.2%), load 51.4% margin | slew 257.5 of 320 ps (19.5%), load 59.9% margin | slew 249.0 of 320 ps (22.2%), load 49.5% margin | slew 249.0 of 320 ps (22.2%), load 49.5% margin | slew 226.0 of 320 ps (29.4%), load 45.5% margin | sign-off electrical, `g2-check-cells` |
+| Scan chains | 16, within 10 flops | 632 to 633 flops, 6 lockup latches | 632 to 633 flops | 632 to 633 flops, no spare flop on them | 632 to 633 flops, no spare flop on them | 632 to 633 flops, no spare flop on them | 638 to 639 flops, no spare flop on them | `scan-chain-file`, `scan-sim` |
+| MBIST length | under 3,000 clocks | 2,564 (`BIST_CYCLES`), 2,567 to `mbist_done` | the same (2.14 us) | the same | the same | the same | the same | `mbist-sim` |
+| MBIST macros at once | at most 8 | 8 | 8 | 8 | 8 | 8 | 8 | `mbist-sim` |
+| Known risk: table read data | same targets as the rest | PSN +431.6, R_Key +189.9, exchange +206.2 ps (1.0) | PSN +301.7, R_Key +126.5, exchange +142.9 ps | PSN +311.7, R_Key +121.2, exchange +145.3 ps | PSN +286.3, R_Key +135.4, exchange +147.3 ps | PSN +286.3, R_Key +135.7, exchange +147.3 ps | PSN +306.8, R_Key +135.2, exchange +142.3 ps | path classes |
+| M7 reservation | a third of the tracks | 56.7% free, 42.0% in the worst region (1.1) | 56.9% free, 47.1% in the worst region | 57.9% free, 48.3% in the worst region | 55.5% free, 37.5% in the worst region | 55.3% free, 37.5% in the worst region | 53.8% free, 39.0% in the worst region | route usage |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | sign-off drc and lvs |
+| Spare groups | 2.1 to 3.3: at least 48, 1% to 3% of logic area, every logic cell within 20 um | none | none | 96 groups, 1.94%, 17.93 um (19.63 um to a group's farthest cell) | 66 groups, 1.34%, 17.31 um (18.41 um) | 66 groups free, none used by the ECO | 66 groups, 1.32%, 16.88 um (17.98 um) | `r21-check-spares`, `r30-check-spares`, `r31-check-spares` |
+| Status pins, flow against sign-off | within 5 ps (2.1, 3.0) | n/a | 14.5 ps setup, 8.1 ps hold | 0.3, 0.1 ps (status timing) | 0.2, 0.2 ps (port timing) | 0.2, 0.2 ps (port timing) | not compared; every restated port budget met (port timing) | records 18, 22 and 26 |
+| Stuck-at test coverage (3.2) | at least 98% | n/a | n/a | n/a | n/a | 96.251% (89.267% fault coverage, 3,266 patterns, 8.314 ms), not met | no pattern set for this netlist | `make atpg`, record 29 |
+| Coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 100%, 29 of 30, 19 of 20 | the RTL of 1.1 | the RTL of 1.1 | the RTL of 1.1 | 100%, 100%, 29 of 30, 19 of 20 (patched RTL) | 100%, 100%, 29 of 30, 19 of 20 (patched RTL) | sign-off coverage and mutants |
 
 Slack by mode and corner in the sign-off runs (ns):
 
@@ -200,11 +247,13 @@ Slack by mode and corner in the sign-off runs (ns):
 | func, mbist | 2.1 | +0.020 | +0.024 | +0.027 | +0.010 | +0.006 | +0.003 |
 | func, mbist | 3.0 | +0.009 | +0.017 | +0.020 | +0.014 | +0.008 | +0.005 |
 | func, mbist | 3.1 | +0.009 | +0.017 | +0.020 | +0.014 | +0.008 | +0.005 |
+| func, mbist | 3.3 | +0.012 | +0.017 | +0.021 | +0.015 | +0.009 | +0.006 |
 | shift | 1.1 | +1.600 | +1.834 | +1.878 | +0.022 | +0.013 | +0.006 |
 | shift | 2.0 | +1.569 | +1.802 | +1.863 | +0.014 | +0.009 | +0.006 |
 | shift | 2.1 | +1.576 | +1.809 | +1.863 | +0.010 | +0.006 | +0.003 |
 | shift | 3.0 | +1.537 | +1.792 | +1.855 | +0.014 | +0.008 | +0.005 |
 | shift | 3.1 | +1.536 | +1.791 | +1.855 | +0.014 | +0.008 | +0.005 |
+| shift | 3.3 | +1.572 | +1.773 | +1.827 | +0.015 | +0.006 | +0.002 |
 
 ## RTL freeze
 
@@ -217,6 +266,20 @@ releases. The planned size of about 50,000 cells is corrected to about
 changes the RTL only by its patch.
 
 ## Status
+
+Release 3.3 is signed off by `signoff/xcor_3v3.toml` (`xcor-3v3`) with the
+limits of release 3.0: its sign-off run with the release bars gave SIGNOFF
+PASS with nothing pending and its 15 faults caught (the three rules of
+release 3.1 put back, the select held in mbist, and the layout checks' bad
+cases), `[frozen]` found the outline, pins and pin order of release 3.0
+unchanged, the five throughput goals of 1,000 per 1,000 clocks hold, and
+every own check of its final design and the storm sweep passed (record 33).
+These figures come from runs on the working tree of the commit that brings
+release 3.3 in. A release run of all seven configurations from a clean
+checkout was not made for it. The layouts of releases 1.0 to 3.1 were
+rebuilt from an empty build folder on a new machine, with the ECO route
+check, and their 77 view checksums in the release notes were reproduced
+(record 32); their sign-off was not repeated.
 
 Release 3.2 adds the stuck-at patterns of the release 3.1 netlist, held by
 the sign-off configuration of release 3.1 with their coverage view and two
@@ -273,12 +336,12 @@ the ECO procedure and is not a release. `signoff/pending` is empty, so it
 is not kept. The block is flat, so its flat timing is its own timing.
 
 The hand-off views are in `views/` for release 1.0 and in `views/1.1/`,
-`views/2.0/`, `views/2.1/`, `views/3.0/` and `views/3.1/` for the later releases (LEF,
+`views/2.0/`, `views/2.1/`, `views/3.0/`, `views/3.1/` and `views/3.3/` for the later releases (LEF,
 Liberty at SS and FF, SDC per mode, pin order with coordinates, scan chains,
 and from release 2.1 on the spare table). The GDS, the netlist and the SPEF
 are rebuilt by `make handoff-views`, `make eco1-handoff-views`, `make
-g2-handoff-views`, `make r21-spare-views`, `make r30-spare-views` and `make
-r31-handoff-views`, and
+g2-handoff-views`, `make r21-spare-views`, `make r30-spare-views`, `make
+r31-handoff-views` and `make r33-spare-views`, and
 their checksums are in [doc/release_notes.rst](doc/release_notes.rst). The
 integration notes are [doc/integration.rst](doc/integration.rst).
 
@@ -301,7 +364,7 @@ Known weaknesses, each open:
   plan's start plus 7 points, the rule of release 1.0). Its central band
   ends at 70.0% fill. The number of hold buffers in each pin channel was not
   counted.
-- In releases 3.0 and 3.1, 12 logic cells have only one complete spare group
+- In releases 3.0 and 3.1, 12 logic cells (14 in release 3.3) have only one complete spare group
   within the ECO stage's 30 um reach. The binding of spares has run only in
   the drill on release 2.1, since the release 3.1 change needed none.
 - The congestion map of record 21 is drawn by the open global router run
@@ -335,22 +398,47 @@ Known weaknesses, each open:
   the merge for one clock. Under a storm of stale exchanges this costs 1 to 3
   descriptors per 1,000 clocks (997 to 999 at seeds 1 to 20). Release 3.1
   removes it on metal and needs no new base layers.
-- Release 3.1 still pauses the merge when a third free arrives behind a
-  held head, which needs inserts into the head's way in two clocks while
-  frees arrive in both. The pipeline model found such a sequence (two
-  replacements and a retirement, record 25). No storm seed from 1 to 20
-  showed one.
+- Releases 3.1 and 3.2 pause the merge under ordinary traffic, because
+  their inserts and frees meet on way 0 (991 to 997 descriptors in the worst
+  1,000 clocks of sustained small I/Os). Release 3.3 mends it in new base
+  layers. Release 3.3 still pauses the merge while six frees wait, which a
+  run of replacements whose only free way is the head's reaches (the
+  bench's depth case, 14 clocks). No storm seed from 1 to 20 and no run of
+  small I/Os showed a pause, but that is measured, not guaranteed.
+- A free names its way number in every set, and the queue as it stands in
+  the clock of a lookup counts, the head written in that clock included, so
+  an insert can fall back to a way that the next head names. This costs
+  throughput only.
 - The release queue of releases 1.1 to 3.0 never uses its eighth entry, and
-  release 3.1 fills it only after the last insert that could cancel it, so
-  the cancel of the last entry is unreachable in both. The cancel of a free
-  in the clock it arrives never fired in any run.
+  releases 3.1 and 3.3 fill their last entry only after the last insert
+  that could cancel it, so the cancel of the last entry is unreachable. The
+  cancel of a free in the clock it arrives never fired in any run.
 - The memory test's run length was stated as at most 2,590 clocks since
-  release 1.0. A start behind full input buffers and a deep release queue
-  takes up to 2,596 (3.1) and 2,595 (3.0). The specification now derives at
-  most 2,620 clocks with `rec_tready` high, within the 3,000 of the
-  requirements. The bench of release 3.1 holds a run with nothing ahead to
-  2,564 and one behind traffic to 2,620, and the gate-level memory test
-  simulation now holds `BIST_CYCLES` to 2,564 (record 31).
+  release 1.0. The specification now holds every release to 2,620 clocks
+  with `rec_tready` high, within the 3,000 of the requirements, and derives
+  2,605 for release 3.3 and 2,612 for releases 1.0 to 3.0. The bench's
+  longest run behind traffic is 2,601 clocks on release 3.3, which it holds
+  to 2,605, and 2,596 on release 3.1. The 2,612 of releases 1.0 to 3.0 rests
+  on an abstract model of the review, not on a run (design review, Release
+  3.3 repairs). The gate-level memory test simulation holds `BIST_CYCLES` to
+  2,564 (record 31).
+- The collar select of releases 1.0 to 3.2 is held by case analysis in
+  both at-speed modes, so its switch at a reset and at the start and end of
+  a memory test was never signed off at speed. On the layouts of releases
+  2.0 to 3.1 it misses setup at SS by 30 to 57 ps by the flow's
+  parasitics, which could fail a good die's memory test at the slow corner;
+  releases 1.0 and 1.1 meet it (record 32). Release 3.3 meets it with
+  +28.5 ps, the smallest margin of its mbist paths, since nothing before
+  the clock tree stage sees it.
+- Release 3.3 has no stuck-at pattern set of its own. The patterns of
+  release 3.2 test the release 3.1 netlist.
+- The reference model bounds an aged record's event time only from above,
+  so only the bench's `ager_slot_time` cases check N exactly. They cover N
+  across a core reset and a memory test, but not a stream that restarts at
+  timestamp 0 after a reset, where a copy of the RTL that keeps the
+  exchange table's N through the reset was not caught.
+- The runs `psn,mbist_traffic` and `ager_storm` use about 193,000 of their
+  200,000-clock watchdog.
 - The release 3.1 ECO moved the merge pause onto a register that drives
   five more loads, so that path lost 35.6 ps at SS (161.3 ps left). The ECO
   stage's hold repair with spare buffers and its binding of spares have
@@ -378,12 +466,17 @@ Known weaknesses, each open:
   the collar bypass word only in the first clock after `test_mode` rises;
   the capture-mode case of the registers run cannot time a lookup to that
   clock from the ports, so they survive.
-- The pipeline model is small (one exchange set of two ways, the eight-entry
-  queue, four descriptors) and cannot show the long pause of release 1.0.
-  At that size the queue holds at most two frees, so the release 3.1 pause
-  is taken only in a larger setting whose full run (436 s) is left out of
-  `make model`, and the queue bound and cancel limit are checked well short
-  of where they bind.
+- The pipeline model is small (one exchange set of two ways, the release
+  queue of its release, four descriptors) and cannot show the long pause of
+  release 1.0. At that size the queue holds at most two frees, so the
+  release 3.1 pause is taken only in a larger setting whose full run (436 s)
+  is left out of `make model`, and the queue bound and cancel limit are
+  checked well short of where they bind. Under the rules of release 3.3 the
+  queue holds at most one free there (two with every R_Key in one map set)
+  and the merge never pauses, also in the larger setting run by hand (about
+  410 s). Two inserts in a row into other sets, each finding its only free
+  way named by the same held head while frees arrive, would bring the queue
+  to three; no setting has the sets and frees to reach it.
 - The equivalence checks hold `scan_en` at 0. Shift mode is covered by the
   scan shift simulation, which checks function, not timing.
 - The sign-off DRC deck samples 47 of the 231 windows in a run. Seven draws
@@ -416,11 +509,11 @@ Known weaknesses, each open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0, 1.1 and 3.1, the bench of release 2.0, the flow of releases 1.0, 2.0, 2.1 and 3.0 through placement, floorplan checks, the spare checks, early sign-off and equivalence, and the stuck-at engine's unit tests |
+| `make ci` | The test command of every landing: lock, testbench, coverage and mutants of releases 1.0, 1.1, 3.1 and 3.3, the bench of release 2.0, the flow of releases 1.0, 2.0, 2.1, 3.0 and 3.3 through placement, floorplan checks, the spare checks, early sign-off and equivalence, and the stuck-at engine's unit tests |
 | `make bench` | Lock, design, testbench, coverage and mutants checks of the sign-off command |
 | `make place`, `make final`, `make eco` | The flow through placement, through the final report, and the ECO stage on the routed design |
 | `make eco-case` | The ECO on a copy of the routed design with its worst paths slowed |
-| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1, releases 2.0, 2.1 and 3.0, the ECO of release 3.1 and the patterns of release 3.2, each with its own (`signoff-1.0` to `signoff-3.2`) |
+| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1, releases 2.0, 2.1 and 3.0, the ECO of release 3.1, the patterns of release 3.2 and release 3.3, each with its own (`signoff-1.0` to `signoff-3.3`) |
 | `make bench-1.1`, `make storm-1v0` | The sign-off bench of the patched RTL, and the ager storm on the release 1.0 RTL |
 | `make eco1-rtl`, `eco1-synth`, `eco1-layout` | The patched RTL, its synthesis and the layout ECO from the release 1.0 routed design |
 | `make eco1-checks`, `eco1-sims`, `eco1-equiv`, `eco1-handoff-views` | The own checks, gate-level simulations, equivalence and views of release 1.1 |
@@ -439,6 +532,9 @@ Known weaknesses, each open:
 | `make r31-rtl`, `r31-tb`, `r31-patch`, `r31-final`, `r31-handoff-views` | Release 3.1: the patched RTL and bench, the pin moves found on the release 3.0 routed design, the ECO stage, and its views with the spare table |
 | `make r31-checks`, `r31-sims`, `r31-equiv`, `r31-check-spares`, `r31-port-timing`, `r31-masks` | The own checks of release 3.0 on the release 3.1 layout, its equivalence with the patched RTL, and the GDS layers that differ from release 3.0 |
 | `make bench-3.1`, `make storm-sweep STORM_RELEASE=3.1` (or `3.0`) | The sign-off bench, coverage and mutants of the patched RTL, and the ager storm over seeds 1 to 20 against a release's bars |
+| `make r33-rtl`, `r33-tb`, `r33-final`, `r33-spare-views`, `bench-3.3` | Release 3.3: the patched RTL and bench, the layout through the final report (any `g2-` target as `r33-`, in `build/3v3`), its views with the spare table, and its bench, coverage and mutants |
+| `make r33-select-timing`, `select-timing` | The collar select timed at speed on the release 3.3 layout with its mbist constraints, and on the layouts of releases 1.0 to 3.1 with the select freed |
+| `make storm-sweep STORM_RELEASE=3.3` | The ager storm over seeds 1 to 20 with the workload, light and dense mixes |
 | `make model` | The Murphi models (outside CI, about 27 minutes on 4 threads; no setting runs past 5) |
 | `make atpg`, `atpg-views`, `atpg-stil` | Release 3.2: the stuck-at patterns and fault classes of the release 3.1 netlist, the coverage view, and the STIL file |
 | `make atpg-sim`, `atpg-faults`, `atpg-unit` | The gate-level check of every pattern, the injected fault check, and the engine's unit tests on small circuits |
