@@ -3,8 +3,9 @@
 -- One queue pair with two command IDs and two R_Keys drives a PSN table of two
 -- entries, an R_Key map of two sets of two ways and an exchange table of one
 -- set of two ways, with at most DESCRIPTOR_BUDGET descriptors and AGER_BUDGET
--- ager visits in a run. The release queue has the eight entries of the RTL,
--- and a free that would overflow it is an error. READ requests, PSNs ahead of
+-- ager visits in a run. The release queue has the entries of the RTL (eleven
+-- from release 3.3, eight before), and a free that would overflow it is an
+-- error. READ requests, PSNs ahead of
 -- a gap, full exchange sets, the record FIFO and its credits, and the age test
 -- are left out, so a visit to an open way always retires it.
 
@@ -24,10 +25,29 @@
 -- insert that meets the free joining the queue in its own clock is an error
 -- here, where the RTL would cancel it.
 
--- At this size the queue holds at most two frees (QUEUE_REACH) under either
--- threshold, and at FORWARD_DEPTH 3 only its head is ever cancelled. Under
--- release 3.1 the sum of the bound reaches 4 against 8, the pause is never
--- taken, and the checks also pass with the pause of release 3.0 removed.
+-- For release 3.3, the queue holds eleven frees and the merge pauses at six,
+-- and SPARE_WAY_FIRST makes a command insert into the lowest
+-- free way of its set whose way no live queued free and no free at S8 names,
+-- in whatever set, and into the lowest free way only where every free way is
+-- named. The queue still writes only its head, so an insert into a named way
+-- still holds it. The way is not visible at the ports, so a command carries
+-- the ways named at S4 and the reference makes its own choice with them.
+-- PAUSE_FREE makes a pause on the release queue an error.
+
+-- At this size each R_Key has a map set of its own, so a set holds at most
+-- one live entry. Under releases 1.0 to 3.1 the queue holds at most two frees
+-- (QUEUE_REACH) under either threshold, and at FORWARD_DEPTH 3 only its head
+-- is ever cancelled. Under release 3.1 the sum of the bound reaches 4 against
+-- 8, the pause is never taken, and the checks also pass with the pause of
+-- release 3.0 removed. Under release 3.3 no insert takes a named way here, so
+-- the queue holds one free at most.
+
+-- With every R_Key in map set 0 (rkey_t a subrange and set_of returning 0),
+-- both ways of the set can hold entries. A command whose only free way is
+-- named then holds a live head, and under release 3.3 the queue holds two
+-- frees, but four descriptors never bring it to three. Two such commands in
+-- a row into other sets, each finding its one free way named by the same live
+-- head, need more sets and frees than any setting here has.
 
 -- With OPEN_AT_START, three ways, three command IDs, four R_Keys, no WRITEs
 -- and gaps of one clock, an insert into an empty set can hold a live head, and
@@ -35,8 +55,12 @@
 -- one clock, and a full run passes with at most three frees, but it takes over
 -- seven minutes on four threads, so make model only checks that the third
 -- entry fills. With the pause of release 3.0 the same setting holds the merge
--- for two clocks in a row. In every setting the bound and the cancel limit
--- are checked well short of where they bind.
+-- for two clocks in a row. Under release 3.3 the head is never held there, the
+-- queue holds one free at most and the merge never pauses, but the full run
+-- also takes about seven minutes, so make model runs it with three
+-- descriptors and, apart, with four and no ager visit. Neither cut fills a
+-- third entry under release 3.1. In every setting the bound and the cancel
+-- limit are checked well short of where they bind.
 
 const
   FORWARD_DEPTH : 3;
@@ -56,8 +80,14 @@ const
   -- clocks after its write that a free still hides its way from lookups
   RELEASE_SPAN : 2;
 
-  -- queue count at which the merge pauses, 2 before release 3.1
-  PAUSE_THRESHOLD : 3;
+  -- queue count at which the merge pauses, 3 in releases 3.1 and 3.2, 2 before
+  PAUSE_THRESHOLD : 6;
+
+  -- insert into a way that no queued free names, false before release 3.3
+  SPARE_WAY_FIRST : true;
+
+  -- no pause on the release queue, checked from release 3.3
+  PAUSE_FREE : true;
 
   -- slots from the merge register to the map write (S1 to S5)
   INSERT_STAGES : 5;
@@ -81,10 +111,10 @@ const
   WAYS : 2;
   CID_COUNT : 2;
   RKEY_COUNT : 2;
-  QUEUE_SIZE : 8;
+  QUEUE_SIZE : 11;
 
-  -- most frees that the release queue holds at this size
-  QUEUE_REACH : 2;
+  -- most frees that the release queue holds at this size, 2 before release 3.3
+  QUEUE_REACH : 1;
   BYTES_MAX : 2;
 
 type
@@ -93,6 +123,7 @@ type
   -- R_Key r hashes to map set r
   rkey_t : scalarset(RKEY_COUNT);
   way_t : 0..WAYS - 1;
+  way_mask_t : array [way_t] of boolean;
   psn_t : 0..PSN_SPACE - 1;
   mark_t : 1..PSN_WINDOW;
   bytes_t : 0..BYTES_MAX;
@@ -173,6 +204,7 @@ type
     accept : boolean;
     psn_value : psn_entry_t;
     map : map_result_t;
+    queue_ways : way_mask_t;
     ager_way : way_t;
     exchange_read : exchange_ways_t;
     exchange : exchange_result_t;
@@ -278,6 +310,11 @@ begin
   s.kind := Bubble;
 end;
 
+function set_of(rkey : rkey_t) : rkey_t;
+begin
+  return rkey;
+end;
+
 -- PSN window
 
 procedure advance_expected(var entry : psn_entry_t; psn_count : 1..1);
@@ -368,11 +405,12 @@ end;
 -- R_Key map decision
 
 procedure map_step(var ways : map_ways_t; kind : kind_t; cid : cid_t; rkey : rkey_t;
-                   var result : map_result_t);
+                   var avoid : way_mask_t; var result : map_result_t);
 var
   found : boolean;
   match : way_t;
   placed : boolean;
+  passed : boolean;
 begin
   undefine result;
   result.write := false;
@@ -410,24 +448,38 @@ begin
     return;
   endif;
 
-  -- insert into the lowest free way
+  -- insert into the lowest free way that no queued free names, else the lowest free way
   placed := false;
+  passed := false;
+  for w : way_t do
+    if !placed & !ways[w].valid then
+      if avoid[w] then
+        passed := true;
+      else
+        placed := true;
+        match := w;
+      endif;
+    endif;
+  end;
+  cover "insert passed over a free way that a queued free names" !SPARE_WAY_FIRST | (placed & passed);
   for w : way_t do
     if !placed & !ways[w].valid then
       placed := true;
-      result.write := true;
-      result.insert := true;
-      result.way := w;
-      result.owned := true;
-      result.location := w;
-      result.value.valid := true;
-      result.value.rkey := rkey;
-      result.value.cid := cid;
+      match := w;
     endif;
   end;
   if !placed then
     result.no_map := true;
+    return;
   endif;
+  result.write := true;
+  result.insert := true;
+  result.way := match;
+  result.owned := true;
+  result.location := match;
+  result.value.valid := true;
+  result.value.rkey := rkey;
+  result.value.cid := cid;
 end;
 
 function same_map_entry(a : map_entry_t; b : map_entry_t) : boolean;
@@ -500,7 +552,7 @@ begin
       return;
     endif;
     if s.map.owned then
-      own.set := s.rkey;
+      own.set := set_of(s.rkey);
       own.way := s.map.location;
     endif;
 
@@ -561,7 +613,7 @@ begin
     if !s.accept | !s.map.hit then
       return;
     endif;
-    own.set := s.rkey;
+    own.set := set_of(s.rkey);
     own.way := s.map.location;
     found := false;
     for w : way_t do
@@ -718,7 +770,7 @@ var
   k : 0..FORWARD_DEPTH;
 begin
   ways := s.map_read;
-  here.set := s.rkey;
+  here.set := set_of(s.rkey);
   for w : way_t do
     here.way := w;
     for j : depth_t do
@@ -833,6 +885,32 @@ begin
   return false;
 end;
 
+procedure clear_ways(var mask : way_mask_t);
+begin
+  for w : way_t do
+    mask[w] := false;
+  end;
+end;
+
+-- ways that a queued or arriving free still has to write
+procedure queued_ways(kind : kind_t; var mask : way_mask_t);
+begin
+  clear_ways(mask);
+  if !SPARE_WAY_FIRST | kind != Command then
+    return;
+  endif;
+  if arriving.valid then
+    mask[arriving.location.way] := true;
+  endif;
+  for i : queue_index_t do
+    if i < release_count then
+      if release_queue[i].live then
+        mask[release_queue[i].location.way] := true;
+      endif;
+    endif;
+  end;
+end;
+
 -- commands between the merge and the map write that may still insert
 function inserts_behind_merge() : 0..INSERT_STAGES;
 var
@@ -875,6 +953,7 @@ var
   k : 0..FORWARD_DEPTH;
   map_ways : map_ways_t;
   exchange_ways : exchange_ways_t;
+  avoid : way_mask_t;
 begin
   paused := release_count >= PAUSE_THRESHOLD;
 
@@ -893,7 +972,7 @@ begin
       if stage[5].map.write then
         map_now.valid := true;
         map_now.insert := stage[5].map.insert;
-        map_now.location.set := stage[5].rkey;
+        map_now.location.set := set_of(stage[5].rkey);
         map_now.location.way := stage[5].map.way;
         map_now.value := stage[5].map.value;
       endif;
@@ -918,8 +997,12 @@ begin
       s.psn_value := entry;
       undefine s.map;
       if uses_map(s.kind) & s.accept then
+        queued_ways(s.kind, avoid);
+        if SPARE_WAY_FIRST & s.kind = Command then
+          s.queue_ways := avoid;
+        endif;
         map_ways := merged_map(s, map_now);
-        map_step(map_ways, s.kind, s.cid, s.rkey, s.map);
+        map_step(map_ways, s.kind, s.cid, s.rkey, avoid, s.map);
       endif;
     endif;
   end;
@@ -939,12 +1022,17 @@ begin
         reference_psn[stream_of(s.kind)] := entry;
       endif;
       if uses_map(s.kind) & s.accept then
-        map_step(reference_map[s.rkey], s.kind, s.cid, s.rkey, expected_map);
+        if SPARE_WAY_FIRST & s.kind = Command then
+          avoid := s.queue_ways;
+        else
+          clear_ways(avoid);
+        endif;
+        map_step(reference_map[set_of(s.rkey)], s.kind, s.cid, s.rkey, avoid, expected_map);
         if !same_map_result(expected_map, s.map) then
           error "map decision differs from the reference";
         endif;
         if expected_map.write then
-          reference_map[s.rkey][expected_map.way] := expected_map.value;
+          reference_map[set_of(s.rkey)][expected_map.way] := expected_map.value;
         endif;
       endif;
     endif;
@@ -992,8 +1080,8 @@ begin
     queue_pop := !(release_queue[0].live & blocked);
   endif;
 
-  -- the hold spaces the slots too far apart for these
-  cover "release queue head waited for an S5 write" HOLDING | (release_count > 0 & !queue_pop);
+  -- the hold spaces the slots too far apart for these, and under release 3.3 only a filled set holds the head
+  cover "release queue head waited for an S5 write" HOLDING | SPARE_WAY_FIRST | (release_count > 0 & !queue_pop);
   cover "merge paused on the release queue" HOLDING | PAUSE_THRESHOLD > QUEUE_REACH | paused;
   cover "release queue reached its most frees" HOLDING | release_count = QUEUE_REACH;
 
@@ -1002,7 +1090,7 @@ begin
     if is_descriptor(s.kind) then
       s.psn_read := psn_memory[stream_of(s.kind)];
       if uses_map(s.kind) then
-        s.map_read := map_memory[s.rkey];
+        s.map_read := map_memory[set_of(s.rkey)];
       endif;
     endif;
   end;
@@ -1141,6 +1229,7 @@ begin
   undefine stage[6].map.write;
   undefine stage[6].map.way;
   undefine stage[6].map.value;
+  undefine stage[6].queue_ways;
   undefine stage[8].exchange_read;
   if held then
     empty_slot(stage[1]);
@@ -1435,3 +1524,6 @@ invariant "the release queue and the inserts behind the merge stay within the pa
 
 invariant "the release queue holds at most QUEUE_REACH frees"
   release_count <= QUEUE_REACH;
+
+invariant "the merge never pauses on the release queue"
+  PAUSE_FREE -> release_count < PAUSE_THRESHOLD;

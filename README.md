@@ -535,7 +535,7 @@ Known weaknesses, each open:
 | `make r33-rtl`, `r33-tb`, `r33-final`, `r33-spare-views`, `bench-3.3` | Release 3.3: the patched RTL and bench, the layout through the final report (any `g2-` target as `r33-`, in `build/3v3`), its views with the spare table, and its bench, coverage and mutants |
 | `make r33-select-timing`, `select-timing` | The collar select timed at speed on the release 3.3 layout with its mbist constraints, and on the layouts of releases 1.0 to 3.1 with the select freed |
 | `make storm-sweep STORM_RELEASE=3.3` | The ager storm over seeds 1 to 20 with the workload, light and dense mixes |
-| `make model` | The Murphi models (outside CI, about 27 minutes on 4 threads; no setting runs past 5) |
+| `make model` | The Murphi models (outside CI, about 50 minutes on 4 threads; the longest setting took 163 s on an idle machine) |
 | `make atpg`, `atpg-views`, `atpg-stil` | Release 3.2: the stuck-at patterns and fault classes of the release 3.1 netlist, the coverage view, and the STIL file |
 | `make atpg-sim`, `atpg-faults`, `atpg-unit` | The gate-level check of every pattern, the injected fault check, and the engine's unit tests on small circuits |
 
