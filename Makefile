@@ -81,13 +81,15 @@ ci: bench bench-1.1 bench-2.0 design-2.1 place check-floorplan early equiv g2-pl
 	@echo "ci: all checks passed"
 
 # Full sign-off from a clean checkout: release 1.0, then the ECO of release 1.1 on its layout, then the 1.2 GHz grade
-# and its releases 2.1 with spare cells, 3.0 in a smaller die and 3.1, a metal-only ECO of 3.0
+# and its releases 2.1 with spare cells, 3.0 in a smaller die and 3.3, a new layout of the repaired RTL in that die
 # Each run is followed by the own checks of its final design. SIGNOFF_FLAGS=--release holds the release bars on
-# release 1.0 too, and releases 1.1 to 3.1 always run with them.
+# release 1.0 too, and releases 1.1 to 3.3 always run with them.
 # The faults of the sign-off run plant their bad cases in the placed and final layouts, the final netlist, the stitch
 # report and the views, so every one of these is built first, also from an empty build folder.
+# The metal-only ECO of release 3.1 and the stuck-at patterns of release 3.2 on its netlist are not needed by the
+# layout of release 3.3, which starts from synthesis. They stay as the target signoff-3.1, outside make signoff.
 .PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1
-signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.3
+signoff: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.3
 
 signoff-1.0: early-def final-def gds views final-netlist pin-order scan-chain-file $(FLOW_BUILD)/scan_chains.txt
 	$(SIGNOFF) $(SIGNOFF_FLAGS)

@@ -88,6 +88,11 @@ Run                                             Release 3.1                     
 ``ager_storm`` dense mix, seeds 1 to 20         996 to 999 per 1,000, both low up to 5 clk    1,000, 0
 ==============================================  ============================================  ============
 
+The bench runs ``small_io`` at seed 1. Seeds 1 to 20 were run by hand on
+both releases, with the bench built as sign-off builds it, and the dense
+mix by ``make storm-sweep STORM_RELEASE=3.3`` and its script on a bench
+built from the release 3.1 RTL.
+
 The depth cases of the release 3.1 bench now fill ways 1 to 3 of their sets
 first, so that every insert must take way 0: the queue reaches eleven and
 the merge pauses 14 clocks. A memory test started behind that queue, with

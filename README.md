@@ -53,6 +53,11 @@ so a chip can take either. It has no new feature.
   2.0 (one round, 360 nets) and 2.1 (three rounds) left none, and every view
   of releases 1.0 to 3.1 came out byte for byte as released (record 32).
 
+The metal-only ECO of release 3.1 (`flow/3v1/eco.mk`, `eco/drill/`) and
+the stuck-at patterns of release 3.2 on its netlist are not needed by the
+new layout. They stay in the tree as `make signoff-3.1`, outside `make
+signoff` and CI, and run with the rest at commit e5001f1 (record 34).
+
 The tests of the repairs are the patch `eco/repairs_3_3_tests.patch` of the
 bench, and each fails on release 3.1. The RTL patches apply after those of
 release 3.1 to a copy under `build/3v3`, and `flow/3v3/` runs the flow of
@@ -513,7 +518,7 @@ Known weaknesses, each open:
 | `make bench` | Lock, design, testbench, coverage and mutants checks of the sign-off command |
 | `make place`, `make final`, `make eco` | The flow through placement, through the final report, and the ECO stage on the routed design |
 | `make eco-case` | The ECO on a copy of the routed design with its worst paths slowed |
-| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1, releases 2.0, 2.1 and 3.0, the ECO of release 3.1, the patterns of release 3.2 and release 3.3, each with its own (`signoff-1.0` to `signoff-3.3`) |
+| `make signoff` | Release 1.0 to GDS, its views, its sign-off run and own checks, then the ECO of release 1.1, releases 2.0, 2.1, 3.0 and 3.3, each with its own (`signoff-1.0` to `signoff-3.3`); `make signoff-3.1` runs the ECO of release 3.1 and the patterns of release 3.2 |
 | `make bench-1.1`, `make storm-1v0` | The sign-off bench of the patched RTL, and the ager storm on the release 1.0 RTL |
 | `make eco1-rtl`, `eco1-synth`, `eco1-layout` | The patched RTL, its synthesis and the layout ECO from the release 1.0 routed design |
 | `make eco1-checks`, `eco1-sims`, `eco1-equiv`, `eco1-handoff-views` | The own checks, gate-level simulations, equivalence and views of release 1.1 |
