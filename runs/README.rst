@@ -40,6 +40,7 @@ Run                       Stage reached  WNS          TNS         Hold WNS    Ov
 31 release 3.2 run        sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
 32 select, ECO routes     report         -56.9 ps     n/a         n/a         n/a       0      n/a
 33 release 3.3            sign-off       +11.8 ps     0           +1.9 ps     0         0      7,227 um2
+34 release run to 3.1     sign-off       +8.8 ps      0           +4.7 ps     0         0      7,152 um2
 ========================  =============  ===========  ==========  ==========  ========  =====  ===========
 
 Runs 01 to 05 are of the design at ``FORWARD_DEPTH`` 3, and runs 06 on of
@@ -63,7 +64,8 @@ latency behind other descriptors and on the memory test length. Run 32
 times the collar select at speed on the layouts of releases 1.0 to 3.1 (its
 WNS is the worst, release 3.0 and 3.1 at SS) and reads the router's count
 after their ECO routes. Run 33 is release 3.3, a new layout of release 3.1
-with its repairs. ``signoff.csv`` holds the
+with its repairs, and run 34 the release run of commit e5001f1 from a clean
+checkout, whose row gives release 3.1. ``signoff.csv`` holds the
 figures of the last full sign-off run of each configuration (``xcor`` for
 release 1.0, ``xcor-eco1`` for release 1.1, ``xcor-1g2`` for release 2.0,
 ``xcor-2v1`` for release 2.1, ``xcor-3v0`` for release 3.0, ``xcor-3v1``

@@ -279,12 +279,14 @@ release 3.1 put back, the select held in mbist, and the layout checks' bad
 cases), `[frozen]` found the outline, pins and pin order of release 3.0
 unchanged, the five throughput goals of 1,000 per 1,000 clocks hold, and
 every own check of its final design and the storm sweep passed (record 33).
-These figures come from runs on the working tree of the commit that brings
-release 3.3 in. A release run of all seven configurations from a clean
-checkout was not made for it. The layouts of releases 1.0 to 3.1 were
-rebuilt from an empty build folder on a new machine, with the ECO route
-check, and their 77 view checksums in the release notes were reproduced
-(record 32); their sign-off was not repeated.
+These figures come from runs on the working tree of commit e5001f1, which
+brings release 3.3 in. `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of e5001f1, with an empty build folder and an empty home folder,
+gave SIGNOFF PASS for the six configurations of releases 1.0 to 3.1, every
+own check, the storm sweep and the checks of the release 3.2 patterns, and
+reproduced all 78 checksums of releases 1.0 to 3.2 in the release notes
+(record 34). Its last part, release 3.3, had not ended when this was
+committed, so release 3.3 rests on the sign-off run of record 33.
 
 Release 3.2 adds the stuck-at patterns of the release 3.1 netlist, held by
 the sign-off configuration of release 3.1 with their coverage view and two
